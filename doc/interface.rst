@@ -43,7 +43,8 @@ Ports
      - in
      - 64
      - clk
-     - four 12-bit pixels, pixel ``p`` in bits ``16p+11:16p``, pixel 0 leftmost
+     - four 12-bit pixels, pixel ``p`` in bits ``16p+11:16p``, pixel 0
+       leftmost; bits ``16p+15:16p+12`` are ignored
    * - ``s_pix_tvalid``, ``s_pix_tready``
      - in, out
      - 1
@@ -328,7 +329,7 @@ Point format
 
 The tag is ``{row[1:0], line[10:0], position[18:0]}`` of the entry. A beat
 from a ``no_point`` entry has x, y and z zero and the tag ``0xFFFFFFFF``,
-which no peak can have because ``position`` never exceeds 327,648.
+which no peak can have because ``position`` never exceeds 327,584.
 ``m_pt_tlast`` is 1 on the beat of every entry whose ``last`` flag is set,
 so each line frame ends with exactly one ``m_pt_tlast``.
 

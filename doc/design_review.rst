@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan against
+the requirements. Each row is a fault that was shown with a concrete case.
+The first twelve come from the first review, the last five from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A line frame alternating 300 and 100 counts gives a pair of peaks
+       every cycle, while the triangulation takes a pair every second
+       cycle. The staging in front of the single-port queue grows until
+       peaks are lost.
+     - high
+     - A word is admitted only while the queue, the staging, the packer's
+       pair and two pairs for every word still in flight fit. Writes take
+       the macro slot once the staging is half full. Dense textures slow
+       the input instead.
+     - bench runs ``dense`` (output high, then held) and ``queue``; the
+       queue overflow assertion in ``tce_peak_queue``
+   * - DR-2
+     - ``axil_rst_n`` falls just after an edge while ``awready`` is high,
+       so the master's write completes into a slave that is being
+       cleared and never gets ``bvalid``. The pixel and point handshakes
+       have the same window.
+     - high
+     - Each domain's synchronized reset gates that domain's valid and
+       ready outputs. Accesses are held off while ``clk`` logic is in
+       reset, and one already accepted answers SLVERR.
+     - bench runs ``reset_core``, ``reset_axil`` and ``reset_min``
+   * - DR-3
+     - Blocking each reserved M7 wire with its spacing (96 nm) leaves no
+       usable M7 track and no room for a VIA67 or VIA78 landing, and the
+       abstract's wide obstructions keep the chip off its own tracks.
+     - high
+     - Only the reserved wire's own 32 nm footprint is blocked. Every M7
+       shape of ours, landings included, is a 32 nm wire on an own track,
+       and the abstract draws its obstruction as 32 nm strips on our
+       tracks.
+     - ``flow/check_floorplan.py`` on the placed layout, seen to fail on
+       a layout with a shape on a reserved track; the trial route over the
+       abstract is not built yet
+   * - DR-4
+     - White 1,000 and black 900 give a threshold of 950, which a 6-bit
+       threshold in 64-count steps truncates to 896, so the black level
+       slices as 1.
+     - medium
+     - A 7-bit threshold in 32-count steps, rounded to nearest, with zero
+       as the invalid flag, and ``MIN_CONTRAST`` at least 64.
+     - bench run ``threshold`` and the reference model's self-checks
+   * - DR-5
+     - With the output held through the last line frame, about 2,048
+       peaks of stripe ``s`` are still queued when stripe ``s + 1``
+       starts, and a single first-row register would shift them four
+       rows.
+     - medium
+     - Two base-row slots chosen by stripe parity, which every queue entry
+       carries.
+     - bench run ``stripes``
+   * - DR-6
+     - The last peak of a line frame may leave long before the frame's last
+       beat shows that it was the last, and a frame without any peak gives
+       no ``m_pt_tlast``.
+     - medium
+     - The packer holds its newest peak until the next one or the frame's
+       end and marks the last. A frame without a peak sends one beat
+       flagged as carrying no point.
+     - bench run ``empty``
+   * - DR-7
+     - Pairing only within a beat puts one peak in each queue word at the
+       nominal spacing, so the drain gives 0.5 points per cycle.
+     - medium
+     - The packer pairs consecutive peaks across beats.
+     - bench run ``workload`` (``FIGURE points_per_cycle``, locked goal)
+   * - DR-8
+     - "Each read is written back within eight cycles" fires in the first
+       line frame, which only reads.
+     - medium
+     - The properties are stated by frame type: black and Gray frames
+       write back within eight cycles, the white frame writes without
+       reading, and line frames write nothing.
+     - assertions in ``tce_accum``, active in every bench run; a formal
+       proof is not built yet
+   * - DR-9
+     - A ``tuser`` six beats into a Gray frame that restarts the count
+       makes bank 0 read in the cycle when its earlier word is written.
+     - medium
+     - The engine's own count decides where frames end. A misplaced
+       marker only sets a sticky error flag. An assertion checks that no
+       bank reads and writes in one cycle.
+     - bench run ``framing`` and the bank assertion in ``tce_accum``
+   * - DR-10
+     - Both clocks are created on ports with edges at 0, so a crossing
+       closed with 5 ps of hold fails when the chip delivers ``axil_clk``
+       15 ps late, and the two trees differ by far more inside the block.
+     - medium
+     - The chip's pin-to-pin skew is an inter-clock uncertainty in the
+       SDC in both directions, stated again in the integration notes. Both
+       trees are built to one insertion target at the crossing registers.
+     - the SDC; the skew report and sign-off timing come with the clock
+       tree, which is not built yet
+   * - DR-11
+     - The north edge of a 313 um core can't hold five banks, the plane
+       table turned, a grid bank, the AXI4-Lite gap and four 14 um pin
+       channels.
+     - medium
+     - The floorplan gives the macro rows with coordinates, narrow pin
+       channels hold no cells, and the outline is sized from footprints.
+       The second review then withdrew the turned macros (R2-2).
+     - ``flow/floorplan.tcl`` and ``flow/check_floorplan.py`` in CI
+   * - DR-12
+     - The cell ceiling of 100,000 lets a netlist of 150,000 cells pass the
+       size check.
+     - medium
+     - None. The ceiling is twice the estimate, because synthesis settings
+       alone move the count by half. The first synthesis count is
+       recorded and the plan corrected from it.
+     - ``runs/synth-first.rst`` and the ``size`` check
+   * - R2-1
+     - Sparse scene, output held low. Stripe 1 adds only 200 pairs, so the
+       queue never stalls the input, and the first beat of stripe 2
+       overwrites base-row slot 0 while stripe 0's points are still
+       queued. They come out eight rows off, with no error.
+     - high
+     - The first beat of stripe ``s`` waits until the triangulation has
+       taken the last entry of stripe ``s - 2`` past its base-row stage.
+     - bench run ``stripes`` (three stripes, output held across the
+       boundary)
+   * - R2-2
+     - The plan turned the four 2048x39 macros by 90 degrees, which a
+       FinFET process doesn't allow. An abstract macro has no transistors
+       to check, so placement, DRC and LVS would still pass.
+     - high
+     - Every macro is placed in R0, R180, MX or MY only. The floorplan was
+       redone with the tall macros upright before the outline was frozen.
+     - ``flow/check_floorplan.py`` checks orientation in CI
+   * - R2-3
+     - Each of our M7 tracks has a reserved track as a neighbour at 32 nm,
+       which is empty in the block's extraction but carries switching DRAM
+       buses on the chip.
+     - medium
+     - Extract a copy of the final layout with wires on every reserved
+       track and close timing with that coupling. Not built yet.
+     - listed in ``signoff/pending``
+   * - R2-4
+     - ``rst_n`` alone in mid-stripe restarts the count at white, beat 0,
+       while the DMA goes on, and the stream stays misaligned for good.
+     - high
+     - After ``rst_n`` the input stays stopped until software sets
+       ``RUN``, and software restarts its DMA at a white frame first.
+     - bench run ``reset_core``
+   * - R2-5
+     - Queue and staging hold 2,046 pairs and the packer one lone peak.
+       The frame's last word has four peaks, and the frame end flushes
+       the odd one, so three entries are written into two free places.
+     - high
+     - The admission rule reserves one pair for the packer at all times.
+       An assertion checks that the queue never overflows.
+     - bench run ``queue`` and the overflow assertion
