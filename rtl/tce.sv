@@ -184,6 +184,121 @@ module tce
   // drives pix_tready, stripe_start, stripe_parity, frame_error,
   // front_idle, pair_valid and pair_data; reads run, min_contrast,
   // stripe_done and pair_ready
+
+  // ingest to accumulate
+  logic         ingest_word_valid;
+  logic [95:0]  ingest_word_pixels;
+  logic [3:0]   ingest_word_frame;
+  logic [3:0]   ingest_word_bank;
+  logic [7:0]   ingest_word_index;
+  logic [1:0]   ingest_word_row;
+  logic [9:0]   ingest_word_column;
+  logic         ingest_word_parity;
+  logic         ingest_word_frame_end;
+
+  // accumulate to ridge detectors
+  logic         ridge_word_valid;
+  logic [95:0]  ridge_word_pixels;
+  logic [127:0] ridge_word_states;
+  logic [1:0]   ridge_word_shift;
+  logic [1:0]   ridge_word_row;
+  logic [9:0]   ridge_word_column;
+  logic         ridge_word_parity;
+  logic         ridge_word_frame_end;
+
+  // packer to queue, and flow control back to the ingest
+  logic         pack_write_valid;
+  logic [77:0]  pack_write_data;
+  logic         pack_word_done;
+  logic [11:0]  queue_space;
+
+  logic         ingest_idle;
+  logic         accum_idle;
+  logic         ridge_idle;
+  logic         queue_idle;
+
+  tce_ingest u_ingest (
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .s_tdata        (s_pix_tdata),
+    .s_tvalid       (s_pix_tvalid),
+    .s_tready       (pix_tready),
+    .s_tlast        (s_pix_tlast),
+    .s_tuser        (s_pix_tuser),
+    .run            (run),
+    .stripe_done    (stripe_done),
+    .stripe_start   (stripe_start),
+    .stripe_parity  (stripe_parity),
+    .frame_error    (frame_error),
+    .queue_space    (queue_space),
+    .word_done      (pack_word_done),
+    .word_valid     (ingest_word_valid),
+    .word_pixels    (ingest_word_pixels),
+    .word_frame     (ingest_word_frame),
+    .word_bank      (ingest_word_bank),
+    .word_index     (ingest_word_index),
+    .word_row       (ingest_word_row),
+    .word_column    (ingest_word_column),
+    .word_parity    (ingest_word_parity),
+    .word_frame_end (ingest_word_frame_end),
+    .idle           (ingest_idle)
+  );
+
+  tce_accum u_accum (
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .word_valid      (ingest_word_valid),
+    .word_pixels     (ingest_word_pixels),
+    .word_frame      (ingest_word_frame),
+    .word_bank       (ingest_word_bank),
+    .word_index      (ingest_word_index),
+    .word_row        (ingest_word_row),
+    .word_column     (ingest_word_column),
+    .word_parity     (ingest_word_parity),
+    .word_frame_end  (ingest_word_frame_end),
+    .min_contrast    (min_contrast),
+    .ridge_valid     (ridge_word_valid),
+    .ridge_pixels    (ridge_word_pixels),
+    .ridge_states    (ridge_word_states),
+    .ridge_shift     (ridge_word_shift),
+    .ridge_row       (ridge_word_row),
+    .ridge_column    (ridge_word_column),
+    .ridge_parity    (ridge_word_parity),
+    .ridge_frame_end (ridge_word_frame_end),
+    .idle            (accum_idle)
+  );
+
+  tce_ridge_pack u_ridge_pack (
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .word_valid     (ridge_word_valid),
+    .word_pixels    (ridge_word_pixels),
+    .word_states    (ridge_word_states),
+    .word_shift     (ridge_word_shift),
+    .word_row       (ridge_word_row),
+    .word_column    (ridge_word_column),
+    .word_parity    (ridge_word_parity),
+    .word_frame_end (ridge_word_frame_end),
+    .write_valid    (pack_write_valid),
+    .write_data     (pack_write_data),
+    .word_done      (pack_word_done),
+    .idle           (ridge_idle)
+  );
+
+  tce_peak_queue u_queue (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .write_valid (pack_write_valid),
+    .write_data  (pack_write_data),
+    .pair_valid  (pair_valid),
+    .pair_data   (pair_data),
+    .pair_ready  (pair_ready),
+    .space       (queue_space),
+    .idle        (queue_idle)
+  );
+
+  assign front_idle = ingest_idle & accum_idle & ridge_idle & queue_idle;
+
   // ---- end of front end ----
 
   tce_tri u_tri (
