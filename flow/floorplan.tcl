@@ -1,0 +1,185 @@
+# Outline, macros, rows and pins
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design tce
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline
+# The core holds the synthesized standard cells and the macro footprints at
+# 53% utilization, 4:3 wide to tall. The cell area is that of the first full
+# synthesis and stays fixed from RTL freeze, so the CI check shows any later
+# growth as a utilization off target.
+set cell_area 8763.6
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set master [$inst getMaster]
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $tracks_script
+
+# Macro placement, in um from the core's south-west corner. Every macro
+# stands upright on a core edge with its pin edge (M4, the macro's west edge
+# in R0) facing logic. MX and R180 turn a macro's pin order upside down.
+# Figures below are before the snap to M4 tracks, which moves a macro by
+# less than 48 nm.
+proc place_at {inst x y orient toward} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [$inst getMaster]
+
+    # The pins must sit on M4 tracks, so the macro moves up or down (toward
+    # the core's inside) to the next position where they do.
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            break
+        }
+    }
+    if {$orient in {MX R180}} {
+        set pin_y [expr {[$master getHeight] - $pin_y}]
+    }
+    set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $::pin_layer_horizontal]]
+    lassign [$tracks getGridPatternY 0] origin count step
+    set target [expr {round(($::core_margin + $y) * $dbu)}]
+    set steps [expr {($target + $pin_y - $origin) / double($step)}]
+    set steps [expr {$toward eq "up" ? ceil($steps) : floor($steps)}]
+    set y_dbu [expr {$origin - $pin_y + int($steps) * $step}]
+
+    place_macro -macro_name [$inst getName] -location [list [expr {$::core_margin + $x}] [expr {$y_dbu / double($dbu)}]] \
+        -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return [list [expr {$y_dbu / double($dbu) - $::core_margin}] [expr {($y_dbu + [$master getHeight]) / double($dbu) - $::core_margin}]]
+}
+
+# State banks. Five columns fill the west 92 um with two 4.2 um channels,
+# and banks 0 and 1, and 2 and 3, face each other across one. Bank 4 faces
+# east into the ridge column. The read pins (the lower half in R0) face the
+# band between the rows, where the accumulate hub sits, because the return
+# bus is the tight path: MX and R180 in the south row, R0 and MY in the north.
+set bank [find_macro fakeram_256x128 {u_accum.gen_bank[0].u_bank.u_ram}]
+set bank_width [expr {[[$bank getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[$bank getMaster] getHeight] / double($dbu)}]
+set west_width 92.0
+set channel [expr {($west_width - 5 * $bank_width) / 2}]
+set column_x [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel}] \
+    [expr {3 * $bank_width + 2 * $channel}] [expr {4 * $bank_width + 2 * $channel}]]
+for {set k 0} {$k < 5} {incr k} {
+    set x [lindex $column_x $k]
+    set facing_east [expr {$k % 2 == 0}]
+    place_at [find_macro fakeram_256x128 "u_accum.gen_bank\[$k\].u_bank.u_ram"] \
+        $x 0 [expr {$facing_east ? "R180" : "MX"}] up
+    place_at [find_macro fakeram_256x128 "u_accum.gen_bank\[[expr {$k + 5}]\].u_bank.u_ram"] \
+        $x [expr {$core_height - $bank_height}] [expr {$facing_east ? "MY" : "R0"}] down
+}
+
+# Peak queue and plane table on the south edge, each pair back to back. At
+# 166.6 um upright they leave no band beside them on the north edge, which
+# AXI4-Lite, the clocks and the scan pins need. The ridge column (28 um,
+# east of the banks) holds the ridge detectors and the queue's write
+# staging, which face the queue's west pins. The queue's east pins and the
+# plane table's west pins share a 30 um column for the queue read, the grid
+# address and the plane fetch, and the plane table's east pins face the dot
+# product. A 69 um band above all four carries the point path from west to
+# east, and each half of a 78-bit word crosses its pair on M5 to M7, which
+# the macros leave free.
+set queue_low [find_macro fakeram7_2048x39 {u_queue.u_store.u_ram_lo}]
+set queue_high [find_macro fakeram7_2048x39 {u_queue.u_store.u_ram_hi}]
+set plane_low [find_macro fakeram7_2048x39 {u_tri.u_plane.u_ram_lo}]
+set plane_high [find_macro fakeram7_2048x39 {u_tri.u_plane.u_ram_hi}]
+set pair_width [expr {[[$queue_low getMaster] getWidth] / double($dbu)}]
+set ridge_column 28.0
+set front_column 30.0
+set queue_x [expr {$west_width + $ridge_column}]
+set plane_x [expr {$queue_x + 2 * $pair_width + $front_column}]
+place_at $queue_low $queue_x 0 R0 up
+place_at $queue_high [expr {$queue_x + $pair_width}] 0 MY up
+place_at $plane_low $plane_x 0 R0 up
+place_at $plane_high [expr {$plane_x + $pair_width}] 0 MY up
+
+# Ray grid on the east edge, two banks below and two above the point pins,
+# facing west into the triangulation, read pins toward the middle.
+set grid [find_macro fakeram_256x64 {u_tri.gen_grid[0].u_grid.u_ram}]
+set grid_width [expr {[[$grid getMaster] getWidth] / double($dbu)}]
+set grid_height [expr {[[$grid getMaster] getHeight] / double($dbu)}]
+set grid_x [expr {$core_width - $grid_width}]
+lassign [place_at $grid $grid_x 0 MX up] bottom top
+place_at [find_macro fakeram_256x64 {u_tri.gen_grid[1].u_grid.u_ram}] $grid_x $top MX up
+lassign [place_at [find_macro fakeram_256x64 {u_tri.gen_grid[3].u_grid.u_ram}] $grid_x [expr {$core_height - $grid_height}] R0 down] bottom top
+place_at [find_macro fakeram_256x64 {u_tri.gen_grid[2].u_grid.u_ram}] $grid_x [expr {$bottom - $grid_height}] R0 down
+
+# Rows stop a halo short of each macro. Row pieces under 14 um are dropped,
+# because they would get no tap.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_min_width
+
+# Pins
+# Pixels enter on the west edge between the bank rows, points leave on the
+# east edge between the grid banks. The north edge takes AXI4-Lite, clocks,
+# resets and test pins over the ridge column and the band east of it.
+proc edge_span {edge from to} {
+    format "%s:%.3f-%.3f" $edge [expr {$::core_margin + $from}] [expr {$::core_margin + $to}]
+}
+set north_end [expr {$grid_x - $macro_halo}]
+
+# Chains 0 to 14 each take a slice of the clk flops from west to east, so
+# each pair of scan pins stands over its slice. Chain 15 (axil_clk) sits at
+# the west end, next to the AXI4-Lite pins.
+set scan_west [expr {$core_margin + $west_width}]
+set scan_east [expr {$core_margin + $north_end}]
+for {set i 0} {$i < $scan_chains} {incr i} {
+    if {$i < $scan_chains_clk} {
+        set x [expr {$scan_west + ($i + 0.5) * ($scan_east - $scan_west) / $scan_chains_clk}]
+    } else {
+        set x [expr {$scan_west + 1.0}]
+    }
+    place_pin -pin_name "scan_in\[$i\]" -layer $pin_layer_vertical -location [list [expr {$x - 0.24}] $die_height] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$i\]" -layer $pin_layer_vertical -location [list [expr {$x + 0.24}] $die_height] -force_to_die_boundary
+}
+
+# Both clock pins stand together over the middle of the core, so that each
+# tree starts at the centre of its loads and the two can be matched at the
+# registers where the domains meet.
+set clock_x [expr {$core_margin + $core_width / 2}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$clock_x - 0.48}] $die_height] -force_to_die_boundary
+place_pin -pin_name axil_clk -layer $pin_layer_vertical -location [list [expr {$clock_x + 0.48}] $die_height] -force_to_die_boundary
+
+set west_pins [get_ports $pins_west]
+set east_pins [get_ports $pins_east]
+set north_pins [get_ports $pins_north]
+set fixed_pins [get_ports {scan_in* scan_out* clk axil_clk}]
+set band_low [expr {$bank_height + $macro_halo}]
+set band_high [expr {$core_height - $bank_height - $macro_halo}]
+set_io_pin_constraint -pin_names $west_pins -region [edge_span left $band_low $band_high]
+set_io_pin_constraint -pin_names $east_pins -region [edge_span right [expr {2 * $grid_height}] [expr {$core_height - 2 * $grid_height}]]
+set north_other {}
+foreach port $north_pins {
+    if {$port ni $fixed_pins} {
+        lappend north_other $port
+    }
+}
+set_io_pin_constraint -pin_names $north_other -region [edge_span top $west_width [expr {$west_width + $ridge_column + 2 * $pair_width}]]
+set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins]}]
+if {$placed != [llength [get_ports *]]} {
+    error "pin sides name $placed of [llength [get_ports *]] ports"
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage 1_floorplan

@@ -1,0 +1,66 @@
+# Ericeira-TCE layout settings, read by every stage and by check_floorplan.py
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_2048x39}
+set lib_dir $platform_dir/lib/NLDM
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set threads 4
+
+# floorplan
+set utilization 0.53
+set utilization_tolerance 0.02
+set aspect 1.333333
+set core_margin 2.16
+set macro_halo 2.16
+set channel_min_width 14.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {s_pix_*}
+set pins_east {m_pt_*}
+set pins_north {s_axil_* clk axil_clk rst_n axil_rst_n scan_en test_mode scan_in* scan_out*}
+
+# reserved M7 tracks, in nm from the die origin
+set reserved_layer M7
+set reserved_offset_nm 16
+set reserved_pitch_nm 64
+set reserved_every 3
+set reserved_width_nm 32
+
+# routing layers, M1 holding only the cells' own pins and rails
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_strap_layers {M8 M9}
+set supply_pin_layer M9
+
+# power grid
+set m7_strap_width 0.032
+set m7_strap_period 15
+set m8_strap_width 0.6
+set m8_strap_pitch 10.8
+set m9_strap_width 1.6
+set m9_strap_pitch 21.6
+
+# scan
+set scan_chains 16
+set scan_chains_clk 15
+set scan_chains_axil_clk 1
+set scan_flop_from {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
+set scan_flop_to {SDFHx\1_ASAP7_75t_\2}
+set plain_flops {^DFFASRHQNx1_ASAP7_75t_(R|L|SL)$}
+
+# Synchronizer stages are the one-bit-per-stage registers named stage in
+# the synchronizer wrappers. A delay line with registers of that name would
+# only be kept off the end of a chain.
+set synchronizer_stages {[./]stage(_reg)?\\?\[[0-9]+\\?\]([$]|$)}
+
+# placement
+set place_density 0.60
