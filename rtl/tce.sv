@@ -56,14 +56,12 @@ module tce
   tce_reset_sync u_core_reset (
     .clk           (clk),
     .reset_n_async (rst_n),
-    .test_mode     (test_mode),
     .reset_n       (core_reset_n)
   );
 
   tce_reset_sync u_axil_reset (
     .clk           (axil_clk),
     .reset_n_async (axil_rst_n),
-    .test_mode     (test_mode),
     .reset_n       (axil_reset_n)
   );
 
@@ -333,7 +331,8 @@ module tce
   assign s_axil_arready = axil_arready & axil_reset_n;
   assign s_axil_rvalid = axil_rvalid & axil_reset_n;
 
-  // scan chains are stitched after placement
+  // Scan chains are stitched after placement, and the clock gates' test
+  // enables are tied to scan_en or test_mode there.
   assign scan_out = '0;
 
 endmodule

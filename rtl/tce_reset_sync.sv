@@ -1,9 +1,10 @@
 // Reset synchronizer: asserts at once, releases on the second clock edge.
-// In test mode the pin drives the reset directly, so scan controls it.
+// There is no test bypass: the tester holds the reset pins high while
+// shifting, so the synchronized reset stays released, and the raw pin
+// reaches nothing but these two flops.
 module tce_reset_sync (
   input  logic clk,
   input  logic reset_n_async,
-  input  logic test_mode,
   output logic reset_n
 );
 
@@ -17,6 +18,6 @@ module tce_reset_sync (
     end
   end
 
-  assign reset_n = test_mode ? reset_n_async : stage[1];
+  assign reset_n = stage[1];
 
 endmodule

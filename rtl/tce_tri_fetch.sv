@@ -149,15 +149,17 @@ module tce_tri_fetch (
   end
 
   // table handshake
+  // A write is done on the edge that loads the macro's write enable, so a
+  // core reset can't land between the write and its acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_step1 <= 1'b0;
       table_step2 <= 1'b0;
       tbl_done <= 1'b0;
     end else begin
-      table_step1 <= tbl_request;
+      table_step1 <= tbl_request & ~tbl_write;
       table_step2 <= table_step1;
-      tbl_done <= table_step2;
+      tbl_done <= tbl_request & tbl_write | table_step2;
     end
   end
 
