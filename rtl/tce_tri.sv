@@ -1,6 +1,7 @@
 // Triangulation pipeline from the peak queue to the point stream.
 // Entries go through 31 stages, one per cycle, all moving together on one
-// registered advance that the output buffer sets a cycle ahead. Stage 0 splits
+// registered advance, set a cycle ahead while the output buffer has room and
+// a new entry comes in. Stage 0 splits
 // pairs, 1 to 5 form the row, cell and fractions and read the grid, 6 to 11
 // interpolate the ray while the plane is read, 12 to 16 take the dot product,
 // 17 to 24 the reciprocal, and 25 to 30 scale and clamp the point.
@@ -44,8 +45,21 @@ module tce_tri
     logic [18:0] position;
   } tag_t;
 
+  localparam int STARVE_LIMIT = 24;
+
   logic                   advance;
   logic                   advance_next;
+  logic                   room_next;
+  logic                   feed_next;
+  logic                   occupied;
+  logic [4:0]             starve;
+  logic                   starved;
+  logic                   newest_last;
+  logic                   newest_last_next;
+  logic                   entry_taken;
+  logic                   entry_taken_last;
+  logic                   output_moving;
+  logic                   flushing;
   logic [LAST_STAGE:1]    valid;
 
   logic [18:0]            entry_position;
@@ -105,6 +119,46 @@ module tce_tri
 
   assign idle = ~(entry_busy | entry_valid | (valid != '0) | output_busy);
 
+  // The pipeline advances only when a new entry comes in, so no hole enters
+  // it while the queue keeps up. A hole frozen inside by a stall at the
+  // output would cost a cycle without a point after the release. Entries
+  // left inside are flushed at once after a frame's last entry, or after
+  // STARVE_LIMIT cycles without input, but only while the output moves, so
+  // that a held output never freezes the holes of a flush.
+  assign occupied = entry_valid | (valid != '0) | entry_taken;
+  assign starved = (starve == 5'(STARVE_LIMIT));
+  assign newest_last_next = entry_taken ? entry_taken_last : newest_last;
+  assign flushing = occupied & output_moving & (newest_last_next | starved);
+  assign advance_next = room_next & (feed_next | flushing);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve <= 5'd0;
+    end else if (feed_next | ~occupied) begin
+      starve <= 5'd0;
+    end else if (!starved) begin
+      starve <= starve + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_last <= 1'b0;
+      output_moving <= 1'b0;
+    end else begin
+      newest_last <= newest_last_next;
+      output_moving <= m_tready | ~m_tvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
   // stage 0
   tce_tri_entry u_entry (
     .clk         (clk),
@@ -120,6 +174,9 @@ module tce_tri
     .no_point    (entry_no_point),
     .parity      (entry_parity),
     .entry_valid (entry_valid),
+    .present_next (feed_next),
+    .taken       (entry_taken),
+    .taken_last  (entry_taken_last),
     .busy        (entry_busy)
   );
 
@@ -314,7 +371,7 @@ module tce_tri
     .write_data   (point),
     .write_last   (tag30.last | tag30.no_point),
     .advance      (advance),
-    .advance_next (advance_next),
+    .room_next    (room_next),
     .busy         (output_busy),
     .m_tdata      (m_tdata),
     .m_tvalid     (m_tvalid),

@@ -23,6 +23,9 @@ module tce_tri_entry
   output logic                  no_point,
   output logic                  parity,
   output logic                  entry_valid,
+  output logic                  present_next,
+  output logic                  taken,
+  output logic                  taken_last,
   output logic                  busy
 );
 
@@ -116,6 +119,13 @@ module tce_tri_entry
       entry_valid <= emit;
     end
   end
+
+  // entry going into stage 0 this cycle
+  assign taken = advance & emit;
+  assign taken_last = take_second ? second.last : first.last;
+
+  // a pair still holds an entry for the next cycle
+  assign present_next = (count + {1'b0, push} - {1'b0, pop}) != 2'd0;
 
   assign busy = present;
 

@@ -1,8 +1,8 @@
-// Output buffer of the point stream and the pipeline's advance enable.
-// The port registers are loaded from a three-entry buffer. The advance for the
-// next cycle is registered, and is set only while the buffer has room for the
-// point that this cycle may write and the one after it, counting no drain, so
-// the raw m_tready reaches only the port registers and the buffer's read side.
+// Output buffer of the point stream.
+// The port registers are loaded from a three-entry buffer. The pipeline may
+// advance in the next cycle only while the buffer has room for the point that
+// this cycle may write and the one after it, counting no drain, so the raw
+// m_tready reaches only the port registers and the buffer's read side.
 module tce_tri_output (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,8 +11,8 @@ module tce_tri_output (
   input  logic [127:0] write_data,
   input  logic         write_last,
 
-  output logic         advance,
-  output logic         advance_next,
+  input  logic         advance,
+  output logic         room_next,
   output logic         busy,
 
   output logic [127:0] m_tdata,
@@ -84,16 +84,8 @@ module tce_tri_output (
     end
   end
 
-  // advance one cycle ahead
-  assign advance_next = ({1'b0, count} + {2'd0, stored}) < 3'(DEPTH);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance <= 1'b0;
-    end else begin
-      advance <= advance_next;
-    end
-  end
+  // room one cycle ahead
+  assign room_next = ({1'b0, count} + {2'd0, stored}) < 3'(DEPTH);
 
   assign busy = present | m_tvalid;
 
