@@ -16,7 +16,7 @@ set_clock_uncertainty -hold 28 -from clk -to axil_clk
 set_clock_uncertainty -hold 28 -from axil_clk -to clk
 
 # Case analysis: functional use has scan shift and test mode off, so the
-# scan multiplexers, clock gate test enables and reset bypasses are idle.
+# scan multiplexers and the clock gates' test enables are idle.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

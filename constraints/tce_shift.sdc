@@ -63,9 +63,8 @@ set_input_delay {*}$axil -min 0 $axil_inputs
 set_output_delay {*}$axil -max 3000 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
-# The resets stay asynchronous pins. With test_mode set they pass the
-# synchronizers to every register's reset and to the output gating, and the
-# tester drives them like its other inputs, so they get what a 10 ns cycle
-# leaves after its 3 ns budget, with no hold check against either clock.
+# The resets stay asynchronous pins into their synchronizers, which the
+# tester holds high while shifting. They get what a 10 ns cycle leaves after
+# the tester's 3 ns budget, with no hold check against either clock.
 set_max_delay -ignore_clock_latency 7000 -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -6,9 +6,10 @@ blue-light metrology scanner. It takes the fifteen pattern frames of one
 camera stripe, four pixels per cycle, finds the projected lines in each row
 and turns every line crossing into an x, y, z point, one point per cycle.
 The chip carries two copies, one per 25-megapixel camera. The block is
-built in ASAP7 at 1.06 GHz as one flat level, ``tce``, with about 50,000
-cells and 18 SRAM macros. What is seen at the ports and registers is in
-``interface.rst``; this document covers how the block is built and why.
+built in ASAP7 at 1.06 GHz as one flat level, ``tce``, with about 55,000
+cells after synthesis, 59,000 after placement, and 18 SRAM macros. What is
+seen at the ports and registers is in ``interface.rst``; this document
+covers how the block is built and why.
 
 Data flow
 ---------
@@ -227,3 +228,401 @@ synchronously. There are sixteen chains, fifteen on ``clk`` and one on
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
      - both at 10 ns
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle sized from the first synthesis. The core
+holds the standard cells and the macro footprints at 53% utilisation, and
+``flow/floorplan.tcl`` snaps its width to the 0.054 um site and its height
+to the 0.27 um row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Standard cells
+     - 8,763.6 um2
+     - run synth-first
+   * - Macro footprints
+     - 30,402 um2
+     - the kit's LEF sizes of the 18 macros
+   * - Core area at 53%
+     - 73,897 um2
+     - (8,763.6 + 30,402) / 0.53
+   * - Core
+     - 313.90 x 235.44 um (5,813 sites, 872 rows)
+     - ``flow/floorplan.tcl``
+   * - Margin to the die edge
+     - 2.16 um (8 rows)
+     - ``flow/settings.tcl``
+   * - Die
+     - 318.22 x 239.76 um, 0.0763 mm2
+     - ``flow/floorplan.tcl``
+
+The cell area is written into ``flow/floorplan.tcl``, so a later netlist
+shows up as a change of utilisation, not of outline. The 55,152-cell netlist
+starts at 53.1% and reaches 55.0% after placement
+(``flow/check_floorplan.py``), inside the tolerance of 2 points.
+
+Every macro stands upright on a core edge with its pins toward the logic.
+The kit's macros have all their pins on the west edge in R0, on M4, with the
+read data in the lower part and the write data, address and controls above
+it. MX and R180 turn that order upside down, and MY and R180 move the pins
+to the east edge. A FinFET process has one fin direction, so only R0, R180,
+MX and MY are used. The plan's first placement turned the four 2048x39
+macros by 90 degrees, and that was withdrawn (review item R2-2). Positions
+are in um from the core's south-west corner, as ``flow/floorplan.tcl``
+placed them after moving each macro by less than 48 nm to put its pins on M4
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - State banks 0, 2, 4
+     - 0, 37.64, 75.28
+     - 0.02
+     - R180
+     - east
+   * - State banks 1, 3
+     - 20.92, 58.56
+     - 0.02
+     - MX
+     - west
+   * - State banks 5, 7, 9
+     - 0, 37.64, 75.28
+     - 151.44
+     - MY
+     - east
+   * - State banks 6, 8
+     - 20.92, 58.56
+     - 151.44
+     - R0
+     - west
+   * - Peak queue, low and high half
+     - 120.00, 140.33
+     - 0
+     - R0, MY
+     - west, east
+   * - Plane table, low and high half
+     - 190.66, 210.99
+     - 0
+     - R0, MY
+     - west, east
+   * - Ray grid banks 0, 1
+     - 297.18
+     - 0.02, 42.02
+     - MX
+     - west
+   * - Ray grid banks 2, 3
+     - 297.18
+     - 151.44, 193.44
+     - R0
+     - west
+
+The ten state banks fill the west 92 um in two rows. Banks 0 and 1, and 2
+and 3, face each other across a 4.2 um pin channel, and bank 4 faces east
+into the ridge column. In both rows the read pins face the band between the
+rows, where the accumulate hub sits, because the return bus is the tight
+path there. The four tall macros stand on the south edge, because at
+166.6 um upright a pair on the north edge would leave no room for the
+AXI4-Lite, clock and scan pins. The ridge column (x = 92 to 120, 28 um)
+holds the ridge detectors and the queue's write staging beside the queue's
+west pins. The front column (x = 160.7 to 190.7, 30 um) between the queue's
+east pins and the plane table's west pins carries the queue read, the grid
+address and the plane fetch, and the plane table's east pins face the dot
+product. The four grid banks stand on the east edge, two below and two above
+the point pins, facing west into the triangulation with their read pins
+toward the middle.
+
+Rows stop 2.16 um short of every macro, and row pieces shorter than 14 um
+are dropped because they would get no well tap. The four 4.2 um channels
+between facing banks therefore hold no cells, only the banks' pin wiring.
+``flow/check_floorplan.py`` counts ten channels under 14 um, the other six
+being the 24 nm strips that the M4 snap leaves under the south banks and
+grid bank 0.
+
+Pixels enter on the west edge between the bank rows, points leave on the
+east edge between the grid banks, and AXI4-Lite, the clocks, the resets and
+the scan pins are on the north edge. Above the four tall macros a band of
+68.8 um runs from the ridge column to the grid banks. It carries the point
+path from the queue's read side to the triangulation, which fills the band
+and the area east of the plane table, and the AXI4-Lite logic sits in it
+under the north pins. Where the halves of a 78-bit word cross their partner
+macro they use M5 to M7, because the macros obstruct only M1 to M4. The pin
+sides and positions are given in the integration notes.
+
+M7 runs vertically at a 64 nm pitch from x = 16 nm, and the chip owns every
+third track, at x = 16 + 192k nm from the die's west edge.
+``flow/reserve_tracks.tcl`` blocks each of them with its own 32 nm footprint
+over the full die height, 1,658 tracks on this die. Our tracks are the two
+between, at 80 + 192k and 144 + 192k nm, 32 nm from each reserved wire,
+which is the minimum spacing. Every M7 shape of ours, the power grid's
+straps and via landings included, is a 32 nm wire on one of our tracks,
+because a wider shape needs 72 nm of spacing and would reach a reserved
+track. The blockages are made after the power grid, since the grid generator
+drops a via landing that stands at exactly the minimum spacing from a
+blockage (run pdn-reserved-m7). ``flow/check_floorplan.py`` holds the rule
+in CI and finds 79,496 M7 shapes of ours on the current placement, none off
+our tracks. It was seen to fail on a copy with one wire on the reserved
+track at x = 208 nm (``make check-floorplan-test``).
+
+Power grid
+----------
+
+The cells' rails are M1 and M2 followpins. The grid reaches them from M8
+through minimum-width M7 straps on our own tracks, VSS on the first and VDD
+on the second of each 192 nm period, one pair every 15 periods, so the grid
+takes 2 of our 30 M7 tracks in each 2.88 um. Via stacks run from M2 to M7 at
+every rail crossing and from the macros' M4 supply bars up to M7. The M7
+straps continue to the north and south die edges, so that no line end of
+ours stands beside a reserved wire inside the block. ``flow/pdn.tcl`` builds
+the grid from these figures in ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (one rail a row)
+     - cell rails
+   * - M7
+     - vertical
+     - 0.032 um
+     - 2.88 um, VDD 64 nm from VSS
+     - drops to the rails and the macros' bars
+   * - M8
+     - horizontal
+     - 0.6 um
+     - 10.8 um, VDD 5.4 um from VSS
+     - feeds the M7 straps, keeping each run of 32 nm wire short
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um, VDD 10.8 um from VSS
+     - supply pins, over the full die height
+
+The M8 to M9 vias use a cut pitch of 114 nm, because the generator's default
+array breaks the kit's cut spacing. ``check_power_grid`` passes on both nets
+(run pdn-reserved-m7).
+
+Static IR drop is limited to 3% of the supply on each rail, 18.9 mV at the
+slow corner's 0.63 V. Drops add through the hierarchy, so the limit has to
+be shared with the chip. We take the locked 3% as the block's own share,
+from its M9 pins to its cells, and the chip holds a budget of its own for
+the drop from its bumps to our pins. For the IR run each active macro counts
+at the specification's power, 2.5 mW for each 256-word macro and 3.5 mW for
+each 2048x39. The ten state banks and four grid banks give 35 mW and the
+four 2048x39 macros 14 mW, 49 mW in all or 78 mA at 0.63 V. These powers are
+estimates, like every figure that rests on the macros' typical-only views.
+The standard cells' power comes from the workload run's activity. The IR run
+is pending. ``signoff/tce.toml`` names no feed points, so until the chip
+gives its own, the run feeds each net along all of its M9 pins, which is the
+best case.
+
+Timing budget
+-------------
+
+Every path is closed at the slow corner (SS, 0.63 V, 100 C), and hold also
+at the fast corner (FF). The figures below are those of
+``constraints/tce_func.sdc`` and ``constraints/tce_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk`` period
+     - 943 ps
+   * - ``axil_clk`` period
+     - 1,886 ps
+   * - Uncertainty within a clock
+     - 28 ps setup, 8 ps hold
+   * - Uncertainty between ``clk`` and ``axil_clk``
+     - 48 ps setup, 28 ps hold, both directions
+   * - Cells and nets
+     - derated 0.95 early and 1.05 late (5% OCV)
+   * - SRAM macros
+     - derated 0.90 early and 1.10 late
+   * - Scan shift
+     - both clocks at 10 ns, 3.0 ns tester budget
+
+The chip may deliver ``clk`` and ``axil_clk`` up to 20 ps apart at our pins
+in either direction, and the SDC adds those 20 ps to the uncertainty of
+every transfer between the clocks. The macros get 10% because the kit has
+only a typical view of them.
+
+The port budgets give the chip's share of each cycle, on inputs and outputs
+alike. They count from the mean clock arrival at the block's registers, so
+the tree's insertion delay belongs to neither share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period (ps)
+     - Chip's share (ps)
+     - Left inside after setup uncertainty (ps)
+   * - Pixel stream (``s_pix_*``)
+     - 943
+     - 470
+     - 445
+   * - Point stream (``m_pt_*``)
+     - 943
+     - 425
+     - 490
+   * - AXI4-Lite (``s_axil_*``)
+     - 1,886
+     - 755
+     - 1,103
+   * - Scan shift, every port
+     - 10,000
+     - 3,000
+     - 6,972
+
+A drive-1 scan flop at SS takes about 42 ps of setup and 105 ps from clock
+to output (placed timing report of run place-second-netlist), so a pixel
+input has about 400 ps for its wire to the first register and the pixel
+``tready`` about 340 ps from its register to the pin. The stream ports are
+registered at the pins, ``tready`` included, so these paths are short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipeline
+     - Depth
+     - Stations
+   * - Accumulate, read to write-back
+     - 5 cycles, bound 8
+     - issue, macro inputs, read capture, return, write issue, macro
+       inputs
+   * - Ridge, line word to the queue's write station
+     - 11 cycles
+     - window, 8 detector stages (the peak test and seven of the
+       division), beat, write station
+   * - Triangulation, queue entry to the output buffer
+     - 31 stages (0 to 30)
+     - split 0, cell and grid read 1 to 5, ray 6 to 11 with the plane read,
+       dot product 12 to 16, reciprocal 17 to 24, scale 25 to 30
+
+The accumulate depth leaves three cycles of the bound of eight for extra bus
+stations, which no bank bus needs on the current placement (see the bus
+plan). The ridge and triangulation depths have no bound of their own, and
+the triangulation's only shows as latency at the point stream.
+
+.. list-table:: Placed timing at SS, ideal clocks (runs table)
+   :header-rows: 1
+
+   * - Run
+     - Synthesized cells
+     - Placed cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - place-first-norepair
+     - 54,737
+     - 59,169
+     - -58.9
+     - -343.8
+     - -5.0
+   * - place-first
+     - 54,737
+     - 58,607
+     - +26.1
+     - 0
+     - -4.7
+   * - place-second-netlist
+     - 54,941
+     - 59,059
+     - +18.9
+     - 0
+     - -5.5
+
+In the last run the worst setup path is inside the ray interpolation's
+multiplier (``u_tri.u_ray``), at 2% of the period, and the worst path of
+``axil_clk`` has +418.3 ps. The hold figure is by ideal clocks, on the
+AXI4-Lite write data inputs, and is left to the hold repair after the clock
+tree. No port path is among the 20 worst paths of either clock.
+
+Sign-off
+--------
+
+``signoff/tce.toml`` includes the locked limits,
+``signoff/tce.limits.toml``, and adds what follows from the implementation.
+The locked part holds the kit, a ceiling of 100,000 cells (twice the
+estimate), the clocks with their periods and uncertainties in ``func`` and
+``shift``, the port budgets with a BUFx4 driver and a 4 fF load, the IR
+limit of 3% with the macro powers at SS, the top routing layer M7 with
+supplies up to M9, and the two throughput goals (4.0 pixels and 1.0 points a
+cycle). ``signoff/tce.toml`` adds the design description, the two clocks as
+related, the synthesized netlist and the final DEF and GDS, the two modes
+with their SDC files, drivers for the clock, reset and scan inputs, our own
+SRAM models, the scan ports as inserted during layout, and the reset pins as
+a reset crossing. The outline is not among the limits yet. It joins them at
+RTL freeze as a goal on the die area, 76,297 um2.
+
+The project's own scripts measure what the command does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Figure now
+     - State
+   * - Utilisation 53%, within 2 points
+     - ``flow/check_floorplan.py``, CI
+     - 53.1% at start, 55.0% placed
+     - passes on the placement
+   * - Orientation, halos, channels, pin sides, routing layers
+     - ``flow/check_floorplan.py`` and ``flow/checks.tcl``, CI
+     - R0, R180, MX and MY only, and 68, 131 and 158 pins on the west,
+       east and north edges
+     - passes on the placement
+   * - SLVT at most 32% of cells
+     - ``tools/synth_stats.py`` after synthesis, ``flow/timing.tcl``
+       after placement
+     - 8.6% of the 55,152-cell netlist, 7.9% placed in run
+       place-second-netlist
+     - passes
+   * - No shape on a reserved track
+     - ``flow/check_floorplan.py``, CI
+     - 1,658 tracks blocked, 79,496 shapes of ours on our tracks
+     - passes on the placement, pending on the final layout and the LEF
+   * - Scan chains
+     - ``flow/check_floorplan.py``, CI
+     - 16 chains, 14,165 flops, 97 to 938 a chain
+     - passes on the placement, shift simulation pending
+   * - Clock skew and insertion delay, skew between the domains at the
+       crossing registers, clock-path slew
+     - comes with the clock trees
+     -
+     - pending
+
+The placement figures are those of the 55,152-cell netlist. The rest is
+pending, and nothing has been signed off. The clock trees and routing are
+being built, and no final layout, GDS, extraction or timing at SS and FF
+with parasitics exists yet. The full sign-off run has not been made. The
+early run on the placement failed on the functional SDC's scan ports (run
+place-first), and its false paths on them, which match nothing before the
+chains are stitched, are listed in ``signoff/pending``. IR drop, DRC and LVS
+have not run. The scan shift simulation through every chain, the four-state
+simulation of the reset, the clock figures above and the reserved-track
+check on the final layout and on the LEF are not run. The coupling of our M7
+wires to DRAM buses on the reserved tracks (review item R2-3) needs an
+extraction with wires on every reserved track, and the trial route of a chip
+wire over the LEF abstract needs the abstract. Neither is built yet. Flat
+timing across levels is not needed, because the block has one level.
