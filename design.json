@@ -53,7 +53,8 @@
       "+test=framing",
       "+test=threshold",
       "+test=tables",
-      "+test=queue"
+      "+test=queue",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
