@@ -189,13 +189,21 @@ module tce_axil (
 
   // response, where an ack beats an engine reset seen in the same cycle
   always_ff @(posedge clk) begin
-    if (state == COLLECT && write_complete && (core_in_reset || aborted)) begin
+    if (!rst_n) begin
+      response_error <= 1'b0;
+    end else if (state == COLLECT && write_complete && (core_in_reset || aborted)) begin
       response_error <= 1'b1;
     end else if (state == REQUEST && ack) begin
       response_error <= ack_error;
-      rdata <= ack_data;
     end else if (state == REQUEST && core_in_reset) begin
       response_error <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == REQUEST && ack) begin
+      rdata <= ack_data;
+    end else if (state == REQUEST && core_in_reset) begin
       rdata <= '0;
     end
   end

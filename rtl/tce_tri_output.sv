@@ -72,7 +72,15 @@ module tce_tri_output (
 
   always_ff @(posedge clk) begin
     if (move) begin
-      {m_tlast, m_tdata} <= next_beat;
+      m_tdata <= next_beat[127:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_tlast <= 1'b0;
+    end else if (move) begin
+      m_tlast <= next_beat[128];
     end
   end
 
