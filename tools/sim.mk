@@ -1,0 +1,12 @@
+# Simulator commands for the project's own checks, included by flow/checks.mk
+#
+# $(call simulate,TOP,ARGUMENTS) compiles and runs a bench in four states,
+# and exits 1 on $error or $fatal. ARGUMENTS are source files and +plusargs.
+# simulate_netlist does the same for a gate-level netlist with the kit's
+# cell models, their specify blocks left out.
+
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+
+simulate = poppy sim --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2)
+simulate_netlist = poppy sim -nospecify --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2)
