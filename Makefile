@@ -4,6 +4,7 @@
 # commands that run a layout script (PNR) and draw a picture (PICTURE).
 
 include tools/tools.mk
+include flow/checks.mk
 .DEFAULT_GOAL := place
 
 FLOW ?= build/flow
@@ -13,6 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl
 PYTHON_EXE ?= python3
 
 .PHONY: place timing picture ci-flow flow-checks check-floorplan check-floorplan-test early clean-flow FORCE
+.PHONY: cts route final gds signoff signoff-slack
 
 place: timing
 
@@ -58,6 +60,58 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
 endef
 STAGES := 1_floorplan 2_1_pdn 2_2_reserve 2_3_taps 2_4_scan_swap 3_1_place_global 3_2_scan_stitch 4_place_detail
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
+
+# Clock trees, routing and the final layout, timed at the slow and fast
+# corners. The ECO stage runs on every build, and changes nothing where
+# the routed layout has no violation left.
+FLOW_CORNERS := flow/corners.tcl flow/clock_report.tcl
+script_5_1_cts := flow/cts.tcl
+input_5_1_cts := $(FLOW)/4_place_detail.odb $(FLOW_SDC) $(FLOW_CORNERS)
+script_5_2_route_global := flow/route_global.tcl
+input_5_2_route_global := $(FLOW)/5_1_cts.odb $(FLOW_SDC) $(FLOW_CORNERS)
+script_5_3_route_detail := flow/route_detail.tcl
+input_5_3_route_detail := $(FLOW)/5_2_route_global.odb $(FLOW_SDC) $(FLOW_CORNERS)
+script_5_4_eco := flow/eco.tcl
+input_5_4_eco := $(FLOW)/5_3_route_detail.odb $(FLOW_SDC) $(FLOW_CORNERS)
+script_6_1_fill := flow/fill.tcl
+input_6_1_fill := $(FLOW)/5_4_eco.odb
+script_6_final := flow/final.tcl
+input_6_final := $(FLOW)/6_1_fill.odb $(FLOW_SDC) $(FLOW_CORNERS)
+LATE_STAGES := 5_1_cts 5_2_route_global 5_3_route_detail 5_4_eco 6_1_fill 6_final
+$(foreach name,$(LATE_STAGES),$(eval $(call stage,$(name))))
+
+cts: $(FLOW)/5_1_cts.odb
+route: $(FLOW)/5_4_eco.odb
+final: $(FLOW)/6_final.odb
+
+# GDS: the final DEF with the cells' layouts. The SRAM macros have no
+# layout in the kit and stay empty cells.
+GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+gds: $(FLOW)/6_final.gds
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW)/6_final.def --settings flow/settings.tcl \
+	  --cells $(GDS_CELLS) --out $@ > $(FLOW)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
+	@tail -3 $(FLOW)/logs/6_gds.log
+
+# Sign-off, from a rebuild of everything that the final layout rests on,
+# then the project's own checks that are defined by now. Every one runs,
+# and the target fails if any of them fails.
+SIGNOFF_OUT ?= build/signoff
+PROJECT_CHECKS := check-scan check-xprop check-tracks check-clocks check-slvt
+# Under make -n a recipe line that names $(MAKE) itself is run, and this
+# one would start the sign-off.
+CHECK_MAKE = $(MAKE) --no-print-directory
+signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds
+	@status=0; \
+	signoff run signoff/tce.toml --out $(SIGNOFF_OUT)/tce || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(CHECK_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# setup, hold, slew and the trees on the final layout, in a few minutes
+signoff-slack: $(FLOW)/6_final.gds
+	signoff run signoff/tce.toml --only slack,electrical,clocks --out $(SIGNOFF_OUT)/slack
 
 # timing at the slow corner, ideal clocks
 timing: $(FLOW)/reports/5_timing.summary
@@ -107,3 +161,21 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# reference model self-checks
+.PHONY: model-check cases formal
+model-check:
+	python3 -m unittest discover -s model
+
+# bench cases, regenerated from the model and scene
+cases:
+	python3 model/gen_cases.py
+
+# unbounded proof of the accumulate's write-back and bank properties
+FORMAL ?= build/formal
+formal:
+	@mkdir -p $(FORMAL)
+	@start=$$(date +%s); \
+	sby -f -j 2 --prefix $(FORMAL)/tce_accum formal/tce_accum.sby > $(FORMAL)/tce_accum.log 2>&1; \
+	rc=$$?; grep -h "DONE (" $(FORMAL)/tce_accum_*/logfile.txt | sed 's/^SBY [0-9:]* //'; \
+	echo "formal: rc $$rc, $$(( $$(date +%s) - start )) s"; exit $$rc

@@ -88,8 +88,8 @@ The first twelve come from the first review, the last five from the second.
      - The properties are stated by frame type: black and Gray frames
        write back within eight cycles, the white frame writes without
        reading, and line frames write nothing.
-     - assertions in ``tce_accum``, active in every bench run; a formal
-       proof is not built yet
+     - assertions in ``tce_accum``, active in every bench run, and the
+       unbounded proof ``make formal`` (``formal/tce_accum.sby``)
    * - DR-9
      - A ``tuser`` six beats into a Gray frame that restarts the count
        makes bank 0 read in the cycle when its earlier word is written.
@@ -97,7 +97,8 @@ The first twelve come from the first review, the last five from the second.
      - The engine's own count decides where frames end. A misplaced
        marker only sets a sticky error flag. An assertion checks that no
        bank reads and writes in one cycle.
-     - bench run ``framing`` and the bank assertion in ``tce_accum``
+     - bench run ``framing``, the bank assertion in ``tce_accum`` and
+       ``make formal``
    * - DR-10
      - Both clocks are created on ports with edges at 0, so a crossing
        closed with 5 ps of hold fails when the chip delivers ``axil_clk``

@@ -1,0 +1,174 @@
+# Project checks that sign-off doesn't make, included by the Makefile. Each
+# *-test target shows its check failing on a broken copy of its input.
+
+include tools/sim.mk
+
+FLOW ?= build/flow
+PYTHON_EXE ?= python3
+CHECKS ?= build/checks
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+LAYER_PROPERTIES ?= $(CHECK_PLATFORM)/KLayout/asap7.lyp
+SLVT_MAX_PCT ?= 32
+
+.PHONY: checks check-scan check-xprop check-tracks check-slvt check-clocks
+.PHONY: checks-test check-scan-test check-xprop-test check-tracks-test check-slvt-test check-clocks-test
+
+checks: check-scan check-xprop check-tracks check-slvt check-clocks
+checks-test: check-scan-test check-xprop-test check-tracks-test check-slvt-test check-clocks-test
+
+# The latest layout of a kind from detailed placement on, by stage name
+latest_layout = $(lastword $(sort $(wildcard $(FLOW)/[4-9]_*.$(1))))
+
+# $(call require,FILE,VARIABLE) fails unless FILE exists.
+require = @test -n "$(1)" -a -f "$(1)" || { echo "$(2) names no file: '$(1)'"; exit 1; }
+
+# Scan shift
+# The chains are traced from the netlist itself, and every chain shifts a
+# random pattern that must come out after as many cycles as the chain has
+# flops, inverted once for each QN and inverter on the way.
+SCAN_NETLIST ?= $(call latest_layout,v)
+SCAN_DIR := $(CHECKS)/scan
+SCAN_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+  $(CHECK_PLATFORM)/verilog/stdcell/empty.v $(SCAN_DIR)/cell_flavours.v $(wildcard rtl/sram/*.sv)
+
+$(SCAN_DIR)/cell_flavours.v: tests/scan/cell_flavours.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $< $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(CHECK_PLATFORM)/verilog/stdcell/empty.v -o $@
+
+# $(call scan_trace,NETLIST,PREFIX) writes PREFIX.f and PREFIX.order.
+scan_trace = $(PYTHON_EXE) tests/scan/trace_chains.py $(1) --plusargs $(2).f --order $(2).order
+
+# $(call scan_shift,NETLIST,CHAINS,LOG)
+scan_shift = $(call simulate_netlist,tce_scan_tb,$(SCAN_MODELS) $(1) tb/tce_scan_tb.sv $$(cat $(2))) > $(3) 2>&1
+
+check-scan: $(SCAN_DIR)/cell_flavours.v
+	$(call require,$(SCAN_NETLIST),SCAN_NETLIST)
+	$(call scan_trace,$(SCAN_NETLIST),$(SCAN_DIR)/chains)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/chains.f,$(SCAN_DIR)/shift.log) \
+	  || { grep -v " 0 wrong, 0 early" $(SCAN_DIR)/shift.log | tail -30; exit 1; }
+	@grep -q "^scan shift passed" $(SCAN_DIR)/shift.log || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep "^scan shift passed" $(SCAN_DIR)/shift.log
+
+# The SI of the netlist's first scan flop is moved to its D net. The trace
+# must fail, and so must the shift run of that netlist with the chains of
+# the intact one.
+check-scan-test: $(SCAN_DIR)/cell_flavours.v
+	$(call require,$(SCAN_NETLIST),SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)/test
+	awk '/^ *SDFH/ && !done { flop = 1 } \
+	  flop && match($$0, /\.D\([^)]*\)/) { data = substr($$0, RSTART + 3, RLENGTH - 4) } \
+	  flop && data != "" && sub(/\.SI\([^)]*\)/, ".SI(" data ")") { done = 1 } \
+	  /;/ { flop = 0 } { print }' $(SCAN_NETLIST) > $(SCAN_DIR)/test/broken.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/test/broken.v
+	$(call scan_trace,$(SCAN_NETLIST),$(SCAN_DIR)/test/intact) > /dev/null
+	! $(call scan_trace,$(SCAN_DIR)/test/broken.v,$(SCAN_DIR)/test/broken) > $(SCAN_DIR)/test/trace.log
+	grep "feeds 0 scan inputs" $(SCAN_DIR)/test/trace.log
+	! $(call scan_shift,$(SCAN_DIR)/test/broken.v,$(SCAN_DIR)/test/intact.f,$(SCAN_DIR)/test/shift.log)
+	grep -q "scan shift failed" $(SCAN_DIR)/test/shift.log
+	@grep -E "wrong|failed" $(SCAN_DIR)/test/shift.log | grep -v " 0 wrong" | tail -4
+
+# Four-state reset
+# The RTL runs from power-up with every input known and both resets held
+# for their minimum length, and no control output may be unknown after it.
+XPROP_DIR := $(CHECKS)/xprop
+XPROP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# $(call xprop,RTL,LOG)
+xprop = $(call simulate,tce_xprop_tb,$(1) $(wildcard rtl/sram/*.sv) tb/tce_xprop_tb.sv) > $(2) 2>&1
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	$(call xprop,$(XPROP_RTL),$(XPROP_DIR)/xprop.log) || { grep -E "unknown|xprop|rror" $(XPROP_DIR)/xprop.log; exit 1; }
+	@grep -q "^xprop passed" $(XPROP_DIR)/xprop.log || { tail -20 $(XPROP_DIR)/xprop.log; exit 1; }
+	@grep "^xprop passed" $(XPROP_DIR)/xprop.log
+
+# A copy of the AXI4-Lite slave whose bvalid flop lost its reset
+check-xprop-test:
+	@mkdir -p $(XPROP_DIR)/test
+	sed '/if (!rst_n) begin/,/end else begin/{/bvalid <= 1.b0;/d}' rtl/tce_axil.sv > $(XPROP_DIR)/test/tce_axil.sv
+	! cmp -s rtl/tce_axil.sv $(XPROP_DIR)/test/tce_axil.sv
+	! $(call xprop,$(patsubst rtl/tce_axil.sv,$(XPROP_DIR)/test/tce_axil.sv,$(XPROP_RTL)),$(XPROP_DIR)/test/xprop.log)
+	grep "^s_axil_bvalid unknown" $(XPROP_DIR)/test/xprop.log
+
+# Reserved M7 tracks, on a DEF and on a GDS. TRACKS_GDS may be set empty to
+# check the DEF alone before the GDS is built.
+TRACKS_DEF ?= $(call latest_layout,def)
+TRACKS_GDS ?= $(FLOW)/6_final.gds
+TRACKS_DIR := $(CHECKS)/tracks
+check_tracks = $(PYTHON_EXE) flow/check_tracks.py --settings flow/settings.tcl --layer-properties $(LAYER_PROPERTIES)
+
+check-tracks:
+	$(call require,$(TRACKS_DEF),TRACKS_DEF)
+	$(check_tracks) $(TRACKS_DEF)
+ifneq ($(TRACKS_GDS),)
+	$(call require,$(TRACKS_GDS),TRACKS_GDS)
+	$(check_tracks) $(TRACKS_GDS)
+else
+	@echo "check-tracks: no GDS checked, since TRACKS_GDS is empty"
+endif
+
+# A wire on the reserved track at x = 208 nm, in a copy of each layout
+check-tracks-test:
+	$(call require,$(TRACKS_DEF),TRACKS_DEF)
+	@mkdir -p $(TRACKS_DIR)/test
+	sed '/^ *- VDD ( PIN VDD )/a + ROUTED M7 32 + SHAPE STRIPE ( 208 10000 ) ( 208 20000 )' \
+	  $(TRACKS_DEF) > $(TRACKS_DIR)/test/broken.def
+	! $(check_tracks) $(TRACKS_DIR)/test/broken.def > $(TRACKS_DIR)/test/def.log
+	grep "on the reserved track at 0.208 um" $(TRACKS_DIR)/test/def.log
+ifneq ($(TRACKS_GDS),)
+	$(call require,$(TRACKS_GDS),TRACKS_GDS)
+	$(PYTHON_EXE) tests/tracks/add_shape.py $(TRACKS_GDS) $(TRACKS_DIR)/test/broken.gds \
+	  --layer-properties $(LAYER_PROPERTIES) --x-nm 208
+	! $(check_tracks) $(TRACKS_DIR)/test/broken.gds > $(TRACKS_DIR)/test/gds.log
+	grep "on the reserved track at 0.208 um" $(TRACKS_DIR)/test/gds.log
+endif
+
+# SLVT share and utilization
+SLVT_DEF ?= $(call latest_layout,def)
+check_slvt = $(PYTHON_EXE) flow/check_slvt.py --settings flow/settings.tcl --max-slvt-pct $(SLVT_MAX_PCT)
+
+check-slvt:
+	$(call require,$(SLVT_DEF),SLVT_DEF)
+	$(check_slvt) --def $(SLVT_DEF)
+
+# A copy with every RVT cell made SLVT
+check-slvt-test:
+	$(call require,$(SLVT_DEF),SLVT_DEF)
+	@mkdir -p $(CHECKS)/slvt/test
+	sed -E 's/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(SLVT_DEF) > $(CHECKS)/slvt/test/broken.def
+	! $(check_slvt) --def $(CHECKS)/slvt/test/broken.def > $(CHECKS)/slvt/test/slvt.log
+	grep "^FAIL SLVT share" $(CHECKS)/slvt/test/slvt.log
+
+# Clock trees, in each mode, on the latest layout from the tree on, with
+# its extracted parasitics where the stage wrote them
+CLOCK_DB ?= $(lastword $(sort $(wildcard $(FLOW)/[5-9]_*.odb)))
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DB)).spef)
+CLOCK_MODES ?= func shift
+CLOCK_DIR := $(CHECKS)/clocks
+
+# $(call check_clocks,MODE,SDC,PREFIX) writes PREFIX.rpt and PREFIX.log.
+check_clocks = FLOW_DIR=$(FLOW) SDC=$(2) CLOCK_MODE=$(1) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+  CLOCK_REPORT=$(3).rpt $(PNR) flow/check_clocks.tcl > $(3).log 2>&1
+
+check-clocks:
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	$(call require,$(CLOCK_DB),CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  rm -f $(CLOCK_DIR)/$$mode.rpt; \
+	  $(call check_clocks,$$mode,constraints/tce_$$mode.sdc,$(CLOCK_DIR)/$$mode) || status=1; \
+	  if [ -f $(CLOCK_DIR)/$$mode.rpt ]; then cat $(CLOCK_DIR)/$$mode.rpt; else tail -20 $(CLOCK_DIR)/$$mode.log; fi; \
+	  echo; \
+	done; \
+	exit $$status
+
+# The functional SDC with a clock path slew limit that no tree meets
+check-clocks-test:
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	$(call require,$(CLOCK_DB),CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)/test
+	cp constraints/tce_func.sdc $(CLOCK_DIR)/test/tight.sdc
+	echo "set_max_transition -clock_path 20 [all_clocks]" >> $(CLOCK_DIR)/test/tight.sdc
+	! $(call check_clocks,func,$(CLOCK_DIR)/test/tight.sdc,$(CLOCK_DIR)/test/tight)
+	grep -E "^FAIL (ss|ff): slew .* over 20.0 ps" $(CLOCK_DIR)/test/tight.rpt | head -3
