@@ -72,7 +72,21 @@ set_output_delay {*}$axil -min 0 $axil_outputs
 set_max_delay -ignore_clock_latency 1886 -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
-# The scan ports carry data only while the chains shift. In functional use
-# scan_in is held by the tester and nothing samples scan_out.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# scan ports
+# The chains carry no functional data, but the last flop of each chain still
+# drives its scan_out. Chains 0 to 14 are on clk and chain 15 on axil_clk, and
+# each port gets the pixel stream's budget against the clock of its chain.
+set scan_core_inputs {}
+set scan_core_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 470 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 470 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+set_input_delay {*}$axil -max 470 [get_ports {scan_in[15]}]
+set_input_delay {*}$axil -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$axil -max 470 [get_ports {scan_out[15]}]
+set_output_delay {*}$axil -min 0 [get_ports {scan_out[15]}]

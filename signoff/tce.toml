@@ -31,10 +31,15 @@ name = "*rst_n"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
+# The scan ports have no functional budget in the specification. The SDC
+# gives them the pixel stream's, against the clock of each chain.
 [[timing.port]]
-name = "scan_in*"
+name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 # Our own models: the kit's OR a write into the old word.
 [[macro]]
