@@ -2,6 +2,7 @@
 """Generate the top-level bench's stimulus and expected points under tests/cases/."""
 
 import argparse
+import math
 import sys
 import time
 from dataclasses import dataclass
@@ -39,6 +40,7 @@ class Case:
     min_contrast: int
     first_row: int
     stream: Stream
+    tables: tuple = None
 
 
 def stripe_rows(first_row, stripe):
@@ -231,6 +233,219 @@ def queue_case():
     return Case("queue", 128, first_row, Stream.of_stripes([pixels]))
 
 
+# geometry
+
+NORMAL_LOW = -(1 << 18)
+NORMAL_HIGH = (1 << 18) - 1
+OFFSET_LIMIT = 1 << 20
+MANTISSA_LOW = 1 << 23
+
+# The wide grid's rays reach |D| of about 1.13 * 2^39 at most, so targets stay below this.
+LARGEST_TARGET = (1 << 39) + (1 << 35)
+
+
+def grid_rays(grid, position, y):
+    """Interpolated rays (n, 3), formed as the triangulation forms them."""
+    cx, fx, cy, fy = tce.grid_cell(position, y)
+    a = grid[tce.GRID_NODES * cy + cx]
+    b = grid[tce.GRID_NODES * cy + cx + 1]
+    e = grid[tce.GRID_NODES * (cy + 1) + cx]
+    f = grid[tce.GRID_NODES * (cy + 1) + cx + 1]
+    u = a + ((fx[:, None] * (b - a)) >> 16)
+    v = e + ((fx[:, None] * (f - e)) >> 16)
+    return u + ((fy[:, None] * (v - u)) >> 16)
+
+
+def stripe_peaks(stream, min_contrast, first_row):
+    """Position, image row and line of every peak of a one-stripe stream, in queue order."""
+    engine = tce.Engine(np.zeros((tce.GRID_NODES ** 2, 3)), np.zeros((tce.PLANES, 4)), min_contrast, first_row)
+    pixels = tce.unpack_pixels(stream.tdata.reshape(tce.FRAMES, tce.ROWS, tce.BEATS_PER_ROW))
+    entries = tce.Entries.concatenate(engine.stripe_entries(pixels, 0))
+    valid = entries.valid == 1
+    y = np.minimum(first_row + entries.row[valid], tce.LAST_ROW)
+    return entries.position[valid], y, entries.line[valid]
+
+
+def edge_mantissas():
+    """Mantissas where the bits that a reciprocal step drops lie within 2^-12 of all zeros or all ones.
+
+    Returns eight groups: low and high edge of e1 >> 14, s1, e2 >> 22 and s2 in turn.
+    """
+    groups = [[] for _ in range(8)]
+    for index in range(64):
+        m = np.arange(MANTISSA_LOW + (index << 17), MANTISSA_LOW + ((index + 1) << 17), dtype=np.int64)
+        s0 = (1 << 22) // (129 + 2 * index)
+        e1 = (1 << 39) - m * s0
+        s1 = (s0 * (e1 >> 14)) >> 15
+        e2 = (1 << 48) - m * s1
+        for step, (value, bits) in enumerate([(e1, 14), (s0 * (e1 >> 14), 15), (e2, 22), (s1 * (e2 >> 22), 25)]):
+            dropped = value & ((1 << bits) - 1)
+            margin = 1 << (bits - 12)
+            groups[2 * step].append(m[dropped < margin])
+            groups[2 * step + 1].append(m[dropped >= (1 << bits) - margin])
+    return [np.concatenate(group) for group in groups]
+
+
+def dot_window(magnitude, sign):
+    """Values of D with this sign whose A gives the same k and m as the magnitude."""
+    magnitude = int(magnitude)
+    k = magnitude.bit_length() - 1
+    low = magnitude
+    high = magnitude
+    if k > 23:
+        low = magnitude >> (k - 23) << (k - 23)
+        high = low + (1 << (k - 23)) - 1
+    return (low, high) if sign > 0 else (-high, -low)
+
+
+def dot_targets(rng, count):
+    """Target windows of D, largest first."""
+    magnitudes = [0, 1, 2, 3, 255, 256, 511, 512, 513, 767, 1023, 1024, 1025, 2047, 2048, 2049, 3071, 4095, 4096]
+    magnitudes = [(value, sign) for value in magnitudes for sign in (1, -1)]
+
+    # every leading-one index, at both ends and three points in between
+    for k in range(9, 40):
+        top = min(1 << (k + 1), LARGEST_TARGET)
+        for sign in (1, -1):
+            for value in (1 << k, top - 1, *rng.integers(1 << k, top, 3)):
+                magnitudes.append((value, sign))
+
+    # both ends of every seed interval, and the rounding edges of each step
+    for index in range(64):
+        for mantissa in (MANTISSA_LOW + (index << 17), MANTISSA_LOW + ((index + 1) << 17) - 1):
+            magnitudes.append((mantissa << rng.integers(0, 15), rng.choice((1, -1))))
+    for group in edge_mantissas():
+        for mantissa in rng.choice(group, 4, replace=False):
+            magnitudes.append((int(mantissa) << rng.integers(0, 15), rng.choice((1, -1))))
+
+    # The rest spreads evenly over the leading-one index, below 512 included.
+    while len(magnitudes) < count:
+        k = int(rng.integers(8, 40))
+        value = int(rng.integers(0, 512)) if k == 8 else int(rng.integers(1 << k, min(1 << (k + 1), LARGEST_TARGET)))
+        magnitudes.append((value, rng.choice((1, -1))))
+
+    windows = [dot_window(value, sign) for value, sign in magnitudes]
+    return sorted(windows, key=lambda window: -max(abs(window[0]), abs(window[1])))
+
+
+def ceil_div(numerator, denominator):
+    return -(-numerator // denominator)
+
+
+def steer_normal(ray, target, rng):
+    """A normal n with n . ray equal to the target.
+
+    The smallest ray component takes a drawn n, and the other two then solve a linear congruence. Their
+    solutions lie on a line, from which a random point is taken where both stay inside the 19-bit field.
+    The target must be a multiple of the components' common factor.
+    """
+    order = np.argsort(-np.abs(ray), kind="stable")
+    big, first, second = (int(ray[index]) for index in order)
+    common = math.gcd(first, big)
+    period = abs(big) // common
+    inverse = pow(first // common, -1, period)
+    slope = first // common if big > 0 else -first // common
+
+    # The other two can make up at most spread, which bounds the smallest component's n.
+    spread = NORMAL_HIGH * (abs(first) + abs(big))
+    low_second, high_second = NORMAL_LOW, NORMAL_HIGH
+    if second:
+        sign = 1 if second > 0 else -1
+        low_second = max(low_second, ceil_div(sign * target - spread, abs(second)))
+        high_second = min(high_second, (sign * target + spread) // abs(second))
+
+    # The two larger components give only multiples of their common factor, which fixes n of the
+    # smallest modulo a step.
+    factor = math.gcd(second, common)
+    step = common // factor
+    start = target // factor * pow(second // factor, -1, step) % step
+    low_index = ceil_div(low_second - start, step)
+    high_index = (high_second - start) // step
+
+    for _ in range(256):
+        n_second = start + step * int(rng.integers(low_index, high_index + 1))
+        remainder = target - n_second * second
+
+        # n_first = base + t period and n_big = big_base - t slope
+        base = remainder // common * inverse % period
+        big_base = (remainder - base * first) // big
+        t_low = ceil_div(NORMAL_LOW - base, period)
+        t_high = (NORMAL_HIGH - base) // period
+        if slope > 0:
+            t_low = max(t_low, ceil_div(big_base - NORMAL_HIGH, slope))
+            t_high = min(t_high, (big_base - NORMAL_LOW) // slope)
+        elif slope < 0:
+            t_low = max(t_low, ceil_div(NORMAL_LOW - big_base, -slope))
+            t_high = min(t_high, (NORMAL_HIGH - big_base) // -slope)
+        elif not NORMAL_LOW <= big_base <= NORMAL_HIGH:
+            continue
+        if t_low > t_high:
+            continue
+
+        t = int(rng.integers(t_low, t_high + 1))
+        normal = np.zeros(3, dtype=np.int64)
+        normal[order] = [big_base - t * slope, base + t * period, n_second]
+        assert int(normal @ ray) == target
+        return normal
+    raise ValueError(f"no normal gives n . {ray.tolist()} = {target}")
+
+
+def plane_offset(dot, ray, rng):
+    """An offset w that puts the largest coordinate somewhere from 2^4 to 2^33 micrometres, so some clamp."""
+    if rng.random() < 0.02:
+        return 0
+    size = 2.0 ** rng.uniform(4, 33) * max(abs(dot), 512) / (float(np.abs(ray).max()) * scene.NORMAL_SCALE)
+    return int(np.clip(np.rint(size), 1, OFFSET_LIMIT - 1)) * int(rng.choice((1, -1)))
+
+
+def steered_planes(grid, position, y, line, rng):
+    """Plane table in which every line's first point meets its own target value of D."""
+    planes = np.concatenate([rng.integers(NORMAL_LOW, NORMAL_HIGH + 1, (tce.PLANES, 3)),
+                             rng.integers(-OFFSET_LIMIT, OFFSET_LIMIT, (tce.PLANES, 1))], axis=1)
+    lines, first = np.unique(line, return_index=True)
+    rays = grid_rays(grid, position[first], y[first])
+
+    # The rays that reach furthest take the largest targets, and the two furthest the extreme normals.
+    order = list(np.argsort(-np.abs(rays).sum(axis=1), kind="stable"))
+    chosen = {}
+    for toward in (1, -1):
+        index = order.pop(0)
+        chosen[index] = np.where(toward * rays[index] >= 0, NORMAL_HIGH, NORMAL_LOW)
+
+    # A ray whose components share a factor gives only multiples of it, so a narrow window may skip a ray.
+    factors = np.gcd.reduce(rays, axis=1)
+    for low, high in dot_targets(rng, len(order)):
+        for index in order:
+            first_multiple = ceil_div(low, int(factors[index]))
+            last_multiple = high // int(factors[index])
+            if first_multiple <= last_multiple:
+                break
+        else:
+            raise ValueError(f"no ray gives a value of D in [{low}, {high}]")
+        order.remove(index)
+        target = int(factors[index]) * int(rng.integers(first_multiple, last_multiple + 1))
+        chosen[index] = steer_normal(rays[index], target, rng)
+
+    for index, normal in chosen.items():
+        dot = int(normal @ rays[index])
+        planes[lines[index]] = [*normal, plane_offset(dot, rays[index], rng)]
+    return planes
+
+
+def geometry_case():
+    first_row = 1000
+    min_contrast = 256
+    rng = np.random.default_rng(18)
+    pixels, _ = scene.render_stripe(scene.TiltedPlane(), first_row, rng=rng)
+    stream = Stream.of_stripes([pixels])
+
+    # A fisheye grid and planes steered by the generator spread D over its whole range.
+    grid = scene.wide_grid_table()
+    position, y, line = stripe_peaks(stream, min_contrast, first_row)
+    planes = steered_planes(grid, position, y, line, rng)
+    return Case("geometry", min_contrast, first_row, stream, (grid, planes))
+
+
 CASES = {
     "workload": workload_case,
     "dense": dense_case,
@@ -239,6 +454,11 @@ CASES = {
     "framing": framing_case,
     "threshold": threshold_case,
     "queue": queue_case,
+}
+
+# These write their own ray grid and plane table beside their stream.
+OWN_TABLE_CASES = {
+    "geometry": geometry_case,
 }
 
 
@@ -255,6 +475,24 @@ def check_queue_case(case, engine):
     assert before % 2 == 1, f"{before} peaks before the last word"
 
 
+def check_geometry_case(case):
+    grid, planes = case.tables
+    position, y, line = stripe_peaks(case.stream, case.min_contrast, case.first_row)
+    dot = (planes[line, :3] * grid_rays(grid, position, y)).sum(axis=1)
+    magnitude = np.abs(dot)
+    k = tce.leading_one(np.maximum(magnitude, 512))
+    for sign in (1, -1):
+        side = np.sign(dot) == sign
+        assert np.any(side & (magnitude > 0) & (magnitude < 512)), "no D below 512"
+        assert set(k[side].tolist()) == set(range(9, 40)), f"leading-one indices {sorted(set(k[side].tolist()))}"
+    assert np.any(dot == 0), "no D of zero"
+
+    big = magnitude >= 1 << 23
+    mantissas = set((magnitude[big] >> (k[big] - 23)).tolist())
+    assert len(mantissas) > 4000, f"{len(mantissas)} mantissas"
+    assert {int(m) >> 17 & 63 for m in mantissas} == set(range(64)), "a seed interval is missing"
+
+
 def check_case(case, engine, points):
     frames = len(engine.frame_stats)
     assert len(case.stream.tdata) == tce.STRIPE_BEATS * engine.stripes
@@ -265,6 +503,8 @@ def check_case(case, engine, points):
         assert not engine.frame_error
     if case.name == "queue":
         check_queue_case(case, engine)
+    if case.name == "geometry":
+        check_geometry_case(case)
 
 
 # files
@@ -273,8 +513,7 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER, *lines]) + "\n")
 
 
-def write_tables(out, grid, planes):
-    folder = out / "tables"
+def write_tables(folder, grid, planes):
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "grid.hex", [f"{tce.grid_word(*node):016x}" for node in grid])
     write_lines(folder / "plane.hex", [f"{tce.plane_word(*plane):020x}" for plane in planes])
@@ -289,6 +528,8 @@ def write_case(out, case, engine, points):
     write_lines(folder / "points.hex", [f"{last:x}{word:032x}" for last, word in zip(points.tlast.tolist(), points.words())])
     params = [case.min_contrast, case.first_row, len(stream.tdata), len(points), int(engine.frame_error), engine.stripes]
     write_lines(folder / "params.hex", [f"{value:x}" for value in params])
+    if case.tables is not None:
+        write_tables(folder, *case.tables)
 
 
 def main():
@@ -296,18 +537,19 @@ def main():
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT)
     parser.add_argument("cases", nargs="*", metavar="case", help="cases to write, all by default")
     args = parser.parse_args()
-    unknown = sorted(set(args.cases) - set(CASES))
+    cases = CASES | OWN_TABLE_CASES
+    unknown = sorted(set(args.cases) - set(cases))
     if unknown:
-        parser.error(f"unknown case {', '.join(unknown)}, choose from {', '.join(CASES)}")
+        parser.error(f"unknown case {', '.join(unknown)}, choose from {', '.join(cases)}")
 
     start = time.perf_counter()
-    grid = scene.grid_table()
-    planes = scene.plane_table()
-    write_tables(args.out, grid, planes)
+    shared = (scene.grid_table(), scene.plane_table())
+    write_tables(args.out / "tables", *shared)
 
     print(f"{'case':10} {'beats':>8} {'stripes':>7} {'points':>7} {'error':>5} {'max pairs':>9}  peaks per line frame")
-    for name in args.cases or CASES:
-        case = CASES[name]()
+    for name in args.cases or cases:
+        case = cases[name]()
+        grid, planes = case.tables or shared
         engine = tce.Engine(grid, planes, case.min_contrast, case.first_row)
         points = engine.run(case.stream.tdata, case.stream.tlast, case.stream.tuser)
         check_case(case, engine, points)

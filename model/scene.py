@@ -11,6 +11,7 @@ FOCAL = 6000.0
 CENTRE = 2560.0
 RAY_SCALE = 1 << 18
 NORMAL_SCALE = 1 << 17
+WIDE_RAY_LIMIT = (1 << 20) - 1
 
 # projector
 BASELINE = 100_000.0
@@ -89,6 +90,15 @@ def grid_table():
             direction = np.array([(x - CENTRE) / FOCAL, (y - CENTRE) / FOCAL, 1.0])
             nodes[tce.GRID_NODES * j + i] = np.rint(direction * RAY_SCALE).astype(np.int64)
     return nodes
+
+
+def wide_grid_table():
+    """Ray grid (784, 3) of a fisheye lens, with dx and dy reaching both ends of their fields at the edges."""
+    half = tce.GRID_STEP * (tce.GRID_NODES - 1) / 2
+    steps = (tce.GRID_STEP * np.arange(tce.GRID_NODES) - half) / half
+    v, u = np.meshgrid(steps, steps, indexing="ij")
+    directions = np.stack([u, v, 1.0 - (u * u + v * v) / 4], axis=-1).reshape(-1, 3)
+    return np.rint(directions * WIDE_RAY_LIMIT).astype(np.int64)
 
 
 def plane_table():

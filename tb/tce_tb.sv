@@ -345,6 +345,7 @@ module tce_tb;
   // case files
   task automatic load_case(input string name);
     string folder = {cases, "/", name};
+    string tables = name == "geometry" ? folder : {cases, "/tables"};
     step($sformatf("load case %s", folder));
     for (int i = 0; i < 6; i++)
       params[i] = 32'hFFFF_FFFF;
@@ -368,10 +369,10 @@ module tce_tb;
       grid[n] = '1;
     for (int l = 0; l < PLANE_WORDS; l++)
       plane[l] = '1;
-    $readmemh({cases, "/tables/grid.hex"}, grid);
-    $readmemh({cases, "/tables/plane.hex"}, plane);
+    $readmemh({tables, "/grid.hex"}, grid);
+    $readmemh({tables, "/plane.hex"}, plane);
     if (grid[GRID_WORDS - 1] === '1 || plane[PLANE_WORDS - 1] === '1)
-      error("tables/grid.hex or tables/plane.hex is missing or short");
+      error($sformatf("%s/grid.hex or %s/plane.hex is missing or short", tables, tables));
   endtask
 
   // resets
@@ -1132,7 +1133,7 @@ module tce_tb;
     check_rows(stripes_total, first_row);
   endtask
 
-  // random backpressure and gaps over the workload stripe
+  // random backpressure and gaps over the geometry stripe, whose own tables spread D over its whole range
   task automatic run_random();
     limit_cycles = 600000;
     step("stream with random gaps and backpressure");
@@ -1153,6 +1154,7 @@ module tce_tb;
     $display("test %s, clk period %.3f ns", test, period_ns);
     case (test)
       "dense", "stripes", "empty", "framing", "threshold", "queue": bring_up(test);
+      "random": bring_up("geometry");
       default: bring_up("workload");
     endcase
     case (test)
