@@ -1,0 +1,88 @@
+# Hand-off views for chip integration, included by the Makefile
+
+FLOW ?= build/flow
+PYTHON_EXE ?= python3
+HANDOFF ?= build/handoff
+HANDOFF_STAGE ?= 6_final
+HANDOFF_CORNERS := SS TT FF
+FINAL_DB := $(FLOW)/$(HANDOFF_STAGE).odb
+HANDOFF_SCRIPTS := flow/settings.tcl flow/load.tcl
+
+HANDOFF_VIEWS := $(HANDOFF)/tce.gds $(HANDOFF)/tce.lef $(HANDOFF)/tce.v $(HANDOFF)/tce.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tce_$(corner).lib $(HANDOFF)/tce_$(corner).spef)
+
+.PHONY: handoff trial-route trial-route-test check-abstract check-abstract-test
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+# $(call handoff_layout,SCRIPT,LOG,VARIABLES) runs a layout script and keeps
+# its log and run time under $(HANDOFF)/logs.
+define handoff_layout
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	@mkdir -p $(HANDOFF)/logs
+	@start=$$(date +%s); \
+	FLOW_DIR=$(FLOW) FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) $(3) $(PNR) $(1) > $(HANDOFF)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF)/logs/$(2).time
+endef
+
+# copies of the final layout, netlist and constraints
+$(HANDOFF)/tce.gds: $(FLOW)/$(HANDOFF_STAGE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tce.v: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FLOW)/$(HANDOFF_STAGE).v $@
+
+$(HANDOFF)/tce.sdc: constraints/tce_handoff.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract, checked before it is kept
+$(HANDOFF)/tce.lef: $(FINAL_DB) flow/abstract.tcl flow/check_abstract.py $(HANDOFF_SCRIPTS)
+	$(call handoff_layout,flow/abstract.tcl,abstract,ABSTRACT_LEF=$@)
+	$(PYTHON_EXE) flow/check_abstract.py --settings flow/settings.tcl $@ || { rm -f $@; exit 1; }
+
+check-abstract: $(HANDOFF)/tce.lef
+	$(PYTHON_EXE) flow/check_abstract.py --settings flow/settings.tcl $<
+
+# The check must fail on the abstract as the tool writes it, with M7 one
+# obstruction over the whole block, and on a copy of ours with a strip on
+# the reserved track at x = 208 nm.
+check-abstract-test: $(HANDOFF)/tce.lef
+	@mkdir -p $(HANDOFF)/test
+	! $(PYTHON_EXE) flow/check_abstract.py --settings flow/settings.tcl $(HANDOFF)/tce.raw.lef > $(HANDOFF)/test/raw.log
+	grep "touches the reserved track at 0.016 um" $(HANDOFF)/test/raw.log
+	sed '/^ *LAYER M7 ;/a\     RECT  0.192 0 0.224 239.760 ;' $< > $(HANDOFF)/test/broken.lef
+	! $(PYTHON_EXE) flow/check_abstract.py --settings flow/settings.tcl $(HANDOFF)/test/broken.lef \
+	  > $(HANDOFF)/test/broken.log
+	grep "touches the reserved track at 0.208 um" $(HANDOFF)/test/broken.log
+
+# Timing views, each corner in a session of its own, from the hand-off SDC
+# without its driving cell
+$(HANDOFF)/tce_liberty.sdc: constraints/tce_handoff.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF)/tce_%.lib $(HANDOFF)/tce_%.spef: $(FINAL_DB) $(HANDOFF)/tce_liberty.sdc flow/liberty.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_layout,flow/liberty.tcl,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/tce_liberty.sdc)
+	@grep -E "^$*: setup" $(HANDOFF)/logs/liberty_$*.log
+
+# Chip wires routed over the abstract on reserved tracks
+TRIAL ?= $(HANDOFF)/trial
+
+trial-route: $(HANDOFF)/tce.lef flow/trial_route.tcl flow/settings.tcl
+	$(call handoff_layout,flow/trial_route.tcl,trial_route,ABSTRACT_LEF=$< TRIAL_DIR=$(TRIAL))
+	@sed -n '/^trial route: [0-9]/,/^trial route: pass/p' $(HANDOFF)/logs/trial_route.log
+
+# Over the abstract as the tool writes it, with M7 obstructed whole, the
+# wires must fail the trial.
+trial-route-test: $(HANDOFF)/tce.lef flow/trial_route.tcl flow/settings.tcl
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	@mkdir -p $(HANDOFF)/test
+	! FLOW_DIR=$(FLOW) ABSTRACT_LEF=$(HANDOFF)/tce.raw.lef TRIAL_DIR=$(HANDOFF)/test/trial \
+	  $(PNR) flow/trial_route.tcl > $(HANDOFF)/test/trial_route.log 2>&1
+	grep "wires off their track" $(HANDOFF)/test/trial_route.log
