@@ -336,10 +336,12 @@ so each line frame ends with exactly one ``m_pt_tlast``.
 Registers
 ---------
 
-Every register is 32 bits wide at a word address. Unused bits read 0 and
-ignore writes. ``wstrb`` selects the bytes written. ``awprot`` and
-``arprot`` are ignored. An address that is neither a register nor a table
-word answers SLVERR, and a write to it has no effect.
+Every register is 32 bits wide at a word address, and address bits 1:0
+are ignored. Unused bits read 0 and ignore writes, and a write to a
+read-only register answers OKAY with no effect. ``wstrb`` selects the bytes
+written. ``awprot`` and ``arprot`` are ignored. An address that is neither
+a register nor a table word answers SLVERR, a write to it has no effect,
+and a read of it returns 0.
 
 .. list-table::
    :header-rows: 1

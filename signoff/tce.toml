@@ -8,8 +8,8 @@ related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/synth/tce.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -66,3 +66,15 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each asserted at once and released through its own two-stage synchronizer"
 
+
+# AXI4-Lite answers OKAY or SLVERR only, so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
+# Inputs that the specification says are ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_pix_tdata[12]", "s_pix_tdata[13]", "s_pix_tdata[14]", "s_pix_tdata[15]", "s_pix_tdata[28]", "s_pix_tdata[29]", "s_pix_tdata[30]", "s_pix_tdata[31]", "s_pix_tdata[44]", "s_pix_tdata[45]", "s_pix_tdata[46]", "s_pix_tdata[47]", "s_pix_tdata[60]", "s_pix_tdata[61]", "s_pix_tdata[62]", "s_pix_tdata[63]"]
+reason = "registers are word-addressed, the protection type is not used, and the top four bits of each 16-bit pixel lane carry nothing"
