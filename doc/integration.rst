@@ -187,39 +187,59 @@ reserved tracks stand at 16 + 192k nm from the block's west edge, but in MY
 or R180 they would stand at 62 + 192k nm, so the chip either places the
 block in R0 or MX or shifts its origin to match.
 
-The LEF abstract will draw M1 to M6 as obstruction over the whole block, M7
-as 32 nm obstruction strips on our two tracks of every three, which leaves
-the reserved tracks open, the M8 straps as obstruction and the M9 straps as
-the supply pins. A trial route of a chip wire over the abstract, which would
-show that the chip's router accepts the reserved tracks, is not built yet.
+The LEF abstract draws M1 to M6 and M8 to M9 as obstruction over the whole
+block and M7 as 32 nm strips on our two tracks of every three, which leaves
+the reserved tracks open. The supply pins are the M9 straps.
+``flow/check_abstract.py`` holds every M7 shape of the abstract to a strip
+on an own track. A trial route (``make trial-route``) places the abstract in
+a test die and routes 15 chip wires straight across it on reserved tracks,
+at the west edge, the middle and the east edge, with no router violation
+(``runs/handoff.rst``). Note that it needed the global router's capacity
+limit turned off, because the global router counts about one free M7 track
+in a routing cell where three are free, and at default settings it sent
+some wires around the block. The chip's DRAM buses should therefore be
+routed with guides that keep them on the reserved tracks.
+
 Our timing so far is extracted with the reserved tracks empty. An extraction
 with wires on every reserved track, for the coupling between the DRAM buses
-and our M7 wires 32 nm away, is not built either.
+and our M7 wires 32 nm away, is not built yet, and the item stands in
+``signoff/pending``.
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - State
-   * - SDC
-     - ``constraints/tce_func.sdc`` and ``constraints/tce_shift.sdc`` exist.
-       They take the mean clock arrival from a helper of the sign-off
-       command, so the copy for the chip, with that figure written in, is
-       not built yet.
-   * - Netlist
-     - The placed netlist exists. The routed netlist is not built yet.
+     - File
+     - Notes
    * - GDS
-     - Not built yet. The kit's SRAM macros have no layout, so the GDS will
-       hold them as empty cells under the macros' names.
+     - ``tce.gds``
+     - The kit's SRAM macros have no layout, so the GDS holds them as empty
+       cells under the macros' names.
    * - LEF abstract
-     - Not built yet.
-   * - Liberty, SS and FF
-     - Not built yet.
+     - ``tce.lef``
+     - M7 drawn as described above
+   * - Liberty
+     - ``tce_SS.lib``, ``tce_TT.lib``, ``tce_FF.lib``
+     - each written in a session with one corner loaded, from an SDC
+       without ``set_driving_cell``; figures on paths through the SRAMs are
+       estimates
+   * - Netlist
+     - ``tce.v``
+     - the final netlist, fill and tap cells included
    * - SPEF
-     - Not built yet.
+     - ``tce_SS.spef``, ``tce_TT.spef``, ``tce_FF.spef``
+     - one extraction, since the kit has one set of rules
+   * - SDC
+     - ``tce.sdc``
+     - ``constraints/tce_handoff.sdc``, with the port budgets written as
+       plain delays against the clocks. The working SDC measures them from
+       the mean clock arrival at the registers.
 
-Clock trees and routing are being built now, and the routed views follow
-from them. Nothing has been signed off.
+Nothing has been signed off. The sign-off state is in the README and in
+``signoff/pending``.

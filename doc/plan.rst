@@ -571,58 +571,64 @@ cycle). ``signoff/tce.toml`` adds the design description, the two clocks as
 related, the synthesized netlist and the final DEF and GDS, the two modes
 with their SDC files, drivers for the clock, reset and scan inputs, our own
 SRAM models, the scan ports as inserted during layout, and the reset pins as
-a reset crossing. The outline is not among the limits yet. It joins them at
-RTL freeze as a goal on the die area, 76,297 um2.
+a reset crossing. The outline joined them at RTL freeze as a goal on the
+die area, 76,297 um2.
 
-The project's own scripts measure what the command does not.
+The project's own scripts measure what the command does not. The figures
+are those of the whole sign-off run (``runs/signoff-first.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Script
-     - Figure now
-     - State
-   * - Utilisation 53%, within 2 points
-     - ``flow/check_floorplan.py``, CI
-     - 53.1% at start, 55.0% placed
-     - passes on the placement
+     - Figure
+   * - Utilisation 53% at the start, within 2 points
+     - ``flow/check_floorplan.py`` in CI, ``flow/check_slvt.py``
+     - 53.1% at the start, 56.0% final
    * - Orientation, halos, channels, pin sides, routing layers
-     - ``flow/check_floorplan.py`` and ``flow/checks.tcl``, CI
-     - R0, R180, MX and MY only, and 68, 131 and 158 pins on the west,
-       east and north edges
-     - passes on the placement
+     - ``flow/check_floorplan.py`` and ``flow/checks.tcl``, in CI
+     - R0, R180, MX and MY only, pins on their edges
    * - SLVT at most 32% of cells
-     - ``tools/synth_stats.py`` after synthesis, ``flow/timing.tcl``
-       after placement
-     - 8.6% of the 55,152-cell netlist, 7.9% placed in run
-       place-second-netlist
-     - passes
+     - ``flow/check_slvt.py``
+     - 8.2% of the final cells
    * - No shape on a reserved track
-     - ``flow/check_floorplan.py``, CI
-     - 1,658 tracks blocked, 79,496 shapes of ours on our tracks
-     - passes on the placement, pending on the final layout and the LEF
+     - ``flow/check_floorplan.py`` in CI, ``flow/check_tracks.py`` on the
+       final DEF and GDS, ``flow/check_abstract.py`` on the LEF
+     - no shape of ours on a reserved track
    * - Scan chains
-     - ``flow/check_floorplan.py``, CI
-     - 16 chains, 14,165 flops, 97 to 938 a chain
-     - passes on the placement, shift simulation pending
-   * - Clock skew and insertion delay, skew between the domains at the
+     - ``flow/check_floorplan.py`` in CI, and the shift simulation of
+       ``make check-scan``
+     - 16 chains, 14,172 flops, every chain shifts
+   * - No control output unknown after reset
+     - ``make check-xprop``
+     - 11 outputs known in every cycle after reset
+   * - Clock skew, insertion delay, skew between the domains at the
        crossing registers, clock-path slew
-     - comes with the clock trees
-     -
-     - pending
+     - ``flow/check_clocks.tcl``
+     - skew 41.8 ps and insertion 290 ps mean for ``clk`` at SS,
+       ``axil_clk`` 3.2 ps after ``clk`` at the crossing registers at SS and
+       6.8 ps before it at FF, clock-pin slew 65.6 ps at TT at the SRAM
+       clock pins of banks 0, 1, 5 and 6 (over the 60 ps that the script
+       holds every clock pin to)
 
-The placement figures are those of the 55,152-cell netlist. The rest is
-pending, and nothing has been signed off. The clock trees and routing are
-being built, and no final layout, GDS, extraction or timing at SS and FF
-with parasitics exists yet. The full sign-off run has not been made. The
-early run on the placement failed on the functional SDC's scan ports (run
-place-first), and its false paths on them, which match nothing before the
-chains are stitched, are listed in ``signoff/pending``. IR drop, DRC and LVS
-have not run. The scan shift simulation through every chain, the four-state
-simulation of the reset, the clock figures above and the reserved-track
-check on the final layout and on the LEF are not run. The coupling of our M7
-wires to DRAM buses on the reserved tracks (review item R2-3) needs an
-extraction with wires on every reserved track, and the trial route of a chip
-wire over the LEF abstract needs the abstract. Neither is built yet. Flat
-timing across levels is not needed, because the block has one level.
+The whole sign-off ended in SIGNOFF FAIL on two M4 spacing markers at the
+abutted ray grid banks, and because ``runs/signoff.csv`` has no recorded
+figures yet. Every other check passed, including the gate-level runs,
+power, IR drop, DRC, LVS and timing in both modes at SS, TT and FF. The
+floorplan now leaves 0.1 um between the banks of each grid pair, which the
+whole sign-off has not yet seen. The SRAM clock-pin slew of the own check is
+over its limit at TT by up to 5.6 ps. The IR drop is fed at every M9 pin, so it is
+the best case until the chip's feed points are known. The coupling of our
+M7 wires to DRAM buses on the reserved tracks (review item R2-3) needs an
+extraction with wires on every reserved track, and is not built. Flat timing
+across levels is not needed, because the block has one level.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 764fe50, the RTL that the whole sign-off run
+simulated, proved and compared. The outline is frozen with it at a die of
+318.22 x 239.76 um (76,297 um2), which ``signoff/tce.toml`` holds as a goal.
+A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded with that reason.

@@ -1,0 +1,90 @@
+# Ericeira-TCE
+
+Ericeira-TCE is the coded-line correspondence and triangulation engine of a
+blue-light metrology scanner ASIC. It takes the fifteen pattern frames of a
+camera stripe on a 64-bit AXI4-Stream, four pixels per cycle, decodes the
+Gray code of every pixel, finds the projected lines in the four line frames
+and turns each line crossing into an x, y, z point on a 128-bit AXI4-Stream,
+one point per cycle. Software loads the ray grid, the plane table and the
+stripe geometry over AXI4-Lite. The block is built in ASAP7 at 1.06 GHz,
+flat, with about 55,000 cells and 18 SRAM macros. The chip carries two
+copies, one per camera.
+
+![Placed and routed layout](doc/layout.png)
+
+The picture is drawn by `make doc/layout.png` from the final layout of
+run signoff-first: state banks on the west, the peak queue and plane table
+upright on the south edge, the ray grid on the east edge, with M4 and M5
+wires shown.
+
+The design is **not signed off**: the open items are listed below and in
+`signoff/pending`. The RTL is frozen as of commit 764fe50 (see
+`doc/plan.rst`).
+
+## Targets and results
+
+Figures come from the runs named; the whole sign-off run is recorded in
+`runs/signoff-first.rst`, and every run in `runs/runs.csv`.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +29.7 ps at SS, hold +2.4 ps at FF, both modes | signoff-first, 5260312 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met in the same run | signoff-first, 5260312 |
+| Pixels in | at least 4.0 per cycle | 4.0 | bench `workload`, 5260312 |
+| Points out | at least 1.0 per cycle | 1.0 | bench `workload`, 5260312 |
+| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,925 placed | signoff-first, 5260312 |
+| Outline | 4:3 at 53% starting utilization | 318.22 x 239.76 um die, 53.1% at the start, 56.0% final | signoff-first, 5260312 |
+| SLVT share | at most 32% of cells | 8.2% of the final cells | `check-slvt` on signoff-first |
+| Static IR drop | at most 3% per rail | 2.95% VDD, 1.25% VSS, fed at every M9 pin (best case) | signoff-first, 5260312 |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank | `make formal`, 5260312 |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, the GDS or the LEF abstract | `check-tracks`, `check-abstract`, 5260312 |
+| Routing layers | signals M1 to M7, power M8 and M9 | 0 nets above M7 | signoff-first, 5260312 |
+| Scan | 16 chains, full scan | 16 chains of 97 to 939 flops shift through | `check-scan` on signoff-first |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 2 M4 spacing markers at the abutted ray grid banks, and no recorded figures yet | signoff-first, 5260312 |
+
+Open items, each also in `signoff/pending` or `tb/pending`:
+
+- The two M4 spacing markers at the ray grid banks. The floorplan now
+  leaves 0.1 um between the banks of each pair, which routed clean in a
+  trial, but the whole sign-off has not been repeated on it.
+- `runs/signoff.csv`, the recorded figures that the `record` check
+  compares, is not written yet.
+- The IR drop is fed at every M9 pin, since the chip's feed points are not
+  known. With real feed points it will read higher.
+- Timing is extracted with the reserved M7 tracks empty, so the coupling to
+  the chip's DRAM buses on them is not in the figures.
+- Figures that pass through the SRAMs rest on the kit's typical-only views
+  and are estimates.
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes and the bus plan |
+| `rtl/` | the SystemVerilog RTL, one module per file, and the SRAM simulation models in `rtl/sram/` |
+| `model/` | the bit-exact reference model, the synthetic scene and the generator of `tests/cases/` |
+| `tb/` | the self-checking top-level bench (twelve runs) and the benches of the scan and four-state checks |
+| `formal/` | the proof of the accumulate's write-back properties |
+| `constraints/` | the SDC for the `func` and `shift` modes, and the hand-off SDC |
+| `flow/` | one layout script per stage, the project's own checks and the hand-off views |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `runs/` | the runs table and a record of each run that decided something |
+
+## Use
+
+The tools are those of the chip machine: the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
+KLayout, Verilator, SymbiYosys, and the sign-off command `signoff`, which is
+required: only its `SIGNOFF PASS` counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `make place` | synthesis through detailed placement and the slow-corner timing report |
+| `make final gds` | clock trees, routing, fill and the GDS |
+| `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` and the project's own checks |
+
+`build/` holds every result. Nothing in it is committed, and `make`
+rebuilds it from the committed files.
