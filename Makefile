@@ -5,11 +5,13 @@
 
 include tools/tools.mk
 include flow/checks.mk
+include flow/handoff.mk
 .DEFAULT_GOAL := place
 
 FLOW ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/tce_func.sdc
+FLOW_SHIFT_SDC ?= constraints/tce_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 PYTHON_EXE ?= python3
 
@@ -44,7 +46,7 @@ define run_layout
 	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
 	@mkdir -p $(FLOW)/logs
 	@start=$$(date +%s); \
-	FLOW_DIR=$(FLOW) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) $(PNR) $(1) > $(FLOW)/logs/$(2).log 2>&1 \
+	FLOW_DIR=$(FLOW) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) $(PNR) $(1) > $(FLOW)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(FLOW)/logs/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(FLOW)/logs/$(2).time
 endef
@@ -62,26 +64,29 @@ STAGES := 1_floorplan 2_1_pdn 2_2_reserve 2_3_taps 2_4_scan_swap 3_1_place_globa
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
 # Clock trees, routing and the final layout, timed at the slow and fast
-# corners. The ECO stage runs on every build, and changes nothing where
-# the routed layout has no violation left.
+# corners in functional mode, and for hold in scan shift too. The ECO stage
+# runs on every build, and changes nothing where the routed layout has no
+# violation left.
 FLOW_CORNERS := flow/corners.tcl flow/clock_report.tcl
 script_5_1_cts := flow/cts.tcl
 input_5_1_cts := $(FLOW)/4_place_detail.odb $(FLOW_SDC) $(FLOW_CORNERS)
-script_5_2_route_global := flow/route_global.tcl
-input_5_2_route_global := $(FLOW)/5_1_cts.odb $(FLOW_SDC) $(FLOW_CORNERS)
-script_5_3_route_detail := flow/route_detail.tcl
-input_5_3_route_detail := $(FLOW)/5_2_route_global.odb $(FLOW_SDC) $(FLOW_CORNERS)
-script_5_4_eco := flow/eco.tcl
-input_5_4_eco := $(FLOW)/5_3_route_detail.odb $(FLOW_SDC) $(FLOW_CORNERS)
+script_5_2_scan_hold := flow/scan_hold.tcl
+input_5_2_scan_hold := $(FLOW)/5_1_cts.odb $(FLOW_SHIFT_SDC) flow/corners.tcl
+script_5_3_route_global := flow/route_global.tcl
+input_5_3_route_global := $(FLOW)/5_2_scan_hold.odb $(FLOW_SDC) $(FLOW_CORNERS)
+script_5_4_route_detail := flow/route_detail.tcl
+input_5_4_route_detail := $(FLOW)/5_3_route_global.odb $(FLOW_SDC) $(FLOW_CORNERS)
+script_5_5_eco := flow/eco.tcl
+input_5_5_eco := $(FLOW)/5_4_route_detail.odb $(FLOW_SDC) $(FLOW_CORNERS)
 script_6_1_fill := flow/fill.tcl
-input_6_1_fill := $(FLOW)/5_4_eco.odb
+input_6_1_fill := $(FLOW)/5_5_eco.odb
 script_6_final := flow/final.tcl
 input_6_final := $(FLOW)/6_1_fill.odb $(FLOW_SDC) $(FLOW_CORNERS)
-LATE_STAGES := 5_1_cts 5_2_route_global 5_3_route_detail 5_4_eco 6_1_fill 6_final
+LATE_STAGES := 5_1_cts 5_2_scan_hold 5_3_route_global 5_4_route_detail 5_5_eco 6_1_fill 6_final
 $(foreach name,$(LATE_STAGES),$(eval $(call stage,$(name))))
 
 cts: $(FLOW)/5_1_cts.odb
-route: $(FLOW)/5_4_eco.odb
+route: $(FLOW)/5_5_eco.odb
 final: $(FLOW)/6_final.odb
 
 # GDS: the final DEF with the cells' layouts. The SRAM macros have no
@@ -97,13 +102,15 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds.py
 # then the project's own checks that are defined by now. Every one runs,
 # and the target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-scan check-xprop check-tracks check-clocks check-slvt
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory
 signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds
 	@status=0; \
-	signoff run signoff/tce.toml --out $(SIGNOFF_OUT)/tce || status=1; \
+	signoff run signoff/tce.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tce || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(CHECK_MAKE) $$check || status=1; \
 	done; \
@@ -121,6 +128,11 @@ $(FLOW)/5_timing.sum: $(input_5_timing) $(script_5_timing) $(FLOW_COMMON) FORCE
 $(FLOW)/reports/5_timing.summary: $(FLOW)/5_timing.sum
 	$(call run_layout,$(script_5_timing),5_timing)
 	@cat $@
+
+# the README's picture, drawn from the final DEF
+doc/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW)/6_final.def PICTURE=$@ PICTURE_WIDTH=640 $(PICTURE) flow/picture.tcl > $(FLOW)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/picture_final.log; exit 1; }
 
 # layout picture, drawn from the placed DEF
 picture: $(FLOW)/layout.png

@@ -116,15 +116,19 @@ place_at $plane_low $plane_x 0 R0 up
 place_at $plane_high [expr {$plane_x + $pair_width}] 0 MY up
 
 # Ray grid on the east edge, two banks below and two above the point pins,
-# facing west into the triangulation, read pins toward the middle.
+# facing west into the triangulation, read pins toward the middle. The banks
+# of each pair stand a little apart: abutted, the lower bank's first read
+# pin lies 48 nm from the upper bank's M4 obstruction, and its wire can't
+# keep the M4 spacing.
 set grid [find_macro fakeram_256x64 {u_tri.gen_grid[0].u_grid.u_ram}]
 set grid_width [expr {[[$grid getMaster] getWidth] / double($dbu)}]
 set grid_height [expr {[[$grid getMaster] getHeight] / double($dbu)}]
 set grid_x [expr {$core_width - $grid_width}]
+set grid_pair_gap 0.1
 lassign [place_at $grid $grid_x 0 MX up] bottom top
-place_at [find_macro fakeram_256x64 {u_tri.gen_grid[1].u_grid.u_ram}] $grid_x $top MX up
+place_at [find_macro fakeram_256x64 {u_tri.gen_grid[1].u_grid.u_ram}] $grid_x [expr {$top + $grid_pair_gap}] MX up
 lassign [place_at [find_macro fakeram_256x64 {u_tri.gen_grid[3].u_grid.u_ram}] $grid_x [expr {$core_height - $grid_height}] R0 down] bottom top
-place_at [find_macro fakeram_256x64 {u_tri.gen_grid[2].u_grid.u_ram}] $grid_x [expr {$bottom - $grid_height}] R0 down
+place_at [find_macro fakeram_256x64 {u_tri.gen_grid[2].u_grid.u_ram}] $grid_x [expr {$bottom - $grid_height - $grid_pair_gap}] R0 down
 
 # Rows stop a halo short of each macro. Row pieces under 14 um are dropped,
 # because they would get no tap.

@@ -1,4 +1,4 @@
-# Picture of a placed layout, drawn from its DEF
+# Picture of a layout, drawn from its DEF
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $tech_lef
@@ -16,4 +16,5 @@ foreach layer {M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options [list Layers/$layer false]
 }
 lappend options {Tracks/Pref false} {Tracks/Non\ Pref false} {Blockages/Routing false} {Blockages/Placement false}
-save_image -width 1300 {*}[concat {*}[lmap option $options {list -display_option $option}]] [file normalize $::env(PICTURE)]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1300}]
+save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] [file normalize $::env(PICTURE)]

@@ -4,3 +4,9 @@ synth-second,2026-12-25,3fc1a16-dirty,synthesis,4,0,,,,54959,8807,later RTL; hin
 place-first-norepair,2026-12-25,3fc1a16-dirty,4_place_detail,-58.9,-343.8,-5.0,,,59169,10116,first netlist (54737 cells); repair_design only; ideal clocks at SS
 place-first,2026-12-25,3fc1a16-dirty,4_place_detail,26.1,0.0,-4.7,,,58607,9950,same placement with repair_timing -setup before detailed placement
 place-second-netlist,2026-12-25,3fc1a16-dirty,4_place_detail,18.9,0.0,-5.5,,,59059,10016,netlist of 54941 cells; starting utilization 53.1%
+cts-sram-at-pin,2026-12-25,a683ca0-dirty,5_1_cts,19.2,0.0,10.0,,,,,each SRAM clock buffer at its pin and fed from the nearest leaf; SRAMs up to 162 ps after the registers; 5207 hold cells; placement estimates; hold is the worse of SS and FF
+route-first,2026-12-25,a683ca0-dirty,5_4_route_detail,27.3,0.0,-2.1,2796,2,,,25% global route reserve on M2 to M7 (overflow counts tracks over the reserve; none over the track count); extracted; FF hold before the ECO
+route-delay-cells,2026-12-25,a683ca0-dirty,6_final,23.1,0.0,9.1,319,2,,,M6 without reserve; hold repair with the kit's delay cells left 4 slew violations on hold cells after the ECO
+route-final,2026-12-25,a683ca0-dirty,6_final,26.6,0.0,9.9,358,2,66896,10790,delay cells left out of hold repair; port buffers; ECO took one axil_clk delay buffer out (crossing registers -7.4 ps at SS and -10.1 at FF); both DRC markers at the abutting ray grid banks
+signoff-slack,2026-12-25,a683ca0-dirty,6_final,34.6,0.0,6.6,,,,,sign-off slack electrical and clocks passed on the route before the ECO's new match; clock slew 31.2 ps at TT
+signoff-first,2026-12-25,5260312,6_final,29.7,0.0,2.4,,2,66925,10753,whole sign-off: FAIL on 2 M4 spacing markers at the abutted ray grid banks and the missing record; everything else passed

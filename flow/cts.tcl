@@ -1,0 +1,165 @@
+# Clock trees, then repair at both corners
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+load_stage_corners 4_place_detail
+load_constraints
+set block [ord::get_db_block]
+
+# A buffer on every port that switches, so that the outside sees one cell
+buffer_ports -inputs -outputs
+detailed_placement
+
+# The SRAM clock pins come off the clock while the trees are built. Left
+# on, they would get a macro tree of their own, clocked well ahead of the
+# registers that feed them, and every SRAM input would need hold cells.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        lappend srams $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# Trees
+# The platform prices clock wires at about 2.7 times M5's resistance,
+# which would size the tree for wire that it will never route. The tree
+# aims at 50 ps of slew at SS everywhere, not only at the registers, so
+# that every pin of the network stays within sign-off's 60 ps at TT.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root BUFx12_ASAP7_75t_L
+set_wire_rc -clock -layer M5
+set_max_transition 50 -clock_path [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock pins onto the register tree. Most of them sit at the far end
+# of a pin channel without rows, up to 86 um from the nearest row, so each
+# SRAM gets a BUFx24 of its own at the channel's mouth, which drives that
+# wire alone. The buffer is fed from the input net of the nearest ungated
+# leaf buffer. That puts the SRAM about where the registers are, and leaves
+# the leaf nets, which carry up to 64 clock pins, as they were built.
+proc on_clk_trunk {inst} {
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[[ord::get_db_block] findBTerm clk] in [$net getBTerms]}]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[on_clk_trunk $inst]} {
+                lappend leaves $inst
+            }
+            break
+        }
+    }
+}
+puts "[llength $leaves] ungated leaf buffers of clk"
+
+set sram_buffer BUFx24_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers {}
+# A buffer goes in before given pins only on a driven net, so each SRAM
+# first joins the trunk, and its buffer moves to its own feed once legal.
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    set box [$pin getBBox]
+    $pin connect [[[lindex $leaves 0] findITerm A] getNet]
+    set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [list [sta::db_to_sta_pin $pin]] \
+        -buffer_name sram_clock -net_name sram_clock -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]]
+    lappend sram_buffers $sram [sta::sta_to_db_inst $buffer]
+}
+detailed_placement
+
+foreach {sram buffer} $sram_buffers {
+    set pin [$sram findITerm clk]
+    lassign [$buffer getLocation] x y
+    set nearest {}
+    set best {}
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $feed
+    puts [format "%s fed from %s, %.1f um from its buffer" [$sram getName] [$feed getName] [expr {double($best) / $dbu}]]
+}
+estimate_parasitics -placement
+
+# One insertion target at the crossing registers. The axil_clk tree has
+# 99 registers to the 14,000 of clk and comes out about 190 ps earlier,
+# so buffers at its root delay it to the mean arrival of clk. They are
+# the tree's own cells, so the two trees keep step from corner to corner.
+# The ECO stage checks the match again on extracted wires.
+set delay_buffer BUFx4_ASAP7_75t_L
+set crossing [crossing_registers]
+set port [$block findBTerm axil_clk]
+set pin_box [$port getBBox]
+set location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 4.0}]]
+set gap [crossing_gap $crossing]
+set step 0.0
+set count 0
+while {$gap > $step / 2 && $count < 40} {
+    insert_buffer -buffer_cell $delay_buffer -net [[$port getNet] getName] \
+        -buffer_name axil_clk_delay -net_name axil_clk_delay -location $location
+    incr count
+    estimate_parasitics -placement
+    set next [crossing_gap $crossing]
+    set step [expr {$gap - $next}]
+    set gap $next
+}
+puts [format "axil_clk delayed by %d buffers, %.1f ps left between the trees at SS" $count $gap]
+detailed_placement
+
+# Ports now count from the trees' mean arrival, so the constraints are
+# read again with the trees in place.
+load_tree_constraints
+estimate_parasitics -placement
+
+set reports $flow_dir/reports
+file mkdir $reports
+puts [report_clock_trees $reports/5_1_cts_tree.rpt]
+
+# Setup and hold at both corners. Hold gets some margin for the wires to
+# come, and the SRAM inputs need most of it.
+repair_design
+repair_constant_nets
+repair_timing -setup -setup_margin 5
+repair_hold 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set summary "[corner_summary] [report_clock_trees $reports/5_1_cts.rpt]"
+puts $summary
+set channel [open $reports/5_1_cts.summary w]
+puts $channel $summary
+close $channel
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 >> $reports/5_1_cts.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $reports/5_1_cts.rpt
+
+save_stage 5_1_cts
