@@ -612,17 +612,20 @@ are those of the whole sign-off run (``runs/signoff-first.rst``).
        clock pins of banks 0, 1, 5 and 6 (over the 60 ps that the script
        holds every clock pin to)
 
-The whole sign-off ended in SIGNOFF FAIL on two M4 spacing markers at the
-abutted ray grid banks, and because ``runs/signoff.csv`` has no recorded
-figures yet. Every other check passed, including the gate-level runs,
+The first whole sign-off ended in SIGNOFF FAIL on two M4 spacing markers
+at the abutted ray grid banks, and because ``runs/signoff.csv`` has no
+recorded figures yet. The floorplan then left 0.1 um between the banks of
+each grid pair, and the second whole run (``runs/signoff-second.rst``)
+routed with no marker. It failed only on the pending row of those markers,
+which had nothing left under it and is now removed, with ``record`` open.
+Every other check passed in both runs, including the gate-level runs,
 power, IR drop, DRC, LVS and timing in both modes at SS, TT and FF. The
-floorplan now leaves 0.1 um between the banks of each grid pair, which the
-whole sign-off has not yet seen. The SRAM clock-pin slew of the own check is
-over its limit at TT by up to 5.6 ps. The IR drop is fed at every M9 pin, so it is
-the best case until the chip's feed points are known. The coupling of our
-M7 wires to DRAM buses on the reserved tracks (review item R2-3) needs an
-extraction with wires on every reserved track, and is not built. Flat timing
-across levels is not needed, because the block has one level.
+project's clock check still finds the clock pins of banks 0 and 5 at 61.5
+and 62.3 ps at TT, over its 60 ps. The IR drop is fed at every M9 pin, so
+it is the best case until the chip's feed points are known. The coupling
+of our M7 wires to DRAM buses on the reserved tracks (review item R2-3)
+needs an extraction with wires on every reserved track, and is not built.
+Flat timing across levels is not needed, because the block has one level.
 
 RTL freeze
 ----------

@@ -110,13 +110,54 @@ ps apart. One buffer is worth 24 ps at SS and 14 ps at FF.
 
 Since the scan ports are timed in functional mode too, the tree builder
 delays ``axil_clk`` by itself to spare hold cells on paths between the
-trees (``CTS-0957``, up to 135 ps), and the stage adds two buffers to that.
-In the build that went to sign-off the ECO had nothing to move: ``axil_clk``
-reached its crossing registers 3.3 ps after ``clk`` at SS and 6.8 ps before
-it at FF. Because the delay cells are tree buffers, the two trees scale
-alike from SS to FF. The stage log and ``reports/5_1_cts.rpt`` give these
-figures for every run, and ``reports/6_final_clocks.rpt`` gives them on the
-extracted final layout.
+trees (``CTS-0957``). In the first whole sign-off it built that tree to 250
+ps and the stage added two buffers. In the current build it built it to
+310 ps, already 4.5 ps past ``clk`` on estimates, and the stage added none.
+Extracted, ``clk`` again came out about 25 ps earlier, and ``axil_clk``
+reaches its crossing registers 18.1 ps after ``clk`` at SS and 7.2 ps after
+it at FF. The ECO has no delay buffer of ours to take out there, so that
+difference stands. Because the delay cells are tree buffers, the two trees
+scale alike from SS to FF. The stage log and ``reports/5_1_cts.rpt`` give
+these figures for every run, and ``reports/6_final_clocks.rpt`` gives them
+on the extracted final layout.
+
+Clock slew
+----------
+
+The project's clock check holds every pin of the clock network to 60 ps at
+TT, SRAM clock pins included, where sign-off's own check reads the register
+pins only. After the first whole sign-off it failed on four bank clock pins
+(65.6 ps at worst) and one buffer input behind a clock gate (60.1 ps). The
+CTS stage now sets a clock-path slew limit of 50 ps before the trees are
+built, so that the builder holds every net of the tree to it, not only the
+leaves, and the SRAM buffers are BUFx24. A wide-wire rule on the SRAM clock
+nets (0.12 um on M4 and M5, 0.16 um on M6 and M7) was tried too. Its extra
+capacitance made the slew worse (103 ps at SS), and the detailed route took
+421 s in place of about 30, so it was dropped. An SLVT BUFx24 gained nothing over LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Worst tree pin, SS (ps)
+     - Worst SRAM pin, SS (ps)
+     - Worst pin at TT (ps)
+     - Pins over 60 ps at TT
+   * - BUFx12, no clock-path limit
+     - 70.7
+     - 72.5
+     - 65.6
+     - 5
+   * - BUFx24, 50 ps clock-path limit
+     - 46.4
+     - 66.0
+     - 62.3
+     - 2
+
+The two pins left over are the clock pins of banks 0 and 5 (61.5 and 62.3
+ps at TT). Their buffers stand 77 um away, in the ridge column, because
+the pin channels hold no rows, and most of their slew comes from that wire:
+it falls only from 66.0 ps at SS to 62.3 at TT.
 
 Final trees
 -----------
@@ -132,24 +173,24 @@ Final trees
      - Skew FF (ps)
    * - clk
      - 14,077
-     - 290.4
-     - 41.8
-     - 176.9
-     - 31.7
+     - 277.8
+     - 39.2
+     - 170.0
+     - 25.4
    * - axil_clk
      - 99
-     - 293.5
-     - 9.7
-     - 172.0
-     - 7.8
+     - 298.4
+     - 4.7
+     - 177.7
+     - 2.7
 
 Insertion is the mean arrival at the registers' clock pins and skew the
 spread of those arrivals, with clock gates and SRAMs left out. The SRAMs
-arrive at 260 to 300 ps at SS. Sign-off's own figures are in the sign-off
-record.
+arrive at 256 to 293 ps at SS. Sign-off read 40.3 ps of clock skew, 24.1 ps
+of port skew and 28.4 ps of clock slew at TT on this layout.
 
 Not checked
 -----------
 
-The flow measures clock slew at SS only (70.7 ps at worst, at the input of
-a buffer behind a clock gate) and leaves the typical corner to sign-off.
+The flow measures clock slew at SS only and leaves the typical corner to
+sign-off and the project's clock check.

@@ -10,3 +10,4 @@ route-delay-cells,2026-12-25,a683ca0-dirty,6_final,23.1,0.0,9.1,319,2,,,M6 witho
 route-final,2026-12-25,a683ca0-dirty,6_final,26.6,0.0,9.9,358,2,66896,10790,delay cells left out of hold repair; port buffers; ECO took one axil_clk delay buffer out (crossing registers -7.4 ps at SS and -10.1 at FF); both DRC markers at the abutting ray grid banks
 signoff-slack,2026-12-25,a683ca0-dirty,6_final,34.6,0.0,6.6,,,,,sign-off slack electrical and clocks passed on the route before the ECO's new match; clock slew 31.2 ps at TT
 signoff-first,2026-12-25,5260312,6_final,29.7,0.0,2.4,,2,66925,10753,whole sign-off: FAIL on 2 M4 spacing markers at the abutted ray grid banks and the missing record; everything else passed
+signoff-second,2026-12-25,b9115d3,6_final,36.0,0.0,7.9,373,0,66949,10812,whole sign-off: routing clean (the pending row for the grid markers fails as stale) and record open; everything else passed; check-clocks fails on 2 SRAM clock pins at TT (62.3 ps)

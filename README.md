@@ -23,32 +23,36 @@ The design is **not signed off**: the open items are listed below and in
 
 ## Targets and results
 
-Figures come from the runs named; the whole sign-off run is recorded in
-`runs/signoff-first.rst`, and every run in `runs/runs.csv`.
+Figures come from the runs named. The whole sign-off runs are recorded in
+`runs/signoff-first.rst` and `runs/signoff-second.rst`, and every run in
+`runs/runs.csv`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +29.7 ps at SS, hold +2.4 ps at FF, both modes | signoff-first, 5260312 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met in the same run | signoff-first, 5260312 |
-| Pixels in | at least 4.0 per cycle | 4.0 | bench `workload`, 5260312 |
-| Points out | at least 1.0 per cycle | 1.0 | bench `workload`, 5260312 |
-| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,925 placed | signoff-first, 5260312 |
-| Outline | 4:3 at 53% starting utilization | 318.22 x 239.76 um die, 53.1% at the start, 56.0% final | signoff-first, 5260312 |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +36.0 ps at SS, hold +7.9 ps at FF, both modes | signoff-second, b9115d3 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met in the same run | signoff-second, b9115d3 |
+| Pixels in | at least 4.0 per cycle | 4.0 | bench `workload`, signoff-second, b9115d3 |
+| Points out | at least 1.0 per cycle | 1.0 | bench `workload`, signoff-second, b9115d3 |
+| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,949 placed | signoff-second, b9115d3 |
+| Outline | 4:3 at 53% starting utilization | 318.22 x 239.76 um die, 53.1% at the start, 56.0% final | signoff-second, b9115d3 |
 | SLVT share | at most 32% of cells | 8.2% of the final cells | `check-slvt` on signoff-first |
-| Static IR drop | at most 3% per rail | 2.95% VDD, 1.25% VSS, fed at every M9 pin (best case) | signoff-first, 5260312 |
+| Static IR drop | at most 3% per rail | 2.95% VDD, fed at every M9 pin (best case) | signoff-second, b9115d3 |
 | Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank | `make formal`, 5260312 |
 | Reserved M7 tracks | no block shape on a reserved track | none on the DEF, the GDS or the LEF abstract | `check-tracks`, `check-abstract`, 5260312 |
-| Routing layers | signals M1 to M7, power M8 and M9 | 0 nets above M7 | signoff-first, 5260312 |
+| Routing layers | signals M1 to M7, power M8 and M9 | 0 nets above M7, 0 router violations | signoff-second, b9115d3 |
 | Scan | 16 chains, full scan | 16 chains of 97 to 939 flops shift through | `check-scan` on signoff-first |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 2 M4 spacing markers at the abutted ray grid banks, and no recorded figures yet | signoff-first, 5260312 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: a pending row that the fixed grid markers left stale (now removed), and `record` open | signoff-second, b9115d3 |
 
-Open items, each also in `signoff/pending` or `tb/pending`:
+Open items, each also in `signoff/pending`:
 
-- The two M4 spacing markers at the ray grid banks. The floorplan now
-  leaves 0.1 um between the banks of each pair, which routed clean in a
-  trial, but the whole sign-off has not been repeated on it.
 - `runs/signoff.csv`, the recorded figures that the `record` check
-  compares, is not written yet.
+  compares, is not written yet. The next whole run is made with
+  `make signoff SIGNOFF_FLAGS=--record`.
+- The last whole run failed `routing` only on the stale pending row of the
+  two grid markers that the 0.1 um gap fixed. The row is removed, and no
+  whole run has been made since.
+- The project's clock check finds the clock pins of state banks 0 and 5 at
+  61.5 and 62.3 ps at TT, over the 60 ps that it holds every clock pin to.
 - The IR drop is fed at every M9 pin, since the chip's feed points are not
   known. With real feed points it will read higher.
 - Timing is extracted with the reserved M7 tracks empty, so the coupling to
