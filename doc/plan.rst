@@ -648,6 +648,7 @@ RTL freeze
 
 The RTL is frozen as of commit 764fe50, the RTL that the whole sign-off run
 simulated, proved and compared. The outline is frozen with it at a die of
-318.22 x 239.76 um (76,297 um2), which ``signoff/tce.toml`` holds as a goal.
+318.22 x 239.76 um (76,297 um2). The specification's limits file
+(``signoff/tce.limits.toml``) holds it as a goal of at most 76,300 um2.
 A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded with that reason.

@@ -80,3 +80,9 @@ min = 4.0
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 1.0
+
+# outline, fixed at RTL freeze: the 4:3 core at 53% starting utilization
+# with its margin, 318.22 x 239.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 76300

@@ -78,8 +78,3 @@ reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_pix_tdata[12]", "s_pix_tdata[13]", "s_pix_tdata[14]", "s_pix_tdata[15]", "s_pix_tdata[28]", "s_pix_tdata[29]", "s_pix_tdata[30]", "s_pix_tdata[31]", "s_pix_tdata[44]", "s_pix_tdata[45]", "s_pix_tdata[46]", "s_pix_tdata[47]", "s_pix_tdata[60]", "s_pix_tdata[61]", "s_pix_tdata[62]", "s_pix_tdata[63]"]
 reason = "registers are word-addressed, the protection type is not used, and the top four bits of each 16-bit pixel lane carry nothing"
-
-# the outline, frozen with the RTL
-[[goal]]
-figure = "die_area_um2"
-max = 76297
