@@ -127,6 +127,17 @@ that black and Gray frames write each word back within eight cycles, that
 the white frame writes without reading, that line frames write nothing,
 and that no bank reads and writes in one cycle.
 
+The workload run also measures the distance. ``make check-writeback`` runs
+it at full rate with a monitor (``tb/tce_tb_writeback.sv``) bound into the
+accumulate unit, which pairs each black and Gray word's read at its bank's
+pins with the write of the same index. The sign-off bench may not look
+inside the design, so this run is kept apart from it. On the frozen RTL it
+checks 2,560 write-backs in each of the ten banks, 25,600 in all, and the
+largest distance is 5 cycles in every bank (``FIGURE writeback_max_cycles
+5``). It fails on a distance over the bound (8, or ``+writeback_bound``) or
+when no write-back is seen, and ``make check-writeback-test`` shows it
+failing with the bound set to 4.
+
 Peak queue and flow control
 ---------------------------
 

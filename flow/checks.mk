@@ -10,11 +10,13 @@ CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 LAYER_PROPERTIES ?= $(CHECK_PLATFORM)/KLayout/asap7.lyp
 SLVT_MAX_PCT ?= 32
 
-.PHONY: checks check-scan check-xprop check-tracks check-slvt check-clocks
-.PHONY: checks-test check-scan-test check-xprop-test check-tracks-test check-slvt-test check-clocks-test
+.PHONY: checks check-scan check-xprop check-writeback check-tracks check-slvt check-clocks
+.PHONY: checks-test check-scan-test check-xprop-test check-writeback-test check-tracks-test check-slvt-test
+.PHONY: check-clocks-test
 
-checks: check-scan check-xprop check-tracks check-slvt check-clocks check-coupling
-checks-test: check-scan-test check-xprop-test check-tracks-test check-slvt-test check-clocks-test check-coupling-test
+checks: check-scan check-xprop check-writeback check-tracks check-slvt check-clocks check-coupling
+checks-test: check-scan-test check-xprop-test check-writeback-test check-tracks-test check-slvt-test \
+  check-clocks-test check-coupling-test
 
 # The latest layout of a kind from detailed placement on, by stage name
 latest_layout = $(lastword $(sort $(wildcard $(FLOW)/[4-9]_*.$(1))))
@@ -89,6 +91,35 @@ check-xprop-test:
 	! cmp -s rtl/tce_axil.sv $(XPROP_DIR)/test/tce_axil.sv
 	! $(call xprop,$(patsubst rtl/tce_axil.sv,$(XPROP_DIR)/test/tce_axil.sv,$(XPROP_RTL)),$(XPROP_DIR)/test/xprop.log)
 	grep "^s_axil_bvalid unknown" $(XPROP_DIR)/test/xprop.log
+
+# Write-back distance
+# The bench's workload run at full rate, with a monitor bound into the
+# accumulate unit. It pairs each black and Gray word's read at its bank's
+# pins with the write of the same index and prints the largest distance of
+# each bank. The sign-off bench may not look inside the design, so this
+# run is kept apart from it.
+WRITEBACK_DIR := $(CHECKS)/writeback
+WRITEBACK_BOUND ?= 8
+WRITEBACK_BENCH ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# $(call writeback,BOUND,LOG)
+writeback = $(call simulate,tce_tb,$(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(WRITEBACK_BENCH) tb/tce_tb_writeback.sv \
+  +test=workload +writeback_bound=$(1)) > $(2) 2>&1
+
+check-writeback:
+	@mkdir -p $(WRITEBACK_DIR)
+	$(call writeback,$(WRITEBACK_BOUND),$(WRITEBACK_DIR)/workload.log) \
+	  || { grep -E "rror|FAIL|^writeback" $(WRITEBACK_DIR)/workload.log | head -30; exit 1; }
+	@grep -q "^BENCH PASS" $(WRITEBACK_DIR)/workload.log || { tail -20 $(WRITEBACK_DIR)/workload.log; exit 1; }
+	@grep -q "^writeback passed" $(WRITEBACK_DIR)/workload.log || { tail -20 $(WRITEBACK_DIR)/workload.log; exit 1; }
+	@grep -E "^writeback|^FIGURE" $(WRITEBACK_DIR)/workload.log
+
+# The same run held to four cycles, which every write-back exceeds
+check-writeback-test:
+	@mkdir -p $(WRITEBACK_DIR)/test
+	! $(call writeback,4,$(WRITEBACK_DIR)/test/workload.log)
+	grep -q "written 5 cycles after its read, more than 4" $(WRITEBACK_DIR)/test/workload.log
+	@grep -E "more than 4|^writeback failed|^FIGURE writeback" $(WRITEBACK_DIR)/test/workload.log | head -3
 
 # Reserved M7 tracks, on a DEF and on a GDS. TRACKS_GDS may be set empty to
 # check the DEF alone before the GDS is built.

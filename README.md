@@ -41,7 +41,7 @@ with. Signoff-fourth tried a denser supply grid that was then taken back.
 | Outline | 4:3 at 53% starting utilization | 318.22 x 239.76 um die, 53.1% at the start, 56.1% final | signoff-third, e057e5d |
 | SLVT share | at most 32% of cells | 14.8% of the final cells (9,937 of 66,946) | `check-slvt` in signoff-third |
 | Static IR drop | at most 3% per rail | 2.95% VDD and 1.21% VSS, fed at every M9 pin (best case) | signoff-third, e057e5d |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank | `make formal`, 5260312 |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank, and 5 cycles in every bank for all 25,600 write-backs of the workload stripe at full rate | `make formal`, 5260312; `make check-writeback` |
 | Reserved M7 tracks | no block shape on a reserved track | none on the DEF, the GDS or the LEF abstract | `check-tracks` in signoff-third, `check-abstract` on its layout |
 | Routing layers | signals M1 to M7, power M8 and M9 | 0 nets above M7, 0 router violations | signoff-third, e057e5d |
 | Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | `check-scan` in signoff-third |
@@ -75,7 +75,7 @@ Open items, each also in `signoff/pending`:
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes and the bus plan |
 | `rtl/` | the SystemVerilog RTL, one module per file, and the SRAM simulation models in `rtl/sram/` |
 | `model/` | the bit-exact reference model, the synthetic scene and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level bench (twelve runs) and the benches of the scan and four-state checks |
+| `tb/` | the self-checking top-level bench (twelve runs), the write-back monitor, and the benches of the scan and four-state checks |
 | `formal/` | the proof of the accumulate's write-back properties |
 | `constraints/` | the SDC for the `func` and `shift` modes, and the hand-off SDC |
 | `flow/` | one layout script per stage, the project's own checks and the hand-off views |
@@ -92,7 +92,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make place` | synthesis through detailed placement and the slow-corner timing report |
 | `make final gds` | clock trees, routing, fill and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
