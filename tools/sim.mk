@@ -10,3 +10,8 @@ SIM_SEED ?= 1
 
 simulate = poppy sim --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2)
 simulate_netlist = poppy sim -nospecify --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2)
+
+# $(call simulate_from,TOP,MODULE,START,ARGUMENTS) is simulate with every
+# instance of MODULE in two states, starting from START: 0, 1 or random:SEED.
+simulate_from = poppy sim --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --two-state=$(3) \
+  --two-state-module $(2) --top $(1) $(4)
