@@ -27,8 +27,9 @@ module tce_tb;
   real period_ns = 0.943;
   logic clk = 1'b0;
   logic axil_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_rst_n = 1'b0;
+  // The pins fall at time zero, so that the synchronizers' asynchronous clear also acts on a random start.
+  logic rst_n = 1'b1;
+  logic axil_rst_n = 1'b1;
   longint cycle = 0;
 
   // Both clocks come from one process, so that every axil_clk edge falls on a clk rising edge.
@@ -376,16 +377,67 @@ module tce_tb;
   endtask
 
   // resets
+  localparam int CORE_RESET_MIN = 4;
+  localparam int AXIL_RESET_MIN = 4;
+
+  // In the reset_min run both pins are held from power-up for their minimum lengths only, so that a run from a
+  // random start of the design tests those lengths.
   task automatic reset_both();
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
     u_source.abort();
     u_axil.abort();
-    repeat (8) @(posedge clk);
-    #(0.2);
-    rst_n = 1'b1;
-    axil_rst_n = 1'b1;
+    if (test == "reset_min") begin
+      fork
+        begin
+          repeat (CORE_RESET_MIN) @(posedge clk);
+          #(0.2);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (AXIL_RESET_MIN) @(posedge axil_clk);
+          #(0.2);
+          axil_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      repeat (8) @(posedge clk);
+      #(0.2);
+      rst_n = 1'b1;
+      axil_rst_n = 1'b1;
+    end
     repeat (4) @(posedge clk);
+  endtask
+
+  // Pulls the chosen resets at their minimum length, phase_ns after the call, and returns when the last pin rises.
+  // Each pin is low across exactly its minimum number of rising edges.
+  task automatic pull_min_resets(input bit core, input bit axil, input real phase_ns);
+    #(phase_ns);
+    if (core) begin
+      rst_n = 1'b0;
+      u_source.abort();
+    end
+    if (axil) begin
+      axil_rst_n = 1'b0;
+      u_axil.abort();
+    end
+    #(CORE_RESET_MIN * period_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (axil) begin
+      #((2 * AXIL_RESET_MIN - CORE_RESET_MIN) * period_ns);
+      axil_rst_n = 1'b1;
+    end
+  endtask
+
+  // Waits for a clk edge that is (parity 1) or is not (parity 0) also a rising edge of axil_clk.
+  task automatic clk_edge_of_parity(input bit parity);
+    @(posedge clk);
+    #(0.05);
+    while (axil_clk != parity) begin
+      @(posedge clk);
+      #(0.05);
+    end
   endtask
 
   // rst_n falls delay_ns from now and rises low_ns later
@@ -665,9 +717,42 @@ module tce_tb;
       error($sformatf("a write answered before rst_n was then given %s", resp_name(u_axil.got_bresp)));
     after_core_reset();
 
-    step("restart the stripe at a white frame after rst_n");
+    // The engine leaves reset on the second clk edge after the pin rises. The write is presented on the first,
+    // second or third axil_clk edge after the rise, with the rise in either half of an axil_clk cycle, so one
+    // of them comes in the first cycle after the engine leaves reset. The first beat of a white frame waits from
+    // that cycle on, and must not be taken while RUN is 0.
+    step("first accesses after rst_n at its minimum length");
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        logic [31:0] row = 32'h0400 + 32'(16 * parity + offset);
+        clk_edge_of_parity(1'(parity));
+        count_epoch++;
+        u_sink.restart();
+        pull_min_resets(1'b1, 1'b0, 0.2);
+        fork
+          begin
+            @(posedge clk);
+            settle();
+            u_source.start(0, beats_total, 0);
+          end
+          begin
+            repeat (offset) @(posedge axil_clk);
+            u_axil.post(u_axil.OP_WRITE, FIRST_ROW, row, 4'hF, FIRST_ROW);
+            u_axil.finish();
+          end
+        join
+        if (u_axil.got_bresp != OKAY)
+          error($sformatf("a write presented %0d axil_clk edges after rst_n rose answered %s", offset + 1,
+                          resp_name(u_axil.got_bresp)));
+        expect_reg(FIRST_ROW, row, "FIRST_ROW written first after rst_n");
+        if (pix_count != 0 || !pix_tvalid)
+          error($sformatf("%0d beats taken after rst_n with RUN at 0, tvalid %b", pix_count, pix_tvalid));
+      end
+    end
+
+    step("run the waiting white frame after rst_n");
     configure();
-    start_run(0);
+    write_reg(CTRL, 32'h1);
     wait_points(300000);
     check_rows(1, first_row);
   endtask
@@ -731,6 +816,20 @@ module tce_tb;
     @(posedge axil_clk);
     axil_reset_then_check(0.3, row);
 
+    // The slave leaves reset on the second axil_clk edge after the pin rises. The write is presented on the first,
+    // second or third edge after the rise, with the rise in either half of an axil_clk cycle.
+    step("first accesses after axil_rst_n at its minimum length");
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        row = 32'h0900 + 32'(16 * parity + offset);
+        clk_edge_of_parity(1'(parity));
+        pull_min_resets(1'b0, 1'b1, 0.2);
+        repeat (offset) @(posedge axil_clk);
+        expect_write(FIRST_ROW, row, 4'hF, OKAY);
+        expect_reg(FIRST_ROW, row, "FIRST_ROW written first after axil_rst_n");
+      end
+    end
+
     step("registers kept across axil_rst_n");
     expect_reg(CTRL, 32'h1, "CTRL");
     expect_reg(MIN_CONTRAST, contrast_value(min_contrast), "MIN_CONTRAST");
@@ -756,7 +855,7 @@ module tce_tb;
     bit answered;
     int effects [3];
     string reset_names [3] = '{"rst_n", "axil_rst_n", "both resets"};
-    limit_cycles = 500000;
+    limit_cycles = 1000000;
 
     step("time one table write");
     word = grid[NODE];
@@ -840,11 +939,62 @@ module tce_tb;
     $display("writes that took effect: %0d around rst_n, %0d around axil_rst_n, %0d around both", effects[0],
              effects[1], effects[2]);
 
-    step("restore the grid word and run the stripe");
+    step("restore the grid word");
     write_reg(GRID + 16'(8 * NODE), grid[NODE][31:0]);
     write_reg(GRID + 16'(8 * NODE + 4), grid[NODE][63:32]);
     check_reset_values();
     check_tables(4);
+
+    // Random states: each reset at its minimum length at a random beat of a stripe with gaps and backpressure, a
+    // random cycle into a register access and a random phase of clk. The engine then streams a whole stripe that
+    // is compared with the model, after axil_rst_n alone the stripe that it was in.
+    u_sink.ready_percent = 70;
+    for (int variant = 2; variant >= 0; variant--) begin
+      int beat = $urandom_range(STRIPE_BEATS - 3000, 1000);
+      int delay = $urandom_range(7);
+      real phase_ns = period_ns * $urandom_range(95, 5) / 100.0;
+      logic [31:0] row = 32'h0C00 + 32'(variant);
+      step($sformatf("%s at minimum length, beat %0d of a stripe with gaps and backpressure, %0d cycles into a %s",
+                     reset_names[variant], beat, delay, variant == 0 ? string'("read of ID") :
+                     string'("write of FIRST_ROW")));
+      configure();
+      start_run(30);
+      while (pix_count < beat)
+        @(posedge clk);
+      u_axil.align();
+      if (variant == 0)
+        u_axil.post(u_axil.OP_READ, '0, '0, '0, ID);
+      else
+        u_axil.post(u_axil.OP_WRITE, FIRST_ROW, row, 4'hF, FIRST_ROW);
+      repeat (delay) @(posedge clk);
+      accepted = variant == 0 ? u_axil.ar_done : u_axil.aw_done && u_axil.w_done;
+      answered = variant == 0 ? u_axil.r_done : u_axil.b_done;
+      pull_min_resets(variant != 1, variant != 0, phase_ns);
+      u_axil.finish();
+      resp = variant == 0 ? u_axil.got_rresp : u_axil.got_bresp;
+      data = u_axil.got_rdata;
+      $display("access %s before the reset, answered %s", accepted ? string'("accepted") : string'("not accepted"),
+               resp_name(resp));
+      if (variant == 0) begin
+        if (resp == LOST)
+          error("a read in flight at rst_n got no response");
+        else if (resp == OKAY && data != ID_VALUE || resp == SLVERR && data != 0)
+          error($sformatf("a read of ID around rst_n answered %s with 0x%08h", resp_name(resp), data));
+      end
+      if (variant == 1) begin
+        if (!answered && resp != LOST)
+          error("a write cut by axil_rst_n was answered");
+        wait_points(400000);
+        expect_reg(FIRST_ROW, accepted ? row : 32'(first_row + 4), "FIRST_ROW after a write around axil_rst_n");
+        expect_reg(BASE_ROW, {19'd0, 13'(first_row)}, "BASE_ROW");
+      end else begin
+        check_reset_values();
+        check_tables(4);
+      end
+    end
+    u_sink.ready_percent = 100;
+
+    step("run the stripe");
     configure();
     start_run(0);
     wait_points(300000);
