@@ -105,7 +105,7 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds.py
 SIGNOFF_OUT ?= build/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS := check-scan check-xprop check-writeback check-tracks check-clocks check-slvt check-coupling
+PROJECT_CHECKS := check-scan check-xprop check-writeback check-reset-start check-tracks check-clocks check-slvt check-coupling
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory

@@ -10,12 +10,12 @@ CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 LAYER_PROPERTIES ?= $(CHECK_PLATFORM)/KLayout/asap7.lyp
 SLVT_MAX_PCT ?= 32
 
-.PHONY: checks check-scan check-xprop check-writeback check-tracks check-slvt check-clocks
-.PHONY: checks-test check-scan-test check-xprop-test check-writeback-test check-tracks-test check-slvt-test
-.PHONY: check-clocks-test
+.PHONY: checks check-scan check-xprop check-writeback check-reset-start check-tracks check-slvt check-clocks
+.PHONY: checks-test check-scan-test check-xprop-test check-writeback-test check-reset-start-test check-tracks-test
+.PHONY: check-slvt-test check-clocks-test
 
-checks: check-scan check-xprop check-writeback check-tracks check-slvt check-clocks check-coupling
-checks-test: check-scan-test check-xprop-test check-writeback-test check-tracks-test check-slvt-test \
+checks: check-scan check-xprop check-writeback check-reset-start check-tracks check-slvt check-clocks check-coupling
+checks-test: check-scan-test check-xprop-test check-writeback-test check-reset-start-test check-tracks-test check-slvt-test \
   check-clocks-test check-coupling-test
 
 # The latest layout of a kind from detailed placement on, by stage name
@@ -100,10 +100,10 @@ check-xprop-test:
 # run is kept apart from it.
 WRITEBACK_DIR := $(CHECKS)/writeback
 WRITEBACK_BOUND ?= 8
-WRITEBACK_BENCH ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # $(call writeback,BOUND,LOG)
-writeback = $(call simulate,tce_tb,$(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(WRITEBACK_BENCH) tb/tce_tb_writeback.sv \
+writeback = $(call simulate,tce_tb,$(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) tb/tce_tb_writeback.sv \
   +test=workload +writeback_bound=$(1)) > $(2) 2>&1
 
 check-writeback:
@@ -120,6 +120,40 @@ check-writeback-test:
 	! $(call writeback,4,$(WRITEBACK_DIR)/test/workload.log)
 	grep -q "written 5 cycles after its read, more than 4" $(WRITEBACK_DIR)/test/workload.log
 	@grep -E "more than 4|^writeback failed|^FIGURE writeback" $(WRITEBACK_DIR)/test/workload.log | head -3
+
+# Resets from a random start
+# The bench's reset_min run holds both resets from power-up for their
+# minimum lengths only. Here the design starts from random flop values
+# under three seeds and from all ones, and every run must pass.
+RESET_DIR := $(CHECKS)/reset_start
+RESET_STARTS ?= random:1 random:2 random:3 1
+
+# $(call reset_start,RTL,START,LOG)
+reset_start = $(call simulate_from,tce_tb,tce,$(2),$(1) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) +test=reset_min) \
+  > $(3) 2>&1
+
+check-reset-start:
+	@mkdir -p $(RESET_DIR)
+	@status=0; \
+	for start in $(RESET_STARTS); do \
+	  log=$(RESET_DIR)/$$(echo $$start | tr : _).log; \
+	  if $(call reset_start,$(XPROP_RTL),$$start,$$log) && grep -q "^BENCH PASS" $$log; then \
+	    echo "reset_min from $$start: $$(grep 'point beats compared' $$log)"; \
+	  else \
+	    echo "reset_min from $$start failed:"; grep -E "rror|FAIL" $$log | head -10; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# A copy of the accumulate unit whose stage valid bits lost their reset,
+# from all ones
+check-reset-start-test:
+	@mkdir -p $(RESET_DIR)/test
+	sed '/if (!rst_n) begin/,/end else begin/{/valid_q <= .0;/d}' rtl/tce_accum.sv > $(RESET_DIR)/test/tce_accum.sv
+	! cmp -s rtl/tce_accum.sv $(RESET_DIR)/test/tce_accum.sv
+	! $(call reset_start,$(patsubst rtl/tce_accum.sv,$(RESET_DIR)/test/tce_accum.sv,$(XPROP_RTL)),1,$(RESET_DIR)/test/ones.log)
+	grep -q "^BENCH FAIL" $(RESET_DIR)/test/ones.log
+	@grep -E "rror|^BENCH FAIL" $(RESET_DIR)/test/ones.log | head -3
 
 # Reserved M7 tracks, on a DEF and on a GDS. TRACKS_GDS may be set empty to
 # check the DEF alone before the GDS is built.

@@ -92,7 +92,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, the resets from random starts, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make place` | synthesis through detailed placement and the slow-corner timing report |
 | `make final gds` | clock trees, routing, fill and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
