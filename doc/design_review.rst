@@ -36,7 +36,8 @@ The first twelve come from the first review, the last five from the second.
      - Each domain's synchronized reset gates that domain's valid and
        ready outputs. Accesses are held off while ``clk`` logic is in
        reset, and one already accepted answers SLVERR.
-     - bench runs ``reset_core``, ``reset_axil`` and ``reset_min``
+     - bench runs ``reset_core``, ``reset_axil`` and ``reset_min``, item by
+       item in `Reset rules`_
    * - DR-3
      - Blocking each reserved M7 wire with its spacing (96 nm) leaves no
        usable M7 track and no room for a VIA67 or VIA78 landing, and the
@@ -169,3 +170,106 @@ The first twelve come from the first review, the last five from the second.
      - The admission rule reserves one pair for the packer at all times.
        An assertion checks that the queue never overflows.
      - bench run ``queue`` and the overflow assertion
+
+Reset rules
+-----------
+
+The specification's reset rules are covered as follows. Sign-off allows the
+bench twelve runs, so the reset cases are steps of the three reset runs. In
+every run a monitor fails any pixel or point handshake while ``rst_n`` is
+low and any AXI4-Lite ready or valid while ``axil_rst_n`` is low, and the
+assertions in ``tce_accum`` and ``tce_peak_queue`` stay on. The minimum
+lengths are those of the interface specification, ``rst_n`` low across four
+``clk`` edges and ``axil_rst_n`` across four ``axil_clk`` edges. The
+transfer between the clocks is the request that ``tce_axil`` raises on
+``axil_clk`` for ``tce_cfg`` on ``clk``, and its acknowledge back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Rule
+     - What the run does
+     - Run
+   * - ``rst_n`` alone in mid-traffic
+     - Pulls ``rst_n`` with a pixel beat and a register write in flight,
+       between the address and data of a write, with both streams stalled
+       and a read in flight, and with both streams moving and a write
+       response held. Each access must be answered as specified. The stripe
+       is then restarted at a white frame and every point is compared with
+       the model.
+     - ``reset_core``
+   * - ``axil_rst_n`` alone in mid-traffic
+     - Pulls ``axil_rst_n`` in six phases of an access (address alone, data
+       alone, both before the response, response waiting, read address,
+       read data waiting) while a stripe streams. Each write must take
+       effect exactly when its address and data were both accepted, the
+       registers are kept, and all 8,056 points of the stripe are compared
+       with the model.
+     - ``reset_axil``
+   * - An access in the first cycle after ``rst_n`` ends
+     - Pulls ``rst_n`` at its minimum length six times, rising in either
+       half of an ``axil_clk`` cycle, and presents a ``FIRST_ROW`` write on
+       the first, second or third ``axil_clk`` edge after the rise, which
+       puts one of them in the first cycle after the engine leaves reset.
+       Each write must answer OKAY and read back. The first beat of a white
+       frame is presented from the first cycle after the engine leaves
+       reset and must not be taken while ``RUN`` is 0. The stripe then runs
+       from that beat and is compared with the model.
+     - ``reset_core``
+   * - An access in the first cycle after ``axil_rst_n`` ends
+     - The same six resets and writes with ``axil_rst_n`` at its minimum
+       length while the stripe streams. The write on the second edge after
+       the rise comes in the first cycle after the slave leaves reset.
+     - ``reset_axil``
+   * - Both resets at minimum length from a random start
+     - Holds both pins from power-up for their minimum lengths only, then
+       checks the register values, loads and reads the tables, and goes on
+       with the two rows below. ``make check-reset-start`` runs it with the design
+       started from random flop values under three seeds and from all ones.
+     - ``reset_min``, ``make check-reset-start``
+   * - Each reset at minimum length, alone and together, from a random
+       state in mid-traffic
+     - For both resets, then ``axil_rst_n`` alone, then ``rst_n`` alone,
+       streams a stripe with gaps and the output ready in 70% of cycles,
+       and pulls the resets at a beat, a cycle into a register access and a
+       phase of ``clk`` drawn from the run's seed. After ``axil_rst_n``
+       alone the same stripe must finish, with every point compared and the
+       write's effect checked. After the others the registers must hold
+       their reset values, the tables must be kept, and the next stripe is
+       compared with the model.
+     - ``reset_min``
+   * - Each reset at minimum length in each cycle of a transfer between
+       the clocks
+     - A table write takes 10 ``clk`` cycles from its request to its
+       response. ``rst_n``, ``axil_rst_n`` and both are asserted in each of
+       the 13 ``clk`` cycles from the request's first cycle to two cycles
+       after the response, for a table write and a table read, 78 cases.
+       The response and the table word must agree as specified, and a table
+       read is presented as soon as the pins are up.
+     - ``reset_min``
+
+Each new step was seen to fail once, on a copy of the RTL with one fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault in the copy
+     - Failure
+   * - ``awready`` not held low while the engine is in reset
+     - ``reset_core``: "a write presented 1 axil_clk edges after rst_n rose
+       answered SLVERR"
+   * - ``RUN`` reset to 1
+     - ``reset_core``: "20 beats taken after rst_n with RUN at 0"
+   * - ``s_axil_awready`` and ``s_axil_wready`` gated by the ``axil_rst_n``
+       pin instead of the synchronized reset
+     - ``reset_axil``: the write on the first edge after the rise never
+       finished, and ``FIRST_ROW`` kept its old value
+   * - The peak queue's read address without a reset, from a start of zeros
+     - ``reset_min``: after both resets in mid-stripe, "every beat accepted,
+       but only 6076 of 8056 points came", and 8,056 mismatches in the last
+       stripe
+   * - The accumulate stage valid bits without a reset, from all ones
+     - ``make check-reset-start-test``: BENCH FAIL, with every table write
+       refused
