@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/checks.mk
 include flow/coupling.mk
 include flow/handoff.mk
+include flow/buses.mk
 .DEFAULT_GOAL := place
 
 FLOW ?= build/flow

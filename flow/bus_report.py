@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
-"""Register-to-register spans of the buses in a placed DEF."""
+"""Bus plan tables from the routed layout and the timing of each bus."""
 
 import argparse
+import json
+import os
 import re
-import statistics
+import subprocess
 import sys
+import textwrap
 from collections import defaultdict, deque
 
 from check_floorplan import read_settings
 
 SEQUENTIAL = re.compile(r"^(ASYNC_)?(S?DFF|SDF|DHL|DLL|ICG)")
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 # Flop and clock gate pins where a bus ends. Clock, scan and reset pins are
 # not bus ends, and the search never goes through them.
@@ -18,6 +22,67 @@ DATA_INPUTS = {"D", "ENA"}
 
 # DEF orientations that keep a master upright
 ORIENTATIONS = {"N", "S", "FN", "FS"}
+
+# Synthesis flattens packed arrays into one vector. With the width of one
+# element each element (one bank's word, say) becomes a bus of its own.
+ELEMENT_BITS = {
+    "u_accum.bank_return_q": 128,
+    "u_accum.bank_address_q": 8,
+    "u_tri.u_fetch.grid_address": 8,
+    "u_tri.u_fetch.grid_hold": 64,
+    "u_tri.u_fetch.node": 63,
+    "u_queue.stage_q": 78,
+}
+
+BANKS = 10
+
+
+def station(cycle, *patterns):
+    return {"cycle": str(cycle), "patterns": list(patterns)}
+
+
+# Buses by their stations, in pipeline order. A station is a register
+# vector, a macro's pin group or a port, and `*` matches any characters.
+# Accumulate cycles count from the word's entry into the hub, so its read
+# reaches the bank in cycle 2 and its write in cycle 7. Triangulation
+# cycles are the pipeline's stage numbers, and the table and queue writes
+# count from their first register. A macro's input pins take the cycle of
+# the register that drives them, and the macro samples them at its end.
+def declared_buses():
+    buses = []
+    for k in range(BANKS):
+        ram = "u_accum.gen_bank[%d].u_bank.u_ram" % k
+        buses.append({"name": "Bank %d write data" % k, "family": ("Bank k write data", k), "stations": [
+            station(6, "u_accum.write_data_q"),
+            station(7, "u_accum.gen_bank[%d].bank_data_q" % k),
+            station(7, ram + "/wd_in")]})
+        buses.append({"name": "Bank %d read return" % k, "family": ("Bank k read return", k), "stations": [
+            station(3, ram + "/rd_out"),
+            station(4, "u_accum.bank_return_q[%d]" % k),
+            station(5, "u_accum.return_q")]})
+    buses.append({"name": "Plane fetch", "stations": [
+        station(9, "u_tri.u_plane.u_ram_hi/rd_out", "u_tri.u_plane.u_ram_lo/rd_out"),
+        station(10, "u_tri.u_fetch.plane_capture"),
+        station(11, "u_tri.u_fetch.plane"),
+        station(12, "u_tri.u_dot.u_dot.gen_term*", "u_tri.u_w_delay.stage[0]")]})
+    buses.append({"name": "Grid table write", "stations": [
+        station(0, "u_cfg.tbl_write_data"),
+        station(1, "u_tri.u_fetch.grid_write_data"),
+        station(1, "u_tri.gen_grid[*].u_grid.u_ram/wd_in")]})
+    buses.append({"name": "Grid bank controls", "stations": [
+        station(1, "u_tri.u_fetch.grid_enable", "u_tri.u_fetch.grid_write"),
+        station(1, "u_tri.gen_grid[*].u_grid.u_ram/ce_in", "u_tri.gen_grid[*].u_grid.u_ram/we_in")]})
+    buses.append({"name": "Plane table write", "stations": [
+        station(0, "u_cfg.tbl_write_data"),
+        station(1, "u_tri.u_fetch.plane_write_data"),
+        station(1, "u_tri.u_plane.u_ram_hi/wd_in", "u_tri.u_plane.u_ram_lo/wd_in")]})
+    # The store cycle s depends on how long the pair waits in the staging.
+    buses.append({"name": "Queue write", "stations": [
+        station(0, "u_ridge_pack.write_data_q"),
+        station(1, "u_queue.stage_q[*]"),
+        station("s", "u_queue.store_data_q"),
+        station("s", "u_queue.u_store.u_ram_hi/wd_in", "u_queue.u_store.u_ram_lo/wd_in")]})
+    return buses
 
 
 class Missing(Exception):
@@ -63,12 +128,80 @@ def section(text, name, path):
     return found.group(1)
 
 
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+NET_OPTIONS = {"USE": 1, "SOURCE": 1, "NONDEFAULTRULE": 1, "WEIGHT": 1}
+
+
+def routed_lengths(text, name, units):
+    """Wire length by layer, in microns, from the routing of one net.
+    Anything that is not a wire, a via, a patch or a known net option
+    stops the report."""
+    lengths = defaultdict(float)
+    tokens = re.findall(r"\([^)]*\)|[^\s()]+", text)
+    position = 0
+    state = "options"
+    layer = None
+    last = None
+    after_via = False
+    while position < len(tokens):
+        token = tokens[position]
+        position += 1
+        if token == "+":
+            keyword = tokens[position] if position < len(tokens) else ""
+            position += 1
+            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                state = "layer"
+            elif keyword in NET_OPTIONS:
+                position += NET_OPTIONS[keyword]
+                state = "options"
+            else:
+                raise Missing("net %s: cannot read '+ %s'" % (name, keyword))
+        elif state == "options":
+            raise Missing("net %s: cannot read '%s'" % (name, token))
+        elif token == "NEW":
+            state = "layer"
+        elif state == "layer":
+            if token not in LAYERS:
+                raise Missing("net %s: routing on unknown layer '%s'" % (name, token))
+            layer = token
+            last = None
+            after_via = False
+            state = "wire"
+        elif token == "TAPER":
+            continue
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            position += 1
+        elif token == "RECT":
+            if position >= len(tokens) or not re.match(r"\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)$", tokens[position]):
+                raise Missing("net %s: cannot read the patch after RECT" % name)
+            position += 1
+        elif token.startswith("("):
+            point = POINT.match(token)
+            if not point or after_via:
+                raise Missing("net %s: cannot read '%s' on %s" % (name, token, layer))
+            x, y = point.groups()
+            if last is None:
+                if "*" in (x, y):
+                    raise Missing("net %s: a wire starts at '%s'" % (name, token))
+                last = (int(x), int(y))
+                continue
+            here = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            lengths[layer] += (abs(here[0] - last[0]) + abs(here[1] - last[1])) / units
+            last = here
+        elif re.match(r"^VIA\w*$|^\w+_VIA\w*$|^via\w*$", token) and last is not None:
+            after_via = True
+        else:
+            raise Missing("net %s: cannot read '%s'" % (name, token))
+    return dict(lengths)
+
+
 def read_def(path):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
         raise Missing("%s has no UNITS" % path)
-    design = {"units": int(units.group(1)), "components": {}, "ports": {}, "nets": []}
+    units = int(units.group(1))
+    design = {"units": units, "components": {}, "ports": {}, "nets": [], "routed": {}}
 
     for statement in section(text, "COMPONENTS", path).split(";"):
         match = re.search(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement, re.S)
@@ -85,13 +218,23 @@ def read_def(path):
             design["ports"][match.group(1)] = (match.group(2), int(place.group(1)), int(place.group(2)))
 
     for statement in section(text, "NETS", path).split(";\n"):
-        if not re.search(r"- \S+", statement):
+        head = re.match(r"\s*- (\S+)", statement)
+        if not head:
+            if statement.strip():
+                raise Missing("%s: cannot read the net statement '%s'" % (path, statement.strip()[:60]))
             continue
-        terms = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
-        design["nets"].append([(instance.replace("\\", ""), pin) for instance, pin in terms])
+        name = head.group(1).replace("\\", "")
+        body = statement[head.end():]
+        cut = body.find("+")
+        terms = re.findall(r"\( (\S+) (\S+) \)", body if cut < 0 else body[:cut])
+        design["nets"].append((name, [(instance.replace("\\", ""), pin) for instance, pin in terms]))
+        if cut >= 0:
+            design["routed"][name] = routed_lengths(body[cut:], name, units)
 
     if not design["components"] or not design["nets"]:
         raise Missing("%s holds no placed components or no nets" % path)
+    if not any(design["routed"].values()):
+        raise Missing("%s holds no routing" % path)
     return design
 
 
@@ -110,45 +253,57 @@ def pin_position(component, pin, masters, units):
     return (x / units + u, y / units + v)
 
 
-def strip_index(name):
-    return re.sub(r"(\[\d+\])+$", "", name)
+def vector_of(name):
+    """Vector and bit of a register instance, a macro pin or a port."""
+    match = re.match(r"^(.*)\[(\d+)\]$", name)
+    if not match:
+        return name, 0
+    vector, bit = match.group(1), int(match.group(2))
+    if vector in ELEMENT_BITS:
+        return "%s[%d]" % (vector, bit // ELEMENT_BITS[vector]), bit % ELEMENT_BITS[vector]
+    return vector, bit
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--def", dest="placed", required=True)
-    parser.add_argument("--longer-than", type=float, default=200.0, help="um, the buses to list in full")
-    parser.add_argument("--top", type=int, default=12, help="buses to list when none is longer")
-    parser.add_argument("--bits", type=int, default=2, help="source bits that make a bus")
-    args = parser.parse_args()
+def matches(patterns, name):
+    return any(re.match("^" + re.escape(p).replace(r"\*", ".*") + "$", name) for p in patterns)
 
+
+def git_commit():
     try:
-        settings = read_settings(args.settings)
-        masters = {}
-        for lef in settings["cell_lefs"].split() + [
-                "%s/lef/%s.lef" % (settings["platform_dir"], macro) for macro in settings["macro_masters"].split()]:
-            read_lef(lef, masters)
-        design = read_def(args.placed)
-        for name, component in sorted(design["components"].items()):
-            if component[3] not in ORIENTATIONS:
-                raise Missing("%s is placed %s, which this report does not handle" % (name, component[3]))
-        unknown = sorted({c[0] for c in design["components"].values() if c[0] not in masters})
-        if unknown:
-            raise Missing("no LEF for %s" % " ".join(unknown[:5]))
-        for terms in design["nets"]:
-            for instance, pin in terms:
-                if instance == "PIN" and pin not in design["ports"]:
-                    raise Missing("port %s has no placed pin" % pin)
-                if instance != "PIN" and instance not in design["components"]:
-                    raise Missing("net names %s, which is not a component" % instance)
-                if instance != "PIN":
-                    master = design["components"][instance][0]
-                    if masters[master]["pins"].get(pin, {}).get("centre") is None:
-                        raise Missing("%s has no pin %s with a shape" % (master, pin))
-    except (OSError, KeyError, ValueError, Missing) as error:
-        print("bus_report: cannot run: %s" % error)
-        return 1
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
+        own = [":!doc/bus_plan.rst", ":!flow/bus_report.py", ":!flow/bus_slack.tcl", ":!flow/buses.mk"]
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", "."] + own,
+                                 capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise Missing("cannot read the commit: %s" % error)
+    return commit.stdout.strip() + (" with local changes" if changed.stdout.strip() else "")
+
+
+# Layout: every register-to-register hop, grouped into buses
+
+def trace(args):
+    settings = read_settings(args.settings)
+    masters = {}
+    for lef in settings["cell_lefs"].split() + [
+            "%s/lef/%s.lef" % (settings["platform_dir"], macro) for macro in settings["macro_masters"].split()]:
+        read_lef(lef, masters)
+    design = read_def(args.routed)
+    for name, component in sorted(design["components"].items()):
+        if component[3] not in ORIENTATIONS:
+            raise Missing("%s is placed %s, which this report does not handle" % (name, component[3]))
+    unknown = sorted({c[0] for c in design["components"].values() if c[0] not in masters})
+    if unknown:
+        raise Missing("no LEF for %s" % " ".join(unknown[:5]))
+    for net, terms in design["nets"]:
+        for instance, pin in terms:
+            if instance == "PIN" and pin not in design["ports"]:
+                raise Missing("port %s has no placed pin" % pin)
+            if instance != "PIN" and instance not in design["components"]:
+                raise Missing("net %s names %s, which is not a component" % (net, instance))
+            if instance != "PIN":
+                master = design["components"][instance][0]
+                if masters[master]["pins"].get(pin, {}).get("centre") is None:
+                    raise Missing("%s has no pin %s with a shape" % (master, pin))
 
     units = design["units"]
     components = design["components"]
@@ -161,37 +316,21 @@ def main():
             return "register"
         return "logic"
 
-    def position(instance, pin):
+    def position(term):
+        instance, pin = term
         if instance == "PIN":
             _, x, y = design["ports"][pin]
             return (x / units, y / units)
         return pin_position(components[instance], pin, masters, units)
 
-    def direction(instance, pin):
+    def direction(term):
+        instance, pin = term
         if instance == "PIN":
             return "OUTPUT" if design["ports"][pin][0] == "INPUT" else "INPUT"
         return masters[components[instance][0]]["pins"][pin]["direction"]
 
-    # nets by driver, and the net on each output pin
-    loads = {}
-    for terms in design["nets"]:
-        drivers = [t for t in terms if direction(*t) == "OUTPUT"]
-        if len(drivers) == 1:
-            loads[drivers[0]] = [t for t in terms if t != drivers[0]]
-    outputs = defaultdict(list)
-    for instance, pin in loads:
-        if instance != "PIN":
-            outputs[instance].append(pin)
-
-    # The bits of one register, macro port or port share a name.
-    def bus_name(instance, pin):
-        if instance == "PIN":
-            return "port " + strip_index(pin)
-        if kind(instance) == "macro":
-            return instance + "/" + strip_index(pin)
-        return strip_index(re.sub(r"\$_\w+$", "", instance))
-
-    def is_end(instance, pin):
+    def is_end(term):
+        instance, pin = term
         if instance == "PIN":
             return True
         what = kind(instance)
@@ -201,66 +340,384 @@ def main():
             return pin != "clk"
         return False
 
+    # Net names are synthesis's numbers, so a bit is named by what drives
+    # or takes it: the register's instance, the macro's pin or the port.
+    def bit_name(term):
+        instance, pin = term
+        if instance == "PIN":
+            return vector_of(pin)
+        if kind(instance) == "macro":
+            vector, bit = vector_of(pin)
+            return instance + "/" + vector, bit
+        return vector_of(re.sub(r"\$_\w+$", "", instance))
+
+    # nets by driver, with the farthest load of each
+    loads = {}
+    net_of = {}
+    reach = {}
+    for net, terms in design["nets"]:
+        drivers = [t for t in terms if direction(t) == "OUTPUT"]
+        if len(drivers) != 1:
+            continue
+        driver = drivers[0]
+        loads[driver] = [t for t in terms if t != driver]
+        net_of[driver] = net
+        here = position(driver)
+        reach[driver] = max([(abs(position(t)[0] - here[0]) + abs(position(t)[1] - here[1]), t)
+                             for t in loads[driver]] or [(0.0, driver)])
+    outputs = defaultdict(list)
+    for instance, pin in loads:
+        if instance != "PIN":
+            outputs[instance].append(pin)
+
     # From every register, macro output and input port, follow the nets
-    # through logic to the next register, macro input or output port.
-    # Each end keeps the first path found in breadth, with its repeaters
-    # and its longest driver-to-load segment.
+    # through logic to the next register, macro input or output port. Each
+    # end keeps the first path found in breadth.
     starts = [t for t in loads if t[0] == "PIN" or kind(t[0]) != "logic"]
-    buses = defaultdict(list)
+    groups = defaultdict(list)
     for start in starts:
-        origin = position(*start)
-        queue = deque([(start, 0, 0.0)])
+        origin = position(start)
+        source, source_bit = bit_name(start)
+        queue = deque([start])
+        parent = {start: None}
         seen = set()
         while queue:
-            driver, repeaters, segment = queue.popleft()
-            here = position(*driver)
+            driver = queue.popleft()
             for load in loads.get(driver, []):
-                there = position(*load)
-                step = max(segment, abs(there[0] - here[0]) + abs(there[1] - here[1]))
-                if is_end(*load):
+                if is_end(load):
+                    there = position(load)
                     span = abs(there[0] - origin[0]) + abs(there[1] - origin[1])
-                    buses[(bus_name(*start), bus_name(*load))].append((span, repeaters, step, start, load))
+                    steps = [(driver, load)]
+                    while parent[steps[-1][0]] is not None:
+                        steps.append(parent[steps[-1][0]])
+                    sink, _ = bit_name(load)
+                    groups[(source, sink)].append((span, source_bit, start, load, steps[::-1]))
                     continue
                 if load[0] == "PIN" or kind(load[0]) != "logic" or load[0] in seen:
                     continue
                 seen.add(load[0])
-                extra = 1 if BUFFERS.match(components[load[0]][0]) else 0
                 for pin in outputs[load[0]]:
-                    queue.append(((load[0], pin), repeaters + extra, step))
+                    parent[(load[0], pin)] = (driver, load)
+                    queue.append((load[0], pin))
 
     # A group whose source is a single bit (a reset, test_mode, an enable)
     # is a control net, not a bus, unless it ends on a macro: a memory's
     # enable and write enable travel with its address and data.
-    rows = []
-    control = []
-    for (source, sink), paths in buses.items():
-        worst = max(paths, key=lambda path: (path[0], path[1]))
-        row = (worst[0], statistics.median(path[0] for path in paths), len({path[3] for path in paths}),
-               len({path[4] for path in paths}), worst[1], max(path[2] for path in paths), source, sink)
-        to_macro = worst[4][0] != "PIN" and kind(worst[4][0]) == "macro"
-        (rows if row[2] >= args.bits or to_macro else control).append(row)
-    if not rows:
-        print("bus_report: found no bus in %s" % args.placed)
-        return 1
-    rows.sort(reverse=True)
-    long_rows = [row for row in rows if row[0] > args.longer_than]
-    long_control = [row for row in control if row[0] > args.longer_than]
+    def is_bus(paths):
+        to_macro = any(p[3][0] != "PIN" and kind(p[3][0]) == "macro" for p in paths)
+        return len({p[1] for p in paths}) >= 2 or to_macro
 
-    print("%d buses of %d bits or more, or into a macro, between registers, macros and ports in %s"
-          % (len(rows), args.bits, args.placed))
-    if long_rows:
-        print("%d span more than %.0f um:" % (len(long_rows), args.longer_than))
-        shown = long_rows
-    else:
-        print("none spans more than %.0f um; the %d longest:" % (args.longer_than, args.top))
-        shown = rows[:args.top]
-    print("%8s %8s %5s %5s %9s %8s  %s" % ("span um", "median", "from", "to", "repeaters", "segment", "from -> to"))
-    for row in shown:
-        print("%8.1f %8.1f %5d %5d %9d %8.1f  %s -> %s" % row)
-    if args.bits > 1:
-        print("%d groups driven by fewer bits (resets, test_mode, enables) also span more than %.0f um"
-              % (len(long_control), args.longer_than))
+    long_groups = {key for key, paths in groups.items()
+                   if is_bus(paths) and max(p[0] for p in paths) > args.longer_than}
+    control = sorted([{"source": key[0], "sink": key[1], "span": round(max(p[0] for p in paths), 1)}
+                      for key, paths in groups.items()
+                      if not is_bus(paths) and max(p[0] for p in paths) > args.longer_than], key=lambda c: -c["span"])
+
+    def distance(first, second):
+        a, b = position(first), position(second)
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    # Segments are the nets between cells along the farthest bit, each from
+    # its driver to the next cell on the way. A long net is measured from
+    # its driver to its farthest load, which need not be on the bus.
+    def summarise(paths):
+        farthest = max(paths, key=lambda p: (p[0], len(p[4])))
+        drivers = {step[0] for p in paths for step in p[4]}
+        layers = defaultdict(float)
+        for driver in drivers:
+            for layer, length in design["routed"].get(net_of[driver], {}).items():
+                layers[layer] += length
+        segments = [round(distance(*step), 1) for step in farthest[4]]
+        long_nets = []
+        for driver in sorted(drivers, key=lambda d: -reach[d][0]):
+            if reach[driver][0] <= args.segment_limit:
+                break
+            long_nets.append({"net": net_of[driver], "driver": "/".join(driver), "load": "/".join(reach[driver][1]),
+                              "length": round(reach[driver][0], 1),
+                              "routed": round(sum(design["routed"].get(net_of[driver], {}).values()), 1),
+                              "driver_at": [round(v, 1) for v in position(driver)],
+                              "load_at": [round(v, 1) for v in position(reach[driver][1])]})
+        repeaters = [step[0] for step in farthest[4][1:] if BUFFERS.match(components[step[0][0]][0])]
+        return {
+            "bits": len({(p[2]) for p in paths}),
+            "span": round(farthest[0], 1),
+            "repeaters": len(repeaters),
+            "segments": segments,
+            "long_nets": long_nets,
+            "layers": {layer: round(length, 1) for layer, length in layers.items()},
+            "through": sorted({"/".join(p[2]) for p in paths if p[2][0] != "PIN"}),
+            "from": sorted({p[2][1] for p in paths if p[2][0] == "PIN"}),
+            "to": sorted({p[3][1] if p[3][0] == "PIN" else "/".join(p[3]) for p in paths}),
+        }
+
+    # Hops of the declared buses, each made of the groups between two
+    # neighbouring stations. Every long group must be on a declared hop.
+    hops = []
+    covered = set()
+    for bus in declared_buses():
+        stations = bus["stations"]
+        for number in range(len(stations) - 1):
+            before, after = stations[number], stations[number + 1]
+            keys = [key for key in groups
+                    if matches(before["patterns"], key[0]) and matches(after["patterns"], key[1])]
+            if not keys:
+                raise Missing("%s: no path from %s to %s in %s" % (
+                    bus["name"], " or ".join(before["patterns"]), " or ".join(after["patterns"]), args.routed))
+            covered.update(keys)
+            paths = [p for key in keys for p in groups[key]]
+            hop = summarise(paths)
+            hop.update({"bus": bus["name"], "family": bus.get("family"), "hop": number,
+                        "from_station": before, "to_station": after})
+            hops.append(hop)
+    undeclared = sorted(long_groups - covered)
+    if undeclared:
+        for source, sink in undeclared:
+            print("bus_report: %s -> %s spans %.1f um and is on no declared bus"
+                  % (source, sink, max(p[0] for p in groups[(source, sink)])))
+        raise Missing("%d buses longer than %.0f um have no stations declared" % (len(undeclared), args.longer_than))
+
+    for number, hop in enumerate(hops):
+        hop["id"] = "hop%d" % number
+        hop["long"] = hop["span"] > args.longer_than
+
+    cells = sum(1 for c in components.values()
+                if masters[c[0]]["class"] != "BLOCK" and not c[0].startswith(("TAPCELL", "FILL", "DECAP")))
+    result = {"def": args.routed, "commit": git_commit(), "cells": cells, "nets": len(design["nets"]),
+              "longer_than": args.longer_than, "segment_limit": args.segment_limit,
+              "control_groups": control, "hops": hops}
+    with open(args.json, "w") as out:
+        json.dump(result, out, indent=1)
+    with open(args.pins, "w") as out:
+        for hop in hops:
+            out.write("hop %s {%s} {%s} {%s}\n" % (hop["id"], " ".join("{%s}" % p for p in hop["through"]),
+                                                   " ".join("{%s}" % p for p in hop["from"]),
+                                                   " ".join("{%s}" % p for p in hop["to"])))
+        for load in sorted({net["load"] for hop in hops for net in hop["long_nets"]}):
+            out.write("slew {%s}\n" % load)
+    print("%d hops on %d declared buses, %d longer than %.0f um; %d control groups also span more"
+          % (len(hops), len({h["bus"] for h in hops}), sum(h["long"] for h in hops), args.longer_than, len(control)))
     return 0
+
+
+# Tables
+
+def read_slack(path, hops):
+    slack = {}
+    slew = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "slew" and len(words) == 3:
+                slew[words[1]] = float(words[2])
+            elif len(words) == 7 and words[1::2] == ["setup_ss", "hold_ss", "hold_ff"]:
+                slack[words[0]] = {key: float(value) for key, value in zip(words[1::2], words[2::2])}
+            else:
+                raise ValueError
+        except ValueError:
+            raise Missing("%s line %d: cannot read '%s'" % (path, number, line.strip()))
+    missing = [hop["id"] for hop in hops if hop["id"] not in slack]
+    missing += [net["load"] for hop in hops for net in hop["long_nets"] if net["load"] not in slew]
+    if missing:
+        raise Missing("%s has no figure for %s" % (path, " ".join(missing)))
+    return slack, slew
+
+
+# Sign-off's timing facts: one line per end pin and check, with the worst
+# slack in ns and the start of that path. Only the slack lines are read.
+SIGNOFF_CHECKS = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}
+
+
+def read_signoff(folder, corner, delay):
+    path = os.path.join(folder, "timing", "func", corner, "sta.tsv")
+    worst = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.startswith("slack\t"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        try:
+            if len(fields) != 7 or fields[1] not in SIGNOFF_CHECKS:
+                raise ValueError
+            value = float(fields[4]) * 1000
+        except ValueError:
+            raise Missing("%s line %d: cannot read '%s'" % (path, number, line.strip()[:80]))
+        if fields[1] == delay and fields[2] in SIGNOFF_CHECKS[delay]:
+            end = fields[5]
+            worst[end] = min(value, worst.get(end, value))
+    if not worst:
+        raise Missing("%s holds no %s slack" % (path, delay))
+    return worst
+
+
+def signoff_slack(folder, hops):
+    setup = read_signoff(folder, "SS", "max")
+    holds = [read_signoff(folder, corner, "min") for corner in ("SS", "FF")]
+    figures = {}
+    for hop in hops:
+        missing = [end for end in hop["to"] if end not in setup or any(end not in hold for hold in holds)]
+        if missing:
+            raise Missing("sign-off's timing in %s has no slack at %s" % (folder, missing[0]))
+        figures[hop["id"]] = {"setup": min(setup[end] for end in hop["to"]),
+                              "hold": min(hold[end] for hold in holds for end in hop["to"])}
+    return figures
+
+
+def list_table(header, rows, widths=None):
+    lines = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(str(w) for w in widths))
+    lines.append("")
+    for row in [header] + rows:
+        for number, cell in enumerate(row):
+            lines.append(("   * - " if number == 0 else "     - ") + (str(cell) if str(cell) else " "))
+    return lines
+
+
+def station_name(item, family):
+    names = []
+    for pattern in item["patterns"]:
+        if family:
+            pattern = pattern.replace("[%d]" % family[1], "[k]")
+        names.append("``%s``" % pattern.replace("u_accum.gen_bank[", "bank["))
+    return " or ".join(names)
+
+
+def hop_cycles(hop):
+    first, last = hop["from_station"]["cycle"], hop["to_station"]["cycle"]
+    return first if first == last else "%s to %s" % (first, last)
+
+
+def layer_shares(layers):
+    total = sum(layers.values())
+    if total <= 0:
+        raise Missing("a bus has no routed wire")
+    return ", ".join("%s %.0f%%" % (layer, 100 * layers[layer] / total) for layer in LAYERS
+                     if layers.get(layer, 0) / total >= 0.005)
+
+
+def write(args):
+    data = json.load(open(args.json))
+    hops = data["hops"]
+    slack, slew = read_slack(args.slack, hops)
+    signed = signoff_slack(args.signoff, hops)
+    limit = data["segment_limit"]
+
+    buses = []
+    for hop in hops:
+        if hop["bus"] not in [b["name"] for b in buses]:
+            buses.append({"name": hop["bus"], "hops": []})
+        buses[-1]["hops"].append(hop)
+
+    blocks = {}
+    blocks["source"] = textwrap.wrap(
+        "These figures come from ``%s``, built by the flow from commit %s (%s standard cells besides taps, fill "
+        "and decaps, %s nets). The setup and hold columns time the bus's own paths, from its start pins to its "
+        "end pins, on the final database with the flow's extracted parasitics. The end pin columns are "
+        "sign-off's worst slack at the same end pins (``%s``), from its own extraction and over every path that "
+        "ends there. Setup is at SS and hold the worse of SS and FF, in functional mode."
+        % (data["def"], data["commit"], format(data["cells"], ","), format(data["nets"], ","), args.signoff), 76)
+
+    rows = []
+    for bus in buses:
+        first = bus["hops"][0]
+        family = first["family"]
+        if family and family[1] != 0:
+            continue
+        chain = [first["from_station"]] + [h["to_station"] for h in bus["hops"]]
+        rows.append([family[0] if family else bus["name"],
+                     ", ".join("%s (%s)" % (station_name(s, family), s["cycle"]) for s in chain)])
+    blocks["stations"] = list_table(["Bus", "Stations (cycle)"], rows, [20, 80])
+
+    rows = []
+    for hop in hops:
+        timing = slack[hop["id"]]
+        rows.append([hop["bus"], hop_cycles(hop),
+                     hop["bits"], "%.1f" % hop["span"], hop["repeaters"],
+                     " + ".join("%.0f" % s for s in hop["segments"]),
+                     "%.1f" % timing["setup_ss"], "%.1f" % min(timing["hold_ss"], timing["hold_ff"]),
+                     "%.1f" % signed[hop["id"]]["setup"], "%.1f" % signed[hop["id"]]["hold"]])
+    blocks["hops"] = list_table(["Bus", "Cycles", "Bits", "Span (um)", "Repeaters", "Segments (um)",
+                                 "Setup (ps)", "Hold (ps)", "End pins, setup (ps)", "End pins, hold (ps)"],
+                                rows, [16, 8, 6, 8, 9, 17, 9, 9, 9, 9])
+
+    rows = []
+    for bus in buses:
+        layers = defaultdict(float)
+        for hop in bus["hops"]:
+            for layer, length in hop["layers"].items():
+                layers[layer] += length
+        rows.append([bus["name"], layer_shares(layers)])
+    blocks["layers"] = list_table(["Bus", "Share of wire length by layer"], rows, [25, 75])
+
+    flagged = [(hop, net) for hop in hops for net in hop["long_nets"]]
+    if flagged:
+        rows = [[hop["bus"], hop_cycles(hop),
+                 "``%s`` (%.0f, %.0f)" % (net["driver"], *net["driver_at"]),
+                 "``%s`` (%.0f, %.0f)" % (net["load"], *net["load_at"]),
+                 "%.1f" % net["length"], "%.1f" % net["routed"], "%.0f" % slew[net["load"]]]
+                for hop, net in flagged]
+        blocks["segments"] = list_table(["Bus", "Cycles", "Driver (x, y um)", "Farthest load (x, y um)", "Span (um)",
+                                         "Routed (um)", "Slew (ps)"], rows, [14, 7, 26, 26, 9, 9, 9])
+    else:
+        blocks["segments"] = ["No net of these buses spans more than %.0f um." % limit]
+
+    if data["control_groups"]:
+        rows = [["``%s``" % group["source"], "``%s``" % group["sink"], "%.1f" % group["span"]]
+                for group in data["control_groups"]]
+        blocks["control"] = list_table(["Source", "Sink", "Span (um)"], rows, [40, 40, 20])
+    else:
+        blocks["control"] = ["No control net spans more than %.0f um." % data["longer_than"]]
+
+    text = open(args.doc).read()
+    for name, lines in blocks.items():
+        begin = ".. generated by flow/bus_report.py: %s\n" % name
+        end = ".. end of generated part: %s\n" % name
+        if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
+            raise Missing("%s has no single generated part '%s'" % (args.doc, name))
+        head, rest = text.split(begin)
+        _, tail = rest.split(end)
+        text = head + begin + "\n" + "\n".join(lines) + "\n\n" + end + tail
+    with open(args.doc, "w") as out:
+        out.write(text)
+
+    print("%-22s %-9s %5s %8s %4s %-22s %8s %8s %8s %8s" % (
+        "bus", "cycles", "bits", "span um", "reps", "segments um", "setup", "hold", "end su", "end hold"))
+    for hop in hops:
+        timing = slack[hop["id"]]
+        print("%-22s %-9s %5d %8.1f %4d %-22s %8.1f %8.1f %8.1f %8.1f" % (
+            hop["bus"], hop_cycles(hop), hop["bits"],
+            hop["span"], hop["repeaters"], "+".join("%.0f" % s for s in hop["segments"]),
+            timing["setup_ss"], min(timing["hold_ss"], timing["hold_ff"]),
+            signed[hop["id"]]["setup"], signed[hop["id"]]["hold"]))
+    for hop, net in flagged:
+        print("segment over %.0f um: %s, %s to %s, %.1f um (routed %.1f um), slew %.0f ps"
+              % (limit, hop["bus"], net["driver"], net["load"], net["length"], net["routed"], slew[net["load"]]))
+    print("bus_report: wrote %d generated parts of %s" % (len(blocks), args.doc))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    layout = commands.add_parser("trace", help="find the buses in the routed DEF")
+    layout.add_argument("--settings", required=True)
+    layout.add_argument("--def", dest="routed", required=True)
+    layout.add_argument("--json", required=True, help="buses, written")
+    layout.add_argument("--pins", required=True, help="start and end pins of each hop, written for the timer")
+    layout.add_argument("--longer-than", type=float, default=200.0, help="um, the span of a long bus")
+    layout.add_argument("--segment-limit", type=float, default=150.0, help="um, the longest net without a repeater")
+    tables = commands.add_parser("write", help="write the tables into the bus plan")
+    tables.add_argument("--json", required=True)
+    tables.add_argument("--slack", required=True, help="slack of each hop from the layout script")
+    tables.add_argument("--signoff", required=True, help="output folder of a sign-off slack run")
+    tables.add_argument("--doc", required=True)
+    args = parser.parse_args()
+    try:
+        return trace(args) if args.command == "trace" else write(args)
+    except (OSError, KeyError, ValueError, Missing) as error:
+        print("bus_report: cannot run: %s" % error)
+        return 1
 
 
 if __name__ == "__main__":
