@@ -1,4 +1,4 @@
-# Ericeira-TCE functional mode for chip integration (ps, fF)
+# Ericeira-TCE functional mode for writing the timing views (ps, fF)
 
 # clocks
 create_clock -name clk -period 943 [get_ports clk]
@@ -37,9 +37,10 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Port budgets. The block was closed with each budget counted from the mean
 # arrival of its own clock at the registers (about 300 ps after the pin at
-# SS), not from the clock pin. Here they stand against the clocks as
-# created, and the Liberty views carry the insertion delay, so the chip
-# adds it when it times its side.
+# SS), not from the clock pin. The timing views leave port delays out, so
+# here they stand against the clocks as created. The chip gets the budgets
+# as the block was closed to in the SDC that make handoff writes for each
+# mode.
 
 # pixel stream
 set pixel_inputs [get_ports {s_pix_tdata[*] s_pix_tvalid s_pix_tlast s_pix_tuser}]

@@ -7,11 +7,14 @@ HANDOFF_STAGE ?= 6_final
 HANDOFF_CORNERS := SS TT FF
 FINAL_DB := $(FLOW)/$(HANDOFF_STAGE).odb
 HANDOFF_SCRIPTS := flow/settings.tcl flow/load.tcl
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tce_$(mode).sdc)
 
-HANDOFF_VIEWS := $(HANDOFF)/tce.gds $(HANDOFF)/tce.lef $(HANDOFF)/tce.v $(HANDOFF)/tce.sdc \
+HANDOFF_VIEWS := $(HANDOFF)/tce.gds $(HANDOFF)/tce.lef $(HANDOFF)/tce.v $(HANDOFF_SDCS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tce_$(corner).lib $(HANDOFF)/tce_$(corner).spef)
 
 .PHONY: handoff trial-route trial-route-test check-abstract check-abstract-test
+.PHONY: check-handoff-sdc check-handoff-sdc-test
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -22,12 +25,13 @@ define handoff_layout
 	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
 	@mkdir -p $(HANDOFF)/logs
 	@start=$$(date +%s); \
-	FLOW_DIR=$(FLOW) FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) $(3) $(PNR) $(1) > $(HANDOFF)/logs/$(2).log 2>&1 \
+	FLOW_DIR=$(FLOW) FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) TOOL_THREADS=$(TOOL_THREADS) $(3) \
+	  $(PNR) $(1) > $(HANDOFF)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(HANDOFF)/logs/$(2).time
 endef
 
-# copies of the final layout, netlist and constraints
+# copies of the final layout and netlist
 $(HANDOFF)/tce.gds: $(FLOW)/$(HANDOFF_STAGE).gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -36,9 +40,51 @@ $(HANDOFF)/tce.v: $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(FLOW)/$(HANDOFF_STAGE).v $@
 
-$(HANDOFF)/tce.sdc: constraints/tce_handoff.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's SDC as it stands on the final layout. The working SDC counts
+# the port budgets from the mean clock arrival at the registers through a
+# helper of the sign-off, which the chip does not have, so the written file
+# names the register that the helper picks, at SS, TT and FF together.
+$(HANDOFF_SDCS): $(HANDOFF)/tce_%.sdc: constraints/tce_%.sdc $(FINAL_DB) flow/write_sdc.tcl flow/corners.tcl \
+  $(HANDOFF_SCRIPTS)
+	$(call handoff_layout,flow/write_sdc.tcl,sdc_$*,SDC_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@ \
+	  FINAL_SPEF=$(FLOW)/$(HANDOFF_STAGE).spef)
+	@grep -E "^$*: wrote" $(HANDOFF)/logs/sdc_$*.log
+
+# A hand-off SDC must name none of the sign-off's helpers, and a session of
+# its own must read it on the hand-off netlist without a warning.
+HELPER_WORDS := /opt/signoff|at_mean_arrival|mean_clock_arrival|^[[:space:]]*source[[:space:]]
+
+# $(call check_sdc,SDC,LOG) is one shell command.
+check_sdc = ! grep -n -E '$(HELPER_WORDS)' $(1) \
+  && FLOW_DIR=$(FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_NETLIST=$(HANDOFF)/tce.v CHECK_SDC=$(1) \
+     TOOL_THREADS=$(TOOL_THREADS) $(PNR) flow/check_sdc.tcl > $(2) 2>&1 \
+  && ! sed -n '/^sdc check: reading/,/^sdc check: done/p' $(2) | grep -i -E 'warning|error' \
+  && grep '^sdc check: ' $(2)
+
+HANDOFF_SDC_INPUTS := $(HANDOFF)/tce.v $(HANDOFF)/tce_SS.spef $(HANDOFF)/tce_FF.spef flow/check_sdc.tcl
+
+check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_SDC_INPUTS)
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	@mkdir -p $(HANDOFF)/logs
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  if $(call check_sdc,$(HANDOFF)/tce_$$mode.sdc,$(HANDOFF)/logs/check_sdc_$$mode.log); then \
+	    echo "$$mode SDC: pass"; else echo "FAIL $$mode SDC"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The check must fail on a copy of the functional SDC that sources the
+# sign-off's helpers, and on one that loads a port that the netlist lacks.
+check-handoff-sdc-test: $(HANDOFF)/tce_func.sdc $(HANDOFF_SDC_INPUTS)
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	@mkdir -p $(HANDOFF)/test
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/tce_func.sdc; } > $(HANDOFF)/test/helper.sdc
+	! ( $(call check_sdc,$(HANDOFF)/test/helper.sdc,$(HANDOFF)/test/check_sdc_helper.log) )
+	sed 's/^set_load -pin_load 4.0000 \[get_ports {m_pt_tlast}\]$$/set_load -pin_load 4.0000 [get_ports {m_pt_last}]/' \
+	  $(HANDOFF)/tce_func.sdc > $(HANDOFF)/test/port.sdc
+	! cmp -s $(HANDOFF)/tce_func.sdc $(HANDOFF)/test/port.sdc
+	! ( $(call check_sdc,$(HANDOFF)/test/port.sdc,$(HANDOFF)/test/check_sdc_port.log) )
+	grep m_pt_last $(HANDOFF)/test/check_sdc_port.log
 
 # LEF abstract, checked before it is kept
 $(HANDOFF)/tce.lef: $(FINAL_DB) flow/abstract.tcl flow/check_abstract.py $(HANDOFF_SCRIPTS)

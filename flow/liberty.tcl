@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 # slow corner's clock-to-output delays.
 set corner $::env(LIBERTY_CORNER)
 set out_dir $::env(HANDOFF_DIR)
+set_thread_count $::env(TOOL_THREADS)
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -38,7 +39,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/tce_$corner.spef
 read_spef $out_dir/tce_$corner.spef
 
-# Slack against the hand-off budgets, which count from the clock pins
+# Slack with the budgets counted from the clock pins, which falls short of
+# the working SDC's by the insertion delay
 puts [format "%s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 report_checks -path_delay min_max -sort_by_slack -group_path_count 5 -digits 1 > $out_dir/logs/paths_$corner.rpt
 
