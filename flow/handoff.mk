@@ -14,7 +14,7 @@ HANDOFF_VIEWS := $(HANDOFF)/tce.gds $(HANDOFF)/tce.lef $(HANDOFF)/tce.v $(HANDOF
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tce_$(corner).lib $(HANDOFF)/tce_$(corner).spef)
 
 .PHONY: handoff trial-route trial-route-test check-abstract check-abstract-test
-.PHONY: check-handoff-sdc check-handoff-sdc-test
+.PHONY: check-handoff-sdc check-handoff-sdc-test check-liberty check-liberty-test
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -116,6 +116,53 @@ $(HANDOFF)/tce_liberty.sdc: constraints/tce_handoff.sdc
 $(HANDOFF)/tce_%.lib $(HANDOFF)/tce_%.spef: $(FINAL_DB) $(HANDOFF)/tce_liberty.sdc flow/liberty.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_layout,flow/liberty.tcl,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/tce_liberty.sdc)
 	@grep -E "^$*: setup" $(HANDOFF)/logs/liberty_$*.log
+
+# Port timing through the Liberty views against flat timing of the final
+# layout, both from the functional hand-off SDC: setup and hold at SS, hold
+# at FF. The table lists every port group whose slack differs from flat by
+# more than 5 ps, and the check fails on a negative Liberty slack or a
+# figure that it can't read.
+LIBERTY_CHECK ?= build/checks/liberty
+LIBERTY_CHECK_INPUTS := $(HANDOFF)/tce_func.sdc $(HANDOFF)/tce.v \
+  $(foreach corner,SS FF,$(HANDOFF)/tce_$(corner).lib $(HANDOFF)/tce_$(corner).spef) \
+  flow/check_liberty.tcl flow/liberty_table.py
+
+# $(call liberty_run,KIND,CORNER,FOLDER,LIBERTY) is one shell command.
+liberty_run = FLOW_DIR=$(FLOW) FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(3) CHECK_KIND=$(1) \
+  CHECK_CORNER=$(2) CHECK_LIBERTY=$(4) TOOL_THREADS=$(TOOL_THREADS) $(PNR) flow/check_liberty.tcl \
+  > $(3)/$(1)_$(2).log 2>&1 || { tail -20 $(3)/$(1)_$(2).log; exit 1; }
+
+# $(call liberty_table,FOLDER) prints the table and keeps it in the folder.
+liberty_table = $(PYTHON_EXE) flow/liberty_table.py $(1) > $(1)/table.txt; status=$$?; cat $(1)/table.txt; exit $$status
+
+check-liberty: $(LIBERTY_CHECK_INPUTS)
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	@mkdir -p $(LIBERTY_CHECK)
+	@rm -f $(LIBERTY_CHECK)/*.txt
+	@start=$$(date +%s); \
+	for corner in SS FF; do \
+	  $(call liberty_run,flat,$$corner,$(LIBERTY_CHECK),); \
+	  $(call liberty_run,liberty,$$corner,$(LIBERTY_CHECK),$(HANDOFF)/tce_$$corner.lib); \
+	done; \
+	echo "check-liberty runs: $$(( $$(date +%s) - start )) s"
+	@$(call liberty_table,$(LIBERTY_CHECK))
+
+# The check must fail with the SS view in ns where it says ps, which makes
+# every arc a thousand times longer, and with one flat figure at FF missing.
+check-liberty-test: $(LIBERTY_CHECK_INPUTS)
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	@mkdir -p $(LIBERTY_CHECK)/test
+	@rm -f $(LIBERTY_CHECK)/test/*.txt
+	sed 's/^\( *time_unit : \)"1ps"/\1"1ns"/' $(HANDOFF)/tce_SS.lib > $(LIBERTY_CHECK)/test/tce_SS.lib
+	! cmp -s $(HANDOFF)/tce_SS.lib $(LIBERTY_CHECK)/test/tce_SS.lib
+	@for corner in SS FF; do \
+	  $(call liberty_run,flat,$$corner,$(LIBERTY_CHECK)/test,); \
+	done
+	@$(call liberty_run,liberty,SS,$(LIBERTY_CHECK)/test,$(LIBERTY_CHECK)/test/tce_SS.lib)
+	@$(call liberty_run,liberty,FF,$(LIBERTY_CHECK)/test,$(HANDOFF)/tce_FF.lib)
+	sed -i '/^slack m_pt_in hold /d' $(LIBERTY_CHECK)/test/flat_FF.txt
+	! $(PYTHON_EXE) flow/liberty_table.py $(LIBERTY_CHECK)/test > $(LIBERTY_CHECK)/test/table.txt
+	grep -E "FAIL (s_pix_out SS setup: Liberty slack|m_pt_in FF hold: no figure)" $(LIBERTY_CHECK)/test/table.txt
 
 # Chip wires routed over the abstract on reserved tracks
 TRIAL ?= $(HANDOFF)/trial

@@ -44,4 +44,7 @@ read_spef $out_dir/tce_$corner.spef
 puts [format "%s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 report_checks -path_delay min_max -sort_by_slack -group_path_count 5 -digits 1 > $out_dir/logs/paths_$corner.rpt
 
+# The model's setup and hold arcs carry the SDC's derates and its
+# clock-to-output arcs don't, so the chip derates the block's cell delays as
+# it does its own cells' (make check-liberty).
 write_timing_model -library_name tce_$corner -cell_name tce $out_dir/tce_$corner.lib
