@@ -25,14 +25,15 @@ set input [open $raw]
 set lines [split [string trimright [read $input] \n] \n]
 close $input
 
-# The driving cell is written with the name of the slow library, which a
-# session at another corner lacks, so the library is left to the reader.
-# Each SRAM derate comes once for every corner's copy of the macro views.
+# The writer's own comments go. The driving cell is written with the name
+# of the slow library, which a session at another corner lacks, so the
+# library is left to the reader. Each SRAM derate comes once for every
+# corner's copy of the macro views.
 set body {}
 set seen {}
 set references {}
 foreach line $lines {
-    if {[string match "# libraries:*" $line] || [string match "# generated-by:*" $line]} {
+    if {[string match "#*" $line]} {
         continue
     }
     regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
