@@ -11,7 +11,7 @@ the reserved M7 tracks, ``make check-handoff-sdc`` for the SDC files and
 
 The figures in this record come from a layout built in this worktree from
 commit cb03d71 (``make synth``, then ``make final gds``), with the hand-off
-scripts of commit fc960c1, which changes no layout script. They are not
+scripts of commit 5453c2f, which changes no layout script. They are not
 from the signed-off layout, and they will be run again on it. The final
 report of this layout reads 35.9 ps setup and 19.9 ps hold at SS and 6.5 ps
 hold at FF.
@@ -39,24 +39,25 @@ that the layout settings give, and every hand-off script at two
      - 1 s
    * - ``tce_func.sdc``, ``tce_shift.sdc``
      - ``flow/write_sdc.tcl``, one session a mode
-     - 22 s and 20 s
+     - 17 s and 14 s
    * - ``tce_SS.lib``, ``tce_TT.lib``, ``tce_FF.lib`` and their SPEF
      - ``flow/liberty.tcl``, one session a corner
-     - 18 to 19 s each
+     - 12 to 13 s each
    * - ``make check-abstract``, ``make trial-route``
      - ``flow/check_abstract.py``, ``flow/trial_route.tcl``
      - 2 s each
    * - ``make check-handoff-sdc``
      - ``flow/check_sdc.tcl``, one session a mode
-     - 20 s
+     - 16 s
    * - ``make check-liberty``
      - ``flow/check_liberty.tcl``, four sessions, and ``flow/liberty_table.py``
-     - 10 s
+     - 7 s
 
-The whole of ``make handoff`` took 101 s on the built final layout, from an
-empty ``build/handoff``. The test targets took 2 s
-(``check-abstract-test``), 12 s (``trial-route-test``), 11 s
-(``check-handoff-sdc-test``) and 10 s (``check-liberty-test``).
+The whole of ``make handoff`` took 71 s on the built final layout, from an
+empty ``build/handoff``, where the same targets of the commit before had
+taken 101 s, each session 30 to 50% slower. The test targets took
+2 s (``check-abstract-test``), 13 s (``trial-route-test``), 9 s
+(``check-handoff-sdc-test``) and 9 s (``check-liberty-test``).
 
 SDC for each mode
 -----------------
@@ -71,7 +72,7 @@ constraints out resolved. With three corners loaded the helper picks the
 register nearest the mean at all three at once, so one file serves every
 corner. The written driving cell names no library, which a session at
 another corner would lack, and the SRAM derates, which come once for each
-corner's copy of the macro views, are kept once. Each file has 1,124 lines,
+corner's copy of the macro views, are kept once. Each file has 1,113 lines,
 with all 702 port delays against a reference register, the clocks
 propagated, and a header that names the registers with their arrivals:
 
