@@ -42,20 +42,21 @@ $(HANDOFF)/tce.v: $(FINAL_DB)
 
 # Each mode's SDC as it stands on the final layout. The working SDC counts
 # the port budgets from the mean clock arrival at the registers through a
-# helper of the sign-off, which the chip does not have, so the written file
-# names the register that the helper picks, at SS, TT and FF together.
+# procedure of the sign-off, which the chip does not have, so the written
+# file names the register that the procedure picks, at SS, TT and FF
+# together.
 $(HANDOFF_SDCS): $(HANDOFF)/tce_%.sdc: constraints/tce_%.sdc $(FINAL_DB) flow/write_sdc.tcl flow/corners.tcl \
   $(HANDOFF_SCRIPTS)
 	$(call handoff_layout,flow/write_sdc.tcl,sdc_$*,SDC_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@ \
 	  FINAL_SPEF=$(FLOW)/$(HANDOFF_STAGE).spef)
 	@grep -E "^$*: wrote" $(HANDOFF)/logs/sdc_$*.log
 
-# A hand-off SDC must name none of the sign-off's helpers, and a session of
+# A hand-off SDC must name none of the sign-off's procedures, and a session of
 # its own must read it on the hand-off netlist without a warning.
-HELPER_WORDS := /opt/signoff|at_mean_arrival|mean_clock_arrival|^[[:space:]]*source[[:space:]]
+SIGNOFF_WORDS := /opt/signoff|at_mean_arrival|mean_clock_arrival|^[[:space:]]*source[[:space:]]
 
 # $(call check_sdc,SDC,LOG) is one shell command.
-check_sdc = ! grep -n -E '$(HELPER_WORDS)' $(1) \
+check_sdc = ! grep -n -E '$(SIGNOFF_WORDS)' $(1) \
   && FLOW_DIR=$(FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_NETLIST=$(HANDOFF)/tce.v CHECK_SDC=$(1) \
      TOOL_THREADS=$(TOOL_THREADS) $(PNR) flow/check_sdc.tcl > $(2) 2>&1 \
   && ! sed -n '/^sdc check: reading/,/^sdc check: done/p' $(2) | grep -i -E 'warning|error' \
@@ -74,12 +75,12 @@ check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_SDC_INPUTS)
 	exit $$status
 
 # The check must fail on a copy of the functional SDC that sources the
-# sign-off's helpers, and on one that loads a port that the netlist lacks.
+# sign-off's procedures, and on one that loads a port that the netlist lacks.
 check-handoff-sdc-test: $(HANDOFF)/tce_func.sdc $(HANDOFF_SDC_INPUTS)
 	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
 	@mkdir -p $(HANDOFF)/test
-	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/tce_func.sdc; } > $(HANDOFF)/test/helper.sdc
-	! ( $(call check_sdc,$(HANDOFF)/test/helper.sdc,$(HANDOFF)/test/check_sdc_helper.log) )
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/tce_func.sdc; } > $(HANDOFF)/test/sourced.sdc
+	! ( $(call check_sdc,$(HANDOFF)/test/sourced.sdc,$(HANDOFF)/test/check_sdc_sourced.log) )
 	sed 's/^set_load -pin_load 4.0000 \[get_ports {m_pt_tlast}\]$$/set_load -pin_load 4.0000 [get_ports {m_pt_last}]/' \
 	  $(HANDOFF)/tce_func.sdc > $(HANDOFF)/test/port.sdc
 	! cmp -s $(HANDOFF)/tce_func.sdc $(HANDOFF)/test/port.sdc

@@ -64,11 +64,11 @@ SDC for each mode
 
 The working SDC (``constraints/tce_func.sdc`` and ``tce_shift.sdc``) counts
 every port budget from the mean clock arrival at the registers, through the
-sign-off's helper, which picks the register nearest that mean as the
-``-reference_pin`` of each port delay. The chip has no such helper, so
+sign-off's own procedure, which picks the register nearest that mean as the
+``-reference_pin`` of each port delay. The chip has no such procedure, so
 ``flow/write_sdc.tcl`` reads the final layout and its parasitics with the
 SS, TT and FF views loaded, reads the mode's SDC, and writes the
-constraints out resolved. With three corners loaded the helper picks the
+constraints out resolved. With three corners loaded the procedure picks the
 register nearest the mean at all three at once, so one file serves every
 corner. The written driving cell names no library, which a session at
 another corner would lack, and the SRAM derates, which come once for each
@@ -100,11 +100,11 @@ Their midway lies within 0.1 ps of the mean over the registers at every
 corner, for both clocks and in both modes.
 
 ``make check-handoff-sdc`` fails where a file names ``/opt/signoff``,
-either helper or a ``source`` command, and then reads the file in a session
-of its own on ``tce.v`` with the SS and FF cell views. Reading the file and
-``check_setup`` for unclocked and multiply clocked registers, loops,
-generated clocks and outputs without a delay must give no warning or error.
-Both files pass. With the hand-off SPEF the same session reads:
+either of its procedures or a ``source`` command, and then reads the file
+in a session of its own on ``tce.v`` with the SS and FF cell views. Reading
+the file and ``check_setup`` for unclocked and multiply clocked registers,
+loops, generated clocks and outputs without a delay must give no warning or
+error. Both files pass. With the hand-off SPEF the same session reads:
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ Both files pass. With the hand-off SPEF the same session reads:
 
 The functional figures match the final report except FF hold, 6.1 against
 6.5 ps, on the path from ``s_axil_wdata[7]``. The final report resolves the
-helper before it reads the layout's parasitics, and so picks other
+procedure before it reads the layout's parasitics, and so picks other
 registers (``u_accum.first_q[18]`` and ``u_axil.request_data[20]``).
 ``check_setup`` with all its checks also lists the two reset pins, which
 have a bound but no input delay, and the 26 inputs that the design does not
