@@ -47,9 +47,11 @@ The first twelve come from the first review, the last five from the second.
        shape of ours, landings included, is a 32 nm wire on an own track,
        and the abstract draws its obstruction as 32 nm strips on our
        tracks.
-     - ``flow/check_floorplan.py`` on the placed layout, seen to fail on
-       a layout with a shape on a reserved track; the trial route over the
-       abstract is not built yet
+     - ``flow/check_floorplan.py`` on the placed layout and
+       ``make check-tracks`` on the final DEF and GDS, each seen to fail on
+       a layout with a shape on a reserved track; ``make check-abstract``
+       and ``make trial-route`` on the hand-off abstract
+       (``runs/handoff.rst``)
    * - DR-4
      - White 1,000 and black 900 give a threshold of 950, which a 6-bit
        threshold in 64-count steps truncates to 896, so the black level
@@ -108,8 +110,9 @@ The first twelve come from the first review, the last five from the second.
      - The chip's pin-to-pin skew is an inter-clock uncertainty in the
        SDC in both directions, stated again in the integration notes. Both
        trees are built to one insertion target at the crossing registers.
-     - the SDC; the skew report and sign-off timing come with the clock
-       tree, which is not built yet
+     - the SDC, ``make check-clocks`` (the arrival of both clocks at the
+       crossing registers at every corner) and sign-off timing of both
+       modes
    * - DR-11
      - The north edge of a 313 um core can't hold five banks, the plane
        table turned, a grid bank, the AXI4-Lite gap and four 14 um pin
