@@ -1,7 +1,8 @@
 # Timing with the chip's wires on the reserved M7 tracks, in each mode
 COUPLING_DB ?= $(FLOW)/6_final.odb
 COUPLING_MODES ?= func shift
-COUPLING_FACTOR ?= 2
+# empty for the flow's own late factor, in flow/chip_wires.tcl
+COUPLING_FACTOR ?=
 COUPLING_DIR := $(CHECKS)/coupling
 COUPLING_SPEF_DIR ?= build/coupling
 
@@ -38,5 +39,8 @@ check-coupling-test:
 	! cmp -s constraints/tce_func.sdc $(COUPLING_DIR)/test/tight.sdc
 	rm -f $(COUPLING_DIR)/test/tight.rpt $(COUPLING_DIR)/test/tight.log
 	! $(call check_coupling,func,$(COUPLING_DIR)/test/tight.sdc,$(COUPLING_DIR)/test/tight.rpt,$(COUPLING_DIR)/test/tight.log,$(COUPLING_DIR)/test)
-	grep "^FAIL setup at ss with the chip wires: WNS -" $(COUPLING_DIR)/test/tight.rpt
-	grep "coupling to the reserved tracks in mode func: 1 failures" $(COUPLING_DIR)/test/tight.log
+	grep "^FAIL setup at ss with the chip wires, coupling x[0-9.]* late: WNS -" $(COUPLING_DIR)/test/tight.rpt
+	grep -E "coupling to the reserved tracks in mode func: [0-9]+ failures" $(COUPLING_DIR)/test/tight.log
+
+# The ECO stage repairs on the same chip wires and bound.
+$(FLOW)/5_5_eco.sum: flow/chip_wires.tcl

@@ -1,12 +1,13 @@
 # Timing of the final layout with the chip's wires on the reserved M7 tracks
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] chip_wires.tcl]
 
 set mode $::env(COUPLING_MODE)
 set layout $flow_dir/6_final.odb
 if {[info exists ::env(COUPLING_DB)] && $::env(COUPLING_DB) ne ""} {
     set layout $::env(COUPLING_DB)
 }
-set late_factor 2.0
+set late_factor $coupling_late_factor
 if {[info exists ::env(COUPLING_FACTOR)] && $::env(COUPLING_FACTOR) ne ""} {
     set late_factor $::env(COUPLING_FACTOR)
 }
@@ -21,26 +22,12 @@ set failures {}
 read_corner_libraries
 read_db $layout
 load_tree_constraints
-set block [ord::get_db_block]
 
 # Each parasitics file is read for every corner, as the final stage does.
 # The couplings are kept by pairs only for report_net_couplings.
 proc read_parasitics {spef} {
     foreach corner [dict keys $::corners] {
         read_spef -corner $corner -keep_capacitive_coupling $spef
-    }
-}
-
-# Bound for switching neighbours. The timer takes coupling as grounded, so
-# the late side reads it multiplied (aggressors switching against the
-# victim) and the early side without it (switching with the victim). The
-# factors apply to every coupling in the file, our own neighbours' too, and
-# to the clock paths as well, which is the pessimistic way round for both
-# checks.
-proc read_bound {spef} {
-    foreach corner [dict keys $::corners] {
-        read_spef -corner $corner -max -coupling_reduction_factor $::late_factor $spef
-        read_spef -corner $corner -min -coupling_reduction_factor 0 $spef
     }
 }
 
@@ -88,39 +75,11 @@ extract_parasitics -ext_model_file $rules
 write_spef $spef_dir/${mode}_empty.spef
 read_parasitics $spef_dir/${mode}_empty.spef
 time_case empty
-read_bound $spef_dir/${mode}_empty.spef
+read_coupling_bound $spef_dir/${mode}_empty.spef $late_factor
 time_case empty_bound
 
-# One chip wire on every reserved track, over the full die height. The
-# extraction leaves out a net that has no terminal, so each wire gets an
-# input pin at the south edge of the die.
-set layer [[ord::get_db_tech] findLayer $reserved_layer]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set step [expr {$reserved_pitch_nm * $reserved_every * $dbu / 1000}]
-set half [expr {$reserved_width_nm * $dbu / 2000}]
-set chip_nets {}
-for {set x [expr {$reserved_offset_nm * $dbu / 1000}]} {$x + $half <= [$die xMax]} {incr x $step} {
-    set name reserved_m7_[llength $chip_nets]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType SIGNAL
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    $encoder newPath $layer ROUTED
-    $encoder addPoint $x [$die yMin]
-    $encoder addPoint $x [$die yMax]
-    $encoder end
-
-    set bterm [odb::dbBTerm_create $net $name]
-    $bterm setIoType INPUT
-    $bterm setSigType SIGNAL
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [expr {[$die yMin] + 4 * $half}]
-    $bpin setPlacementStatus PLACED
-    lappend chip_nets $name
-}
-
+# One chip wire on every reserved track
+set chip_nets [add_chip_wires]
 extract_parasitics -ext_model_file $rules
 write_spef $spef_dir/${mode}_chip.spef
 read_parasitics $spef_dir/${mode}_chip.spef
@@ -172,7 +131,7 @@ if {$coupled_total <= 0.0 || $victim_back <= 0.0} {
     lappend failures "no coupling found between the chip wires and our nets"
 }
 
-read_bound $spef_dir/${mode}_chip.spef
+read_coupling_bound $spef_dir/${mode}_chip.spef $late_factor
 time_case chip_bound
 
 # Report
@@ -194,7 +153,7 @@ set labels [dict create empty "tracks empty, coupling grounded" \
 dict for {case label} $labels {
     say [format "%-44s %10.1f %10.1f %10.1f %10.1f" $label {*}[dict get $results $case figures]]
 }
-say "The check passes or fails on the chip wires with grounded coupling. The bound rows are shown only."
+say "The check passes or fails on the last row, the bound with the chip wires. The other rows are shown only."
 
 # Endpoints whose slack fell most with the chip wires
 foreach {check corner} {setup ss hold ff} {
@@ -234,12 +193,12 @@ foreach {check corner} {setup ss hold ff} {
     }
 }
 
-lassign [dict get $results chip figures] setup_wns setup_tns hold_wns hold_tns
+lassign [dict get $results chip_bound figures] setup_wns setup_tns hold_wns hold_tns
 if {$setup_wns < 0} {
-    lappend failures [format "setup at ss with the chip wires: WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
+    lappend failures [format "setup at ss with the chip wires, coupling x%s late: WNS %.1f ps, TNS %.1f ps" $late_factor $setup_wns $setup_tns]
 }
 if {$hold_wns < 0} {
-    lappend failures [format "hold at ff with the chip wires: WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+    lappend failures [format "hold at ff with the chip wires, coupling x0 early: WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 }
 
 if {[llength $failures] > 0} {

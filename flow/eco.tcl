@@ -1,6 +1,7 @@
 # Repair of the last violations on the routed layout
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] chip_wires.tcl]
 
 load_stage_corners 5_4_route_detail
 load_tree_constraints
@@ -21,6 +22,67 @@ proc extract {name} {
     }
 }
 
+# The bound for the chip's buses on the reserved tracks: their wires are
+# put in for the extraction only, and every coupling is read scaled. The
+# timer keeps these parasitics for the repairs that follow.
+proc extract_bound {name} {
+    set wires [add_chip_wires]
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::flow_dir/${name}_chip.spef
+    remove_chip_wires $wires
+    read_coupling_bound $::flow_dir/${name}_chip.spef
+}
+
+# Clock nets with wire on the reserved layer
+proc clock_nets_on_layer {layer} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Clock trees below the reserved tracks
+# Each of our M7 tracks lies beside a reserved one, so a clock wire on M7
+# runs next to a chip bus over its whole length. The bound then pulls the
+# late and early arrivals of one clock apart, which made most of its hold
+# misses between neighbouring registers. The clock nets on M7 are routed
+# again with the clock range ending below it. The router holds only the
+# nets above the leaves to that range, so leaf nets that reach registers
+# can come back on M7.
+set tech [ord::get_db_tech]
+set below_reserved [[$tech findRoutingLayer [expr {[[$tech findLayer $reserved_layer] getRoutingLevel] - 1}]] getName]
+set clock_range [lindex [split $clock_layers -] 0]-$below_reserved
+set_routing_layers -signal $signal_layers -clock $clock_range
+set clock_nets [clock_nets_on_layer $reserved_layer]
+if {[llength $clock_nets] > 0} {
+    global_route -start_incremental
+
+    # A pin taken off its net and put back marks the net for the router.
+    foreach net $clock_nets {
+        odb::dbWire_destroy [$net getWire]
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    save_stage 5_5_eco
+}
+puts "[llength $clock_nets] clock nets routed again, [llength [clock_nets_on_layer $reserved_layer]] left with wire on $reserved_layer"
+
 # Cell, place and pins of each net, to find the nets that a repair touched
 proc net_pins {} {
     set pins {}
@@ -35,14 +97,18 @@ proc net_pins {} {
     return $pins
 }
 
-# Rounds of repair until the extracted layout has nothing left to repair.
+# Rounds of repair until the extracted layout has nothing left to repair,
+# with the reserved tracks empty as sign-off sees them and with the bound
+# for the chip's buses. The repairs run on the bound, which is the
+# pessimistic side for setup and hold alike.
 # The trees were matched at the crossing registers on estimated wires,
 # which put the large clk tree about 25 ps late at SS, so the match is
 # checked again here: one delay buffer at the root of axil_clk moves it by
 # about 24 ps at SS and 14 ps at FF.
 set crossing {}
 set touched 0
-for {set round 1} {$round <= 3} {incr round} {
+set rounds 5
+for {set round 1} {$round <= $rounds} {incr round} {
     extract 5_5_eco
     if {$crossing eq ""} {
         set crossing [crossing_registers]
@@ -51,15 +117,22 @@ for {set round 1} {$round <= 3} {incr round} {
     set hold [worst_slack -min]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set gap [crossing_gap $crossing]
-    puts [format "round %d: setup %.1f ps, hold %.1f ps, %d slew or load violations, clk %.1f ps after axil_clk at the crossing registers" \
-        $round $setup $hold $electrical $gap]
+
+    extract_bound 5_5_eco
+    set bound_setup [worst_slack -max]
+    set bound_hold [worst_slack -min]
+    puts [format "round %d: setup %.1f ps, hold %.1f ps, %d slew or load violations, clk %.1f ps after axil_clk at the crossing registers; bound setup %.1f ps, hold %.1f ps" \
+        $round $setup $hold $electrical $gap $bound_setup $bound_hold]
 
     # Where the tree builder has made axil_clk late by itself, no delay
     # buffer of ours is left to take out.
     set delays [get_cells -quiet axil_clk_delay*]
     set later [expr {$gap < -12 && [llength $delays] > 0}]
     set earlier [expr {$gap > 12}]
-    if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !$later && !$earlier} {
+    if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !$later && !$earlier && $bound_setup >= 0 && $bound_hold >= 0} {
+        break
+    }
+    if {$round == $rounds} {
         break
     }
 
@@ -85,8 +158,17 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     repair_design -slew_margin 20 -cap_margin 10
     repair_constant_nets
+    set_routing_layers -signal $signal_layers -clock $clock_range
     repair_timing -setup -setup_margin 2
-    repair_hold 5
+
+    # Hold on the bound. With a margin above zero the repair also pads ends
+    # that already meet it, and in a trial it took over 1,700 buffers for
+    # 78 ends, most of them scan inputs. Just under zero it buffers only
+    # the ends that miss, and the next round catches what the new wires
+    # undo.
+    set_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin -0.01
+    repair_design -slew_margin 20 -cap_margin 10
     detailed_placement
     foreach name $placed {
         set inst [$block findInst $name]
@@ -115,9 +197,19 @@ for {set round 1} {$round <= 3} {incr round} {
     save_stage 5_5_eco
 }
 
-set channel [open $reports/5_5_eco.summary w]
-puts $channel "[corner_summary] repaired $touched"
-close $channel
+# Figures with the tracks empty, then with the bound
+extract 5_5_eco
+set summary [corner_summary]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/5_5_eco.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $reports/5_5_eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_5_eco.rpt
+
+extract_bound 5_5_eco
+append summary [format " bound_ss_wns_ps %.1f bound_ff_hold_ps %.1f" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/5_5_eco_bound.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $reports/5_5_eco_bound.rpt
+
+puts $summary
+set channel [open $reports/5_5_eco.summary w]
+puts $channel "$summary repaired $touched"
+close $channel
