@@ -137,8 +137,23 @@ foreach corner {ss ff} {
     }
 }
 
-# Slew at every pin of the trees, at each corner
-say [format "\n%-6s %8s %10s %10s  %s" corner pins "worst ps" "limit ps" "worst pin"]
+# Slew at every pin of the trees, at each corner, and at the SRAM clock
+# pins alone
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set name [get_full_name [sta::db_to_sta_pin $iterm]]
+            if {[dict exists $network $name]} {
+                dict set macro_pins $name 1
+            }
+        }
+    }
+}
+if {[dict size $macro_pins] == 0} {
+    lappend failures "no macro clock pin on the trees"
+}
+say [format "\n%-6s %8s %10s %10s  %-40s %10s  %s" corner pins "worst ps" "limit ps" "worst pin" "SRAM ps" "worst SRAM pin"]
 set over 0
 foreach corner [dict keys $corners] {
     set limit $sdc_limit
@@ -156,6 +171,8 @@ foreach corner [dict keys $corners] {
     }
     set worst 0.0
     set worst_pin {}
+    set worst_macro 0.0
+    set worst_macro_pin {}
     foreach line $lines name $names {
         if {![regexp {^(\S+) \^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)$} [string trim $line] -> pin rise fall]
             || $pin ne $name} {
@@ -166,6 +183,10 @@ foreach corner [dict keys $corners] {
             set worst $slew
             set worst_pin $name
         }
+        if {[dict exists $macro_pins $name] && $slew > $worst_macro} {
+            set worst_macro $slew
+            set worst_macro_pin $name
+        }
         if {$limit ne "" && $slew > $limit} {
             incr over
             if {$over <= 20} {
@@ -173,7 +194,8 @@ foreach corner [dict keys $corners] {
             }
         }
     }
-    say [format "%-6s %8d %10.1f %10s  %s" $corner [llength $names] $worst [expr {$limit eq "" ? "none" : $limit}] $worst_pin]
+    say [format "%-6s %8d %10.1f %10s  %-40s %10.1f  %s" $corner [llength $names] $worst [expr {$limit eq "" ? "none" : $limit}] \
+        $worst_pin $worst_macro $worst_macro_pin]
 }
 if {$over > 20} {
     lappend failures "... [expr {$over - 20}] more pins over their slew limit"

@@ -63,7 +63,7 @@ proc repair_hold {margin} {
     set_dont_use [get_lib_cells */HB*]
     for {set round 0} {$round < 4} {incr round} {
         repair_timing -hold -hold_margin $margin
-        repair_design -slew_margin 20 -cap_margin 10
+        repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $::max_wire_length
         if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0 && [worst_slack -min] >= 0} {
             return
         }
@@ -76,6 +76,6 @@ proc repair_hold {margin} {
 # and the constraints are read again behind it.
 proc repair_constant_nets {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $::max_wire_length
     load_tree_constraints
 }

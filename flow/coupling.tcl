@@ -127,8 +127,35 @@ if {$victim ne ""} {
         set victim_back [dict get $victim_couplings $aggressor]
     }
 }
-if {$coupled_total <= 0.0 || $victim_back <= 0.0} {
-    lappend failures "no coupling found between the chip wires and our nets"
+if {$victim ne "" && $victim_back <= 0.0} {
+    lappend failures "coupling from $aggressor to $victim is not seen from $victim"
+}
+
+# The chip wires must be in the extraction. Our signals stop below M7, so
+# most of their effect is the capacitance of our M6 wires under them, which
+# the extraction lumps to ground and the bound does not scale. The rows
+# with the tracks empty give the early side without it.
+set chip_indices {}
+set chip_capacitance 0.0
+set chip_extracted 0
+set capacitance_unit {}
+set spef [open $spef_dir/${mode}_chip.spef]
+while {[gets $spef line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> scale unit]} {
+        set capacitance_unit "$scale $unit"
+    } elseif {[regexp {^\*([0-9]+) reserved_m7_[0-9]+$} $line -> index]} {
+        dict set chip_indices $index 1
+    } elseif {[regexp {^\*D_NET \*([0-9]+) ([0-9.eE+-]+)} $line -> index capacitance] && [dict exists $chip_indices $index]} {
+        set chip_capacitance [expr {$chip_capacitance + $capacitance}]
+        incr chip_extracted
+    }
+}
+close $spef
+if {$capacitance_unit eq ""} {
+    lappend failures "no capacitance unit in $spef_dir/${mode}_chip.spef"
+}
+if {$chip_extracted != [llength $chip_nets] || $chip_capacitance <= 0.0} {
+    lappend failures "the extraction holds $chip_extracted of [llength $chip_nets] chip wires, $chip_capacitance in all"
 }
 
 read_coupling_bound $spef_dir/${mode}_chip.spef $late_factor
@@ -143,7 +170,10 @@ proc say {text} {
 say "Mode $mode, layout $layout"
 say [format "%d chip wires on the reserved %s tracks, %d nm wide, coupling %.1f fF to %d of our nets" \
     [llength $chip_nets] $reserved_layer $reserved_width_nm $coupled_total [dict size $coupled_nets]]
-say [format "largest coupling to %s: %s, %.4f fF (%.4f fF read from its side)" $aggressor $victim $victim_cc $victim_back]
+if {$victim ne ""} {
+    say [format "largest coupling to %s: %s, %.4f fF (%.4f fF read from its side)" $aggressor $victim $victim_cc $victim_back]
+}
+say [format "%d chip wires extracted, %.1f x %s in all" $chip_extracted $chip_capacitance $capacitance_unit]
 say ""
 say [format "%-44s %10s %10s %10s %10s" "parasitics (ps)" "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 set labels [dict create empty "tracks empty, coupling grounded" \
@@ -153,7 +183,7 @@ set labels [dict create empty "tracks empty, coupling grounded" \
 dict for {case label} $labels {
     say [format "%-44s %10.1f %10.1f %10.1f %10.1f" $label {*}[dict get $results $case figures]]
 }
-say "The check passes or fails on the last row, the bound with the chip wires. The other rows are shown only."
+say "The check passes or fails on the two bound rows. The grounded rows are shown only."
 
 # Endpoints whose slack fell most with the chip wires
 foreach {check corner} {setup ss hold ff} {
@@ -193,12 +223,14 @@ foreach {check corner} {setup ss hold ff} {
     }
 }
 
-lassign [dict get $results chip_bound figures] setup_wns setup_tns hold_wns hold_tns
-if {$setup_wns < 0} {
-    lappend failures [format "setup at ss with the chip wires, coupling x%s late: WNS %.1f ps, TNS %.1f ps" $late_factor $setup_wns $setup_tns]
-}
-if {$hold_wns < 0} {
-    lappend failures [format "hold at ff with the chip wires, coupling x0 early: WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+foreach {case label} [list empty_bound "with the tracks empty" chip_bound "with the chip wires"] {
+    lassign [dict get $results $case figures] setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < 0} {
+        lappend failures [format "setup at ss %s, coupling x%s late: WNS %.1f ps, TNS %.1f ps" $label $late_factor $setup_wns $setup_tns]
+    }
+    if {$hold_wns < 0} {
+        lappend failures [format "hold at ff %s, coupling x0 early: WNS %.1f ps, TNS %.1f ps" $label $hold_wns $hold_tns]
+    }
 }
 
 if {[llength $failures] > 0} {

@@ -35,12 +35,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM clock pins onto the register tree. Most of them sit at the far end
-# of a pin channel without rows, up to 86 um from the nearest row, so each
-# SRAM gets a BUFx24 of its own at the channel's mouth, which drives that
-# wire alone. The buffer is fed from the input net of the nearest ungated
-# leaf buffer. That puts the SRAM about where the registers are, and leaves
-# the leaf nets, which carry up to 64 clock pins, as they were built.
+# SRAM clock pins onto the register tree. Each SRAM gets a buffer of its
+# own in the nearest row, at the mouth of its pin channel, fed from the
+# input net of the nearest ungated leaf buffer. That puts the SRAM about
+# where the registers are, and leaves the leaf nets, which carry up to 64
+# clock pins, as they were built.
 proc on_clk_trunk {inst} {
     while 1 {
         set net [[$inst findITerm A] getNet]
@@ -74,7 +73,7 @@ foreach net [$block getNets] {
 }
 puts "[llength $leaves] ungated leaf buffers of clk"
 
-set sram_buffer BUFx24_ASAP7_75t_L
+set sram_buffer BUFx12_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffers {}
 # A buffer goes in before given pins only on a driven net, so each SRAM
@@ -89,20 +88,93 @@ foreach sram $srams {
 }
 detailed_placement
 
-# The wires from the channel mouths to banks 0, 1, 5 and 6 run 74 to 78 um,
-# mostly on M6, and at its least width the farthest pins reached 62 ps of
-# slew at TT. M6 and M7 allow 0.16 um as their next width, which has a fifth
-# of the resistance. Only wires over 50 um get it: given to every SRAM wire,
-# or on M4 and M5 too, the wide wires filled the strips along the bank rows
-# and the router took the rest down to M2 and M4, which was worse.
-create_ndr -name sram_clock -width {M1:M5 *1 M6:M7 0.16 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 0.072 M8:M9 *1}
+# Channel rows open, once the mouth buffers stand outside
+set channel_boxes {}
+foreach row [$block getRows] {
+    if {[string match channel_row_* [$row getName]]} {
+        lappend channel_boxes [$row getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row_box $channel_boxes {
+        if {[$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+            odb::dbBlockage_destroy $blockage
+            break
+        }
+    }
+}
+if {[llength [$block getBlockages]] != 0} {
+    error "[llength [$block getBlockages]] placement blockages left outside the channel rows"
+}
+
+# A clock pin at the end of a channel with rows gets a second buffer right
+# beside it, so that the long wire from the channel mouth carries only that
+# buffer's input and not the SRAM's 25 fF. Each buffer goes next to the tap
+# on its bank's side of the row and stays there, and the rest of the row
+# is blocked again: hold buffers for the bank inputs would gather there and
+# pull the pins' wires down the channel.
+set channel_buffer BUFx12_ASAP7_75t_L
+set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set reach [expr {round(2.0 * $dbu)}]
+set taken [dict create]
+foreach {sram buffer} $sram_buffers {
+    set pin [$sram findITerm clk]
+    set box [$pin getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {![string match channel_row_* [$row getName]] ||
+            [$box xCenter] < [$row_box xMin] - $reach || [$box xCenter] > [$row_box xMax] + $reach ||
+            [$box yCenter] < [$row_box yMin] - $reach || [$box yCenter] > [$row_box yMax] + $reach} {
+            continue
+        }
+        set local [sta::sta_to_db_inst [insert_buffer -buffer_cell $channel_buffer \
+            -load_pins [list [sta::db_to_sta_pin $pin]] -buffer_name sram_clock_local -net_name sram_clock_local]]
+        set width [[$local getMaster] getWidth]
+        if {[$box xCenter] < [$row_box xCenter]} {
+            set x [expr {[$row_box xMin] + $tap_width}]
+        } else {
+            set x [expr {[$row_box xMax] - $tap_width - $width}]
+        }
+        $local setOrient [$row getOrient]
+        $local setLocation $x [$row_box yMin]
+        $local setPlacementStatus LOCKED
+        dict lappend taken [$row getName] [list $x [expr {$x + $width}]]
+        puts "[$sram getName]: clock buffer [$local getName] in [$row getName]"
+    }
+}
+foreach row [$block getRows] {
+    if {![string match channel_row_* [$row getName]]} {
+        continue
+    }
+    set row_box [$row getBBox]
+    set x [expr {[$row_box xMin] + $tap_width}]
+    set spans [expr {[dict exists $taken [$row getName]] ? [dict get $taken [$row getName]] : {}}]
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [expr {[$row_box xMax] - $tap_width}] 0]]] {
+        lassign $span low high
+        if {$low > $x} {
+            odb::dbBlockage_create $block $x [$row_box yMin] $low [$row_box yMax]
+        }
+        set x [expr {max($x, $high)}]
+    }
+}
+detailed_placement
+
+# The wires from the channel mouths to the channel buffers of banks 0, 1,
+# 5 and 6 run 74 to 78 um. Each carries one buffer input, so its slew stays
+# low on any layer, and 0.16 um on M6 (the next legal width there, with a
+# fifth of the resistance) lowers it further. Only wires over 50 um get the
+# rule: given to every SRAM wire, the wide wires filled the strips along
+# the bank rows.
+create_ndr -name sram_clock -width {M1:M5 *1 M6 0.16 M7:M9 *1} -spacing {M1:M5 *1 M6 0.072 M7:M9 *1}
 foreach {sram buffer} $sram_buffers {
     set box [[$sram findITerm clk] getBBox]
     lassign [$buffer getLocation] x y
     set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}]
     if {$distance > 50.0} {
-        assign_ndr -ndr sram_clock -net [[[$sram findITerm clk] getNet] getName]
-        puts [format "%s: wide clock wire, %.1f um" [$sram getName] $distance]
+        set net [[$buffer findITerm Y] getNet]
+        assign_ndr -ndr sram_clock -net [$net getName]
+        puts [format "%s: wide clock wire %s, %.1f um" [$sram getName] [$net getName] $distance]
     }
 }
 
@@ -163,7 +235,7 @@ puts [report_clock_trees $reports/5_1_cts_tree.rpt]
 
 # Setup and hold at both corners. Hold gets some margin for the wires to
 # come, and the SRAM inputs need most of it.
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_constant_nets
 repair_timing -setup -setup_margin 5
 repair_hold 10

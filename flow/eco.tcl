@@ -78,7 +78,7 @@ if {[llength $clock_nets] > 0} {
         $iterm connect $net
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
     save_stage 5_5_eco
 }
 puts "[llength $clock_nets] clock nets routed again, [llength [clock_nets_on_layer $reserved_layer]] left with wire on $reserved_layer"
@@ -118,9 +118,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set gap [crossing_gap $crossing]
 
-    extract_bound 5_5_eco
+    # The extraction lumps the capacitance between our M6 wires and the
+    # chip wires above them to ground, where the bound can't drop it on the
+    # early side, so the bound is taken with the tracks empty as well.
+    read_coupling_bound $flow_dir/5_5_eco.spef
     set bound_setup [worst_slack -max]
     set bound_hold [worst_slack -min]
+    extract_bound 5_5_eco
+    set bound_setup [expr {min($bound_setup, [worst_slack -max])}]
+    set bound_hold [expr {min($bound_hold, [worst_slack -min])}]
     puts [format "round %d: setup %.1f ps, hold %.1f ps, %d slew or load violations, clk %.1f ps after axil_clk at the crossing registers; bound setup %.1f ps, hold %.1f ps" \
         $round $setup $hold $electrical $gap $bound_setup $bound_hold]
 
@@ -156,7 +162,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             $inst setPlacementStatus LOCKED
         }
     }
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
     repair_constant_nets
     set_routing_layers -signal $signal_layers -clock $clock_range
     repair_timing -setup -setup_margin 2
@@ -167,6 +173,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # the ends that miss, and the next round catches what the new wires
     # undo.
     set_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin -0.01
+    read_coupling_bound $flow_dir/5_5_eco.spef
     repair_timing -hold -hold_margin -0.01
     repair_design -slew_margin 20 -cap_margin 10
     detailed_placement
@@ -193,7 +201,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "$count nets touched by the repair"
     incr touched $count
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
     save_stage 5_5_eco
 }
 
@@ -204,8 +212,13 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $r
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $reports/5_5_eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_5_eco.rpt
 
+read_coupling_bound $flow_dir/5_5_eco.spef
+set bound_setup [worst_slack -max -corner ss]
+set bound_hold [worst_slack -min -corner ff]
 extract_bound 5_5_eco
-append summary [format " bound_ss_wns_ps %.1f bound_ff_hold_ps %.1f" [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+set bound_setup [expr {min($bound_setup, [worst_slack -max -corner ss])}]
+set bound_hold [expr {min($bound_hold, [worst_slack -min -corner ff])}]
+append summary [format " bound_ss_wns_ps %.1f bound_ff_hold_ps %.1f" $bound_setup $bound_hold]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/5_5_eco_bound.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $reports/5_5_eco_bound.rpt
 

@@ -134,6 +134,30 @@ place_at [find_macro fakeram_256x64 {u_tri.gen_grid[2].u_grid.u_ram}] $grid_x [e
 # because they would get no tap.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_min_width
 
+# Rows at the outer end of the bank channels
+# The clock pins of the banks that face each other across a channel sit at
+# its outer end, about 75 um from the nearest row, and a clock wire of that
+# length sets its own slew. A short row beside those pins takes a clock
+# buffer for each of the two banks. A placement blockage keeps it empty,
+# taps aside, until the clock trees are built (flow/cts.tcl).
+set core_box [$block getCoreArea]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set gap_dbu [expr {round($channel_row_gap * $dbu)}]
+set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set channel_site [[lindex [$block getRows] 0] getSite]
+foreach {left right} {0 1 2 3 5 6 7 8} {
+    set left_bank [find_macro fakeram_256x128 "u_accum.gen_bank\[$left\].u_bank.u_ram"]
+    set right_bank [find_macro fakeram_256x128 "u_accum.gen_bank\[$right\].u_bank.u_ram"]
+    set x1 [expr {[$core_box xMin] + int(ceil(([[$left_bank getBBox] xMax] + $gap_dbu - [$core_box xMin]) / double($site_dbu))) * $site_dbu}]
+    set sites [expr {([[$right_bank getBBox] xMin] - $gap_dbu - $x1) / $site_dbu}]
+    set index [expr {([[[$left_bank findITerm clk] getBBox] yCenter] - [$core_box yMin]) / $row_dbu}]
+    set y [expr {[$core_box yMin] + $index * $row_dbu}]
+    odb::dbRow_create $block channel_row_$left $channel_site $x1 $y [expr {$index % 2 == 0 ? "R0" : "MX"}] \
+        HORIZONTAL $sites $site_dbu
+    odb::dbBlockage_create $block [expr {$x1 + $tap_width}] $y [expr {$x1 + $sites * $site_dbu - $tap_width}] [expr {$y + $row_dbu}]
+}
+
 # Pins
 # Pixels enter on the west edge between the bank rows, points leave on the
 # east edge between the grid banks. The north edge takes AXI4-Lite, clocks,

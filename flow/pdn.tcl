@@ -44,9 +44,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins are M4 bars across their full width. The same M7
-# straps pass over them and drop to each bar by a via stack.
+# straps pass over them and drop to each bar by a via stack. The halo is
+# only as wide as the gap to the channel rows.
 define_pdn_grid -name rams -macro -cells $macro_masters \
-    -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -orient {R0 R180 MX MY} -halo [lrepeat 4 $channel_row_gap]
 add_pdn_connect -grid rams -layers {M4 M7}
 
 pdngen

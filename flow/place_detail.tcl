@@ -6,7 +6,7 @@ load_constraints
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, scan_en and the chain nets included
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 
 # Setup at the slow corner with ideal clocks, before the tree. The swapped

@@ -7,7 +7,7 @@ set_thread_count 8
 set reports $flow_dir/reports
 file mkdir $reports
 
-detailed_route -output_drc $reports/5_4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/5_4_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 
 # The layout is saved before extraction, which drops the router's patches.
 save_stage 5_4_route_detail

@@ -20,7 +20,7 @@ global_route -congestion_report_file $reports/5_3_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "before repair: [corner_summary]"
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_constant_nets
 repair_timing -setup -setup_margin 5
 repair_hold 10

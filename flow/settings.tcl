@@ -18,6 +18,7 @@ set aspect 1.333333
 set core_margin 2.16
 set macro_halo 2.16
 set channel_min_width 14.0
+set channel_row_gap 0.3
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
 
@@ -36,8 +37,11 @@ set reserved_every 3
 set reserved_width_nm 32
 
 # routing layers, M1 holding only the cells' own pins and rails
-set signal_layers M2-M7
-set clock_layers M4-M7
+# Each of our M7 tracks lies beside a reserved one, where a chip bus can
+# switch in any window, so signals and clocks stop at M6 and M7 carries
+# only the supply drops.
+set signal_layers M2-M6
+set clock_layers M4-M6
 set supply_strap_layers {M8 M9}
 set supply_pin_layer M9
 
@@ -64,3 +68,8 @@ set synchronizer_stages {[./]stage(_reg)?\\?\[[0-9]+\\?\]([$]|$)}
 
 # placement
 set place_density 0.60
+
+# repair
+# Every net over 120 um of estimated wire gets repeaters, so that no
+# unbuffered run passes 150 um once routed.
+set max_wire_length 120
