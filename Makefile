@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/checks.mk
 include flow/coupling.mk
 include flow/handoff.mk
+include flow/power.mk
 include flow/buses.mk
 .DEFAULT_GOAL := place
 
@@ -106,7 +107,7 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds.py
 SIGNOFF_OUT ?= build/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS := check-scan check-xprop check-writeback check-reset-start check-tracks check-clocks check-slvt check-coupling
+PROJECT_CHECKS := check-scan check-xprop check-writeback check-reset-start check-tracks check-clocks check-slvt check-coupling check-feed-points
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory

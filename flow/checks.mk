@@ -14,9 +14,9 @@ SLVT_MAX_PCT ?= 32
 .PHONY: checks-test check-scan-test check-xprop-test check-writeback-test check-reset-start-test check-tracks-test
 .PHONY: check-slvt-test check-clocks-test
 
-checks: check-scan check-xprop check-writeback check-reset-start check-tracks check-slvt check-clocks check-coupling
+checks: check-scan check-xprop check-writeback check-reset-start check-tracks check-slvt check-clocks check-coupling check-feed-points
 checks-test: check-scan-test check-xprop-test check-writeback-test check-reset-start-test check-tracks-test check-slvt-test \
-  check-clocks-test check-coupling-test
+  check-clocks-test check-coupling-test check-feed-points-test
 
 # The latest layout of a kind from detailed placement on, by stage name
 latest_layout = $(lastword $(sort $(wildcard $(FLOW)/[4-9]_*.$(1))))

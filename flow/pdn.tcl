@@ -31,8 +31,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$reserved_pitch_nm / 1000.0 - $m7_strap_width}] \
     -pitch $m7_pitch -offset $m7_offset
 
-# M8 straps every 10.8 um keep the run of each 32 nm M7 strap between two
-# feeds short, and the M9 straps above them are the supply pins.
+# M8 and M9 carry nothing but the supplies, so they are dense. M8 straps
+# every 5.4 um keep the run of each 32 nm M7 strap between two feeds short,
+# and the M9 straps above them, every 10.8 um, are the supply pins where
+# the chip's straps cross them.
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 2.0 -extend_to_boundary
 

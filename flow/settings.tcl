@@ -49,9 +49,9 @@ set supply_pin_layer M9
 set m7_strap_width 0.032
 set m7_strap_period 15
 set m8_strap_width 0.6
-set m8_strap_pitch 10.8
+set m8_strap_pitch 5.4
 set m9_strap_width 1.6
-set m9_strap_pitch 21.6
+set m9_strap_pitch 10.8
 
 # scan
 set scan_chains 16
