@@ -156,17 +156,20 @@ check-floorplan: $(FLOW)/3_2_scan_stitch.odb flow/check_floorplan.py
 	  --def $(FLOW)/3_2_scan_stitch.def --floorplan $(FLOW)/1_floorplan.def
 
 # The check must fail on a copy of the layout with one plane table macro
-# turned 90 degrees and an M7 wire on the reserved track at x = 208 nm.
+# turned 90 degrees, an M7 wire on the reserved track at x = 208 nm, and
+# the first channel row run on into the bank beyond it.
 check-floorplan-test: $(FLOW)/3_2_scan_stitch.odb flow/check_floorplan.py
 	@mkdir -p $(FLOW)/test
 	sed -e '/^ *- u_tri.u_plane.u_ram_lo /s/) F*[NSEW] ;/) W ;/' \
 	  -e '/^ *- VDD ( PIN VDD )/a + ROUTED M7 32 + SHAPE STRIPE ( 208 10000 ) ( 208 20000 )' \
+	  -e 's/^\(ROW channel_row_0 .* DO \)[0-9]*/\1200/' \
 	  $(FLOW)/3_2_scan_stitch.def > $(FLOW)/test/broken.def
 	! $(PYTHON_EXE) flow/check_floorplan.py --settings flow/settings.tcl \
 	  --def $(FLOW)/test/broken.def --floorplan $(FLOW)/1_floorplan.def > $(FLOW)/test/broken.log
 	grep -q "u_tri.u_plane.u_ram_lo is placed W" $(FLOW)/test/broken.log
 	grep -q "from the reserved track at 0.208 um" $(FLOW)/test/broken.log
-	@grep -E "FAIL|placed W|0.208 um" $(FLOW)/test/broken.log | head -6
+	grep -q "channel_row_0 is nearer than 0.30 um to a macro" $(FLOW)/test/broken.log
+	@grep -E "FAIL|placed W|0.208 um|channel_row_0" $(FLOW)/test/broken.log | head -8
 
 # early sign-off on the placed and stitched layout
 early: $(FLOW)/3_2_scan_stitch.odb

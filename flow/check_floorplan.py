@@ -76,13 +76,17 @@ def read_lef(path, masters, vias):
 def read_def(path):
     text = open(path).read()
     design = {"units": 1000, "die": None, "components": {}, "pins": {}, "blockages": [],
-              "special": defaultdict(list), "nets": {}, "vias": {}, "sections": set()}
+              "special": defaultdict(list), "nets": {}, "vias": {}, "sections": set(), "rows": {}}
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if match:
         design["units"] = int(match.group(1))
     match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if match:
         design["die"] = tuple(int(v) for v in match.groups())
+
+    for name, x, y, count, step in re.findall(
+            r"^ROW (\S+) \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        design["rows"][name] = (int(x), int(y), int(x) + int(count) * int(step))
 
     def section(name):
         found = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (name, name), text, re.S | re.M)
@@ -292,21 +296,33 @@ def main():
                 channels.append((max(a[0], b[0]), a[3], min(a[2], b[2]), b[1]))
             if b in edges and a[0] < b[2] and b[0] < a[2] and 0 < a[1] - b[3] < channel:
                 channels.append((max(a[0], b[0]), b[3], min(a[2], b[2]), a[1]))
+    # The floorplan's channel rows, beside the far SRAM clock pins, are the
+    # one exception. They must keep their gap from every macro.
     problems = []
+    gap = round(float(settings["channel_row_gap"]) * units)
+    row_ys = sorted({row[1] for row in placed["rows"].values()})
+    row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
+    channel_rows = {n: (r[0], r[1], r[2], r[1] + row_height) for n, r in placed["rows"].items()
+                    if n.startswith("channel_row_")}
+    for name, row in sorted(channel_rows.items()):
+        if any(overlap(row, (b[0] - gap + 1, b[1] - gap + 1, b[2] + gap - 1, b[3] + gap - 1)) for b in boxes):
+            problems.append("%s is nearer than %.2f um to a macro" % (name, gap / units))
     unplaced = 0
     for name, component in cells.items():
         if component[1] == "UNPLACED":
             unplaced += 1
             continue
         box = footprint(name, component)
+        if any(box[0] >= r[0] and box[2] <= r[2] and box[1] >= r[1] and box[3] <= r[3] for r in channel_rows.values()):
+            continue
         if any(overlap(box, k) for k in keepouts):
             problems.append("%s lies within a macro halo" % name)
         elif any(overlap(box, c) for c in channels):
             problems.append("%s lies in a pin channel narrower than %.0f um" % (name, channel / units))
     if unplaced:
         problems.append("%d cells are not placed" % unplaced)
-    checks.record("keepouts", problems, "%d cells against %d halos of %.2f um and %d channels under %.0f um"
-                  % (len(cells), len(keepouts), halo / units, len(channels), channel / units))
+    checks.record("keepouts", problems, "%d cells against %d halos of %.2f um and %d channels under %.0f um, %d channel rows"
+                  % (len(cells), len(keepouts), halo / units, len(channels), channel / units, len(channel_rows)))
 
     # Pin sides
     sides = {"west": settings["pins_west"].split(), "east": settings["pins_east"].split(),
@@ -336,10 +352,10 @@ def main():
         counted[wanted[0]] += 1
     checks.record("pin sides", problems, ", ".join("%s %d" % (s, counted[s]) for s in sides))
 
-    # Routing layers: signals up to M7 only, supplies as M8 and M9 straps
+    # Routing layers: signals up to M7 at most, supplies as M8 and M9 straps
     problems = []
-    if signal_layers[-1] != "M7":
-        problems.append("top signal layer is %s" % signal_layers[-1])
+    if top_signal > layer_number("M7"):
+        problems.append("top signal layer %s is above M7" % signal_layers[-1])
     for name, net in placed["nets"].items():
         for layer in net["layers"]:
             if layer_number(layer) > top_signal:
