@@ -92,7 +92,7 @@ say [format "tree buffers and inverters: clk %d, axil_clk %d; clock network pins
     [dict get $tree_buffers clk] [dict get $tree_buffers axil_clk] [dict size $network]]
 
 # Insertion delay and skew at the register clock pins, and the arrival of
-# both clocks at the registers between them
+# both clocks at the registers between them, at SS, TT and FF
 proc arrivals {pins clock corner} {
     set times {}
     foreach pin $pins {
@@ -112,7 +112,7 @@ foreach clock {clk axil_clk} {
     }
 }
 say [format "\n%-6s %-28s %6s %8s %8s %8s %8s" corner "clock (ps)" sinks min mean max skew]
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     foreach clock {clk axil_clk} {
         set times [arrivals [register_clock_pins $clock] $clock $corner]
         set low [tcl::mathfunc::min {*}$times]
