@@ -76,6 +76,14 @@ def declared_buses():
         station(0, "u_cfg.tbl_write_data"),
         station(1, "u_tri.u_fetch.plane_write_data"),
         station(1, "u_tri.u_plane.u_ram_hi/wd_in", "u_tri.u_plane.u_ram_lo/wd_in")]})
+    # Reads of the plane table over AXI4-Lite, and the output counter into
+    # the clock gates of the units that it enables
+    buses.append({"name": "Plane table read", "stations": [
+        station(0, "u_tri.u_fetch.plane_hold"),
+        station(1, "u_cfg.ack_data")]})
+    buses.append({"name": "Output count to clock gates", "stations": [
+        station(0, "u_tri.u_output.count"),
+        station(1, "clockgate")]})
     # The store cycle s depends on how long the pair waits in the staging.
     buses.append({"name": "Queue write", "stations": [
         station(0, "u_ridge_pack.write_data_q"),
