@@ -289,7 +289,7 @@ def read_clock_report(path):
         if found:
             result["gaps"][found.group(1)] = float(found.group(2))
             continue
-        if re.match(r"^(ss|tt|ff)\s+\d+\s+[0-9.]+\s+\S+\s+\S+$", line):
+        if re.match(r"^(ss|tt|ff)\s+\d+\s+[0-9.]+\s+\S+\s+\S+(\s+[0-9.]+\s+\S+)?$", line):
             continue
         found = re.match(r"^clock trees in mode \w+: pass$", line)
         if found:
@@ -546,7 +546,7 @@ def read_signoff(path, def_path, def_digest):
     feeding = {}
     for note in checks["ir"].get("notes", []):
         for net in SUPPLIES:
-            found = re.search(r"\b%s (over|at) its (\d+) ([\w ]+?)(?: on (\w+))?(?:;|$)" % net, note)
+            found = re.search(r"\b%s (over|at) (?:its|the) (\d+) ([\w .]+?)(?: on (\w+))?(?:;|$)" % net, note)
             if found:
                 feeding[net] = found.group(0).rstrip(";")
     for net in SUPPLIES:
