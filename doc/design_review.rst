@@ -153,11 +153,14 @@ The first twelve come from the first review, the last five from the second.
        which is empty in the block's extraction but carries switching DRAM
        buses on the chip.
      - medium
-     - Extract a copy of the final layout with wires on every reserved
-       track and close timing with that coupling. ``make check-coupling``
-       passes with the coupling grounded. A bound for switching buses
-       fails by 5.6 ps of setup and 23.2 ps of hold.
-     - ``runs/coupling-first.rst``, listed in ``signoff/pending``
+     - Signals and clocks stop at M6, so no wire of ours runs beside a
+       reserved track, and the ECO stage repairs on a bound for switching
+       buses (every coupling doubled on late paths and dropped on early
+       ones) with a wire on every reserved track and with the tracks
+       empty. ``make check-coupling`` fails on either bound. It passes
+       with +30.1 ps of setup and +2.2 ps of hold in both modes.
+     - ``make check-coupling`` in run signoff-fifth,
+       ``runs/coupling-third.rst``
    * - R2-4
      - ``rst_n`` alone in mid-stripe restarts the count at white, beat 0,
        while the DMA goes on, and the stream stays misaligned for good.

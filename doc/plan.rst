@@ -355,10 +355,17 @@ toward the middle.
 
 Rows stop 2.16 um short of every macro, and row pieces shorter than 14 um
 are dropped because they would get no well tap. The four 4.2 um channels
-between facing banks therefore hold no cells, only the banks' pin wiring.
-``flow/check_floorplan.py`` counts ten channels under 14 um, the other six
-being the 24 nm strips that the M4 snap leaves under the south banks and
-grid bank 0.
+between facing banks therefore hold the banks' pin wiring and one short
+row each. The clock pins of the facing banks sit at the outer end of the
+channel, 74 to 78 um from the nearest full row, so the floorplan puts a
+3.5 um row piece there, in the row that holds those pins and 0.3 um from
+each bank, with a tap at both ends. The clock tree stage places one BUFx12
+in it for each bank, and the rest of the row stays blocked, so that no
+hold buffer pulls the pins' wiring down the channel
+(``runs/sram-clock-rows.rst``). ``flow/check_floorplan.py`` counts twelve
+channels under 14 um, the other eight being the strips that the M4 snap
+leaves under the south banks and grid bank 0, and allows cells only on the
+four channel rows.
 
 Pixels enter on the west edge between the bank rows, points leave on the
 east edge between the grid banks, and AXI4-Lite, the clocks, the resets and
@@ -418,31 +425,42 @@ the grid from these figures in ``flow/settings.tcl``.
    * - M8
      - horizontal
      - 0.6 um
-     - 10.8 um, VDD 5.4 um from VSS
+     - 5.4 um, VDD 2.7 um from VSS
      - feeds the M7 straps, keeping each run of 32 nm wire short
    * - M9
      - vertical
      - 1.6 um
-     - 21.6 um, VDD 10.8 um from VSS
-     - supply pins, over the full die height
+     - 10.8 um, VDD 5.4 um from VSS
+     - supply pins, over the full die height, 29 for each net
 
-The M8 to M9 vias use a cut pitch of 114 nm, because the generator's default
-array breaks the kit's cut spacing. ``check_power_grid`` passes on both nets
-(run pdn-reserved-m7).
+M8 and M9 carry nothing but the supplies, since signals stop at M6, so
+their pitches are set by the drop alone. The M8 to M9 vias use a cut pitch
+of 114 nm, because the generator's default array breaks the kit's cut
+spacing. ``check_power_grid`` passes on both nets (run pdn-reserved-m7).
 
 Static IR drop is limited to 3% of the supply on each rail, 18.9 mV at the
 slow corner's 0.63 V. Drops add through the hierarchy, so the limit has to
 be shared with the chip. We take the locked 3% as the block's own share,
 from its M9 pins to its cells, and the chip holds a budget of its own for
-the drop from its bumps to our pins. For the IR run each active macro counts
-at the specification's power, 2.5 mW for each 256-word macro and 3.5 mW for
-each 2048x39. The ten state banks and four grid banks give 35 mW and the
-four 2048x39 macros 14 mW, 49 mW in all or 78 mA at 0.63 V. These powers are
-estimates, like every figure that rests on the macros' typical-only views.
-The standard cells' power comes from the workload run's activity. The IR run
-is pending. ``signoff/tce.toml`` names no feed points, so until the chip
-gives its own, the run feeds each net along all of its M9 pins, which is the
-best case.
+the drop from its bumps to our pins. For the IR run the sign-off adds the
+specification's power for each active macro, 2.5 mW for each 256-word
+macro and 3.5 mW for each 2048x39, 49 mW in all, to the macro's own Liberty
+power, which gave 102.7 mW for the 18 macros in run signoff-fifth. These
+powers are estimates, like every figure that rests on the macros'
+typical-only views.
+The standard cells' power comes from the workload run's activity.
+
+The chip feeds the block from straps on the layer above M9 that cross it
+horizontally, every 21.6 um for each net, VDD on the block's middle line
+and VSS 10.8 um above it, with vias at every crossing with an M9 strap of
+the same net. The set is symmetric about the middle line, so it serves an
+instance in R0 and in MX alike. ``flow/feed_points.py`` writes those
+crossings, 319 for VDD and 348 for VSS, from the final DEF into
+``signoff/tce.toml`` as the sign-off's feed points, and
+``make check-feed-points`` holds the committed list to the layout. The
+integration notes state this as a requirement on the chip. Fed at the ends
+of the M9 straps alone, on the north and south edges, the same layout
+drops more than the limit (``runs/ir-feed-points.rst``).
 
 Timing budget
 -------------
@@ -582,11 +600,12 @@ cycle). ``signoff/tce.toml`` adds the design description, the two clocks as
 related, the synthesized netlist and the final DEF and GDS, the two modes
 with their SDC files, drivers for the clock, reset and scan inputs, our own
 SRAM models, the scan ports as inserted during layout, and the reset pins as
-a reset crossing. The outline joined them at RTL freeze as a goal on the
-die area, 76,297 um2.
+a reset crossing, and the chip's feed points for the IR run. The outline
+joined the locked limits at RTL freeze as a goal of at most 76,300 um2 on
+the die area.
 
 The project's own scripts measure what the command does not. The figures
-are those of the third whole sign-off run (``runs/signoff-third.rst``),
+are those of the fifth whole sign-off run (``runs/signoff-fifth.rst``),
 apart from the floorplan check, which runs in CI.
 
 .. list-table::
@@ -597,13 +616,14 @@ apart from the floorplan check, which runs in CI.
      - Figure
    * - Utilisation 53% at the start, within 2 points
      - ``flow/check_floorplan.py`` in CI, ``flow/check_slvt.py``
-     - 53.1% at the start, 56.1% final
+     - 53.1% at the start, 56.0% final
    * - Orientation, halos, channels, pin sides, routing layers
      - ``flow/check_floorplan.py`` and ``flow/checks.tcl``, in CI
-     - R0, R180, MX and MY only, pins on their edges
+     - R0, R180, MX and MY only, pins on their edges, cells in channels
+       only on the four channel rows, signals on M2 to M6
    * - SLVT at most 32% of cells
      - ``flow/check_slvt.py``
-     - 14.8% of the final cells
+     - 14.7% of the final cells
    * - No shape on a reserved track
      - ``flow/check_floorplan.py`` in CI, ``flow/check_tracks.py`` on the
        final DEF and GDS, ``flow/check_abstract.py`` on the LEF
@@ -615,44 +635,49 @@ apart from the floorplan check, which runs in CI.
    * - No control output unknown after reset
      - ``make check-xprop``
      - 11 outputs known in every cycle after reset
+   * - Every write-back within 8 cycles at full rate
+     - ``make check-writeback``
+     - 25,600 write-backs, at most 5 cycles in each of the ten banks
+   * - Resets from a random start state
+     - ``make check-reset-start``
+     - ``reset_min`` from three random starts and all ones, no mismatch
    * - Clock skew, insertion delay, skew between the domains at the
        crossing registers, clock-path slew
      - ``flow/check_clocks.tcl``
-     - skew 37.4 ps and insertion 278 ps mean for ``clk`` at SS,
-       ``axil_clk`` 18.1 ps after ``clk`` at the crossing registers at SS
-       and 7.2 ps after it at FF, worst slew at any pin of the trees
-       40.4 ps at TT and 47.8 ps at SS (the script holds every pin to
-       60 ps at TT)
-   * - Timing with wires on the reserved M7 tracks
+     - skew 40.4 ps and insertion 306 ps mean for ``clk`` at SS,
+       ``axil_clk`` 38.6 ps after ``clk`` at the crossing registers at SS
+       and 15.9 ps at FF, worst slew at any pin of the trees 38.1 ps at TT
+       and 44.5 ps at SS, at an SRAM clock pin 20.6 ps at TT (the script
+       holds every pin to 60 ps at TT)
+   * - Timing with wires on the reserved M7 tracks, under the bound for
+       switching buses
      - ``make check-coupling``
-     - setup +36.8 ps at SS and hold +6.0 ps at FF with the coupling
-       grounded (``runs/coupling-first.rst``)
+     - +30.1 ps setup at SS and +3.2 ps hold at FF with the chip wires,
+       +30.5 and +2.2 ps with the tracks empty, both modes
+   * - Feed points of the IR run match the layout
+     - ``make check-feed-points``
+     - 319 VDD and 348 VSS crossings
 
 The first whole sign-off ended in SIGNOFF FAIL on two M4 spacing markers
 at the abutted ray grid banks, and because ``runs/signoff.csv`` had no
 recorded figures yet. The floorplan then left 0.1 um between the banks of
 each grid pair, and the second whole run (``runs/signoff-second.rst``)
-routed with no marker. The project's clock check found the clock pins of
-banks 0 and 5 at 61.5 and 62.3 ps at TT in that run, and a 0.16 um rule on
-M6 and M7 for the four longest SRAM clock wires took the worst pin of the
-trees to 40.4 ps (``runs/cts-sram-wires.rst``). The third whole run, from a
-clean checkout with ``--record``, ended in SIGNOFF PASS with every project
-check passing (``runs/signoff-third.rst``).
+routed with no marker. The third, from a clean checkout, passed with the IR
+drop fed at every M9 pin, and a fourth on halved M8 and M9 pitches passed
+too but left bank 6's far SRAM clock pin at 102.3 ps at TT, because that
+pin's slew depended on the router's choice of layer.
 
-A fourth run halved the M8 and M9 strap pitches, which took the IR drop to
-0.87%, and sign-off passed again. Its new routes, though, left the clock pin
-of bank 6 at 102.3 ps at TT, because the router ran that wide wire over the
-bank's edge between via stacks. So the grid went back to the third run's
-pitches (``runs/signoff-fourth.rst``), and the dependence of the far SRAM
-clock wires on the router stays open.
-
-Three items stay open in ``signoff/pending``. The IR drop is fed at every M9
-pin, so 2.95% is the best case until the chip's feed points are known. The
-coupling of our M7 wires to DRAM buses on the reserved tracks (review item
-R2-3) passes with quiet neighbours, but a bound for switching buses misses
-setup by 5.6 ps and hold by 23.2 ps, most of it at the ray grid banks'
-address pins. Flat timing across levels is not needed, because the block
-has one level.
+The closure then fixed each open item at its cause. A short row at the end
+of each bank channel takes a clock buffer beside the far SRAM clock pins
+(``runs/sram-clock-rows.rst``). Signals stop at M6, so that no wire of ours
+runs beside a reserved track, and the ECO stage repairs on the coupling
+bound (``runs/coupling-third.rst``). The M8 and M9 pitches were halved and
+the IR run is fed where the chip's straps cross ours
+(``runs/ir-feed-points.rst``). Every net over 120 um gets repeaters. The
+fifth whole run, from a clean checkout beside the locked limits, ended in
+SIGNOFF PASS with every project check passing and nothing in
+``signoff/pending``. Flat timing across levels is not needed, because the
+block has one level.
 
 RTL freeze
 ----------
@@ -663,3 +688,67 @@ simulated, proved and compared. The outline is frozen with it at a die of
 (``signoff/tce.limits.toml``) holds it as a goal of at most 76,300 um2.
 A later RTL change needs a reason from a report, a review or a failing
 test, and is recorded with that reason.
+
+Known weaknesses
+----------------
+
+These are known and left as they are. Each names the case that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Weakness
+     - Case that shows it
+     - Effect
+   * - A held frame can still freeze a few empty slots in the
+       triangulation pipeline
+     - A consumer that holds ``m_pt_tready`` low while ``m_pt_tvalid`` is
+       low lets a flush run, and a stall right after it freezes the slots
+       that the flush left (``runs/bench-drain.rst``). No bench run drives
+       this pattern.
+     - A few cycles without a point after the release, so the output rate
+       dips below 1.0 for that stripe. No point is lost or changed.
+   * - Mutant survivors 19, 27 and 91
+     - ``runs/mutants.rst``: a stuck bit of the normalized reciprocal, a
+       partial-sum bit that the multiply drops, and a state compare that
+       only a request drop shorter than any reset can reach
+     - Argued to be unobservable, not proved. The command's proofs time
+       out, so they stay listed as survivors.
+   * - Figures that rest on the SRAMs' typical-only views
+     - The kit gives the macros one Liberty view. Sign-off derates it by
+       10% at SS and FF, and the IR run counts the specification's macro
+       powers.
+     - Setup and hold at the SRAM pins, the SRAM clock-to-output paths,
+       the macros' share of power and IR drop, and every Liberty arc of
+       the hand-off views through an SRAM are estimates.
+   * - The two clock trees no longer meet at one target at the crossing
+       registers
+     - ``make check-clocks``: ``axil_clk`` arrives 38.6 ps after ``clk``
+       at the crossing registers at SS and 15.9 ps at FF on the final
+       layout, against 18.1 and 7.2 ps before. The ECO stage has no delay
+       buffer left to take out.
+     - Every path between the domains is timed and meets setup and hold
+       with the chip's skew allowance. The margin on those paths is that
+       much smaller.
+   * - Thin hold margin under the coupling bound
+     - ``make check-coupling``: 2.2 ps at FF with the tracks empty and
+       every coupling dropped on early paths (``runs/coupling-third.rst``)
+     - A later change of the routes can bring misses back. The ECO stage
+       repairs them and the check shows them.
+   * - Capacitance to the chip's wires is taken as grounded
+     - The extraction lumps the capacitance between our M6 wires and the
+       chip's M7 wires to ground, so the bound does not double it on late
+       paths.
+     - Setup under the bound is optimistic by about the difference between
+       the grounded rows with and without the chip wires (0.7 ps).
+   * - The hand-off Liberty views read the outputs pessimistically
+     - ``make check-liberty``: output groups read 5 to 34 ps worse through
+       the SS view than flat, because a Liberty cell can't credit the clock
+       path shared with the reference register (``runs/handoff.rst``)
+     - The chip sees less margin on the block's outputs than it has. No
+       view exists for the ``shift`` mode.
+   * - The write-back monitor stands outside the sign-off bench
+     - The bench may not reach inside the design, so
+       ``make check-writeback`` binds the monitor in a run of its own.
+     - The sign-off's bench runs do not print the write-back figure.

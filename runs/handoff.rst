@@ -9,12 +9,58 @@ checks go with them: ``make check-abstract`` and ``make trial-route`` for
 the reserved M7 tracks, ``make check-handoff-sdc`` for the SDC files and
 ``make check-liberty`` for the Liberty views.
 
-The figures in this record come from a layout built in this worktree from
-commit cb03d71 (``make synth``, then ``make final gds``), with the hand-off
-scripts of commit 5453c2f, which changes no layout script. They are not
-from the signed-off layout, and they will be run again on it. The final
-report of this layout reads 35.9 ps setup and 19.9 ps hold at SS and 6.5 ps
-hold at FF.
+The sections after the next come from a layout built from commit cb03d71
+with the hand-off scripts of commit 5453c2f, before the layout changes of
+the closure. The next section gives the same views and checks on the
+signed-off layout.
+
+Signed-off layout
+-----------------
+
+``make handoff check-abstract trial-route check-handoff-sdc check-liberty``
+ran on the layout of 14152f5 in the working tree, whose final DEF is
+byte for byte the one of run signoff-fifth (SIGNOFF PASS, from a clean
+checkout). Every check passed: the abstract's M7 strips, the trial route
+(15 chip wires on reserved tracks, 0 router violations), both SDC files
+read on the hand-off netlist without a warning, and every port group with
+positive slack through the Liberty views. The reference registers of the
+SDC files are ``u_ridge_pack.gen_ridge[1].u_ridge.step_negative_q[3]`` for
+``clk`` (306.0 ps at SS against a mean of 306.1 ps) and
+``u_axil.request_address[12]`` for ``axil_clk`` (347.8 against 347.3 ps).
+
+Port-group slack in ps, Liberty view against flat timing:
+
+.. code-block:: text
+
+    Port-group slack in ps, Liberty view against flat timing of the final layout
+    group                       SS setup                 SS hold                 FF hold
+                   Liberty   flat   diff   Liberty   flat   diff   Liberty   flat   diff
+    s_pix_in          95.4   95.2   +0.2      45.3   45.5   -0.2      13.7   13.8   -0.1
+    s_pix_out        105.1  118.5  -13.4     121.3  147.7  -26.4      54.7   70.6  -15.9
+    m_pt_in          178.6  178.5   +0.1      66.7   66.9   -0.2      33.1   33.2   -0.1
+    m_pt_out         154.5  168.0  -13.5      65.4   73.5   -8.1      22.8   27.5   -4.7
+    s_axil_in        579.2  579.0   +0.2      26.1   26.3   -0.2       7.8    7.9   -0.1
+    s_axil_out       761.4  795.0  -33.6      98.9  132.3  -33.4      44.8   63.2  -18.4
+    scan_in          158.9  159.7   -0.8      47.5   47.6   -0.1      12.7   12.8   -0.1
+    scan_out         111.3  124.7  -13.4      72.0   80.3   -8.3      32.9   37.6   -4.7
+    resets          2138.2 1854.0 +284.2      none   none             none   none       
+    Differing from flat by more than 5 ps: 11
+      s_pix_out SS setup: Liberty 105.1, flat 118.5 (-13.4)
+      s_pix_out SS hold: Liberty 121.3, flat 147.7 (-26.4)
+      s_pix_out FF hold: Liberty 54.7, flat 70.6 (-15.9)
+      m_pt_out SS setup: Liberty 154.5, flat 168.0 (-13.5)
+      m_pt_out SS hold: Liberty 65.4, flat 73.5 (-8.1)
+      s_axil_out SS setup: Liberty 761.4, flat 795.0 (-33.6)
+      s_axil_out SS hold: Liberty 98.9, flat 132.3 (-33.4)
+      s_axil_out FF hold: Liberty 44.8, flat 63.2 (-18.4)
+      scan_out SS setup: Liberty 111.3, flat 124.7 (-13.4)
+      scan_out SS hold: Liberty 72.0, flat 80.3 (-8.3)
+      resets SS setup: Liberty 2138.2, flat 1854.0 (+284.2)
+    liberty check: pass
+
+Inputs agree within 1 ps. Outputs read 5 to 34 ps worse through the views,
+for the reason given below, and the reset bound 284 ps better. These 11
+figures differ from flat timing by more than 5 ps, as listed by the check.
 
 Runs
 ----

@@ -18,3 +18,11 @@ grid-dense,2026-12-25,e057e5d-dirty,6_final,27.3,0.0,10.4,438,0,,,M8 pitch 5.4 u
 signoff-fourth,2026-12-25,56b3ce9,6_final,33.8,0.0,10.3,,0,67520,10843,whole sign-off on the halved M8/M9 pitches: SIGNOFF PASS with IR 0.87%; make signoff failed on check-clocks (bank 6 SRAM clock pin 102.3 ps at TT); grid reverted
 cts-sram-edge-block,2026-12-25,07a49dd-dirty,6_final,21.2,0.0,10.1,,0,,,M6 obstruction over the bank edges with the 0.16 um rule; halved M8/M9 pitches; worst clock tree pin 43.0 ps at TT; not kept
 cts-sram-edge-block-current,2026-12-25,07a49dd-dirty,6_final,15.7,0.0,4.9,,0,,,same rule on the current grid: bank 5 SRAM clock pin 83.5 ps at TT (73 um on M4); not kept
+cts-channel-rows-open,2026-12-26,4f75be1-dirty,5_5_eco,26.0,0.0,2.8,1555,166,,,channel rows left open after the clock trees: 320 hold buffers went into them and routed wire grew from 604k to 747k um; the ECO reroute left shorts; not kept
+cts-channel-rows,2026-12-26,1866819,6_final,32.6,0.0,7.8,,0,,,channel rows with a BUFx12 per far bank and the rest blocked; M8/M9 10.8/21.6 um; worst SRAM clock pin 20.6 ps at TT; check-clocks pass in both modes; coupling bound +30.2 ps setup +1.9 ps hold
+coupling-m6-clocks,2026-12-26,4f75be1-dirty,5_5_eco,17.4,0.0,7.8,,240,,,clocks on M4-M6 but signals still on M7: bound setup -33.0 ps hold -15.3 ps; 1719 nets touched in one ECO round and the router left 240 violations; led to signals below M7
+coupling-third,2026-12-26,14152f5,6_final,32.6,0.0,7.9,,0,66898,10821,signals M2-M6; bound with chip wires +30.1 ps setup +3.2 ps hold and with tracks empty +30.5/+2.2 ps in both modes; ECO 3 rounds 559 nets
+ir-crossings-old-grid,2026-12-26,e057e5d,6_final,,,,,,,,signoff --only ir fed at the chip's crossings every 21.6 um on the layout of signoff-third (M9 21.6 um): 4.11% VDD at grid bank 0; fails
+ir-crossings-dense,2026-12-26,4f75be1-dirty,6_final,,,,,,,,signoff --only ir fed at the crossings every 21.6 um on M8/M9 5.4/10.8 um: 0.90% worst rail; passes
+ir-strap-ends,2026-12-26,14152f5,6_final,,,,,,,,make ir-strap-ends (ends of the M9 straps only): 4.56% VDD 4.61% VSS at grid bank 2; over the 3% limit; reported only
+signoff-fifth,2026-12-26,14152f5,6_final,39.8,0.0,7.0,,0,66898,10821,whole make signoff --record from a fresh clone beside the locked limits: SIGNOFF PASS with lock judged; every project check passes; IR 0.69%/0.90%; pending empty
