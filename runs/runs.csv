@@ -26,3 +26,4 @@ ir-crossings-old-grid,2026-12-26,e057e5d,6_final,,,,,,,,signoff --only ir fed at
 ir-crossings-dense,2026-12-26,4f75be1-dirty,6_final,,,,,,,,signoff --only ir fed at the crossings every 21.6 um on M8/M9 5.4/10.8 um: 0.90% worst rail; passes
 ir-strap-ends,2026-12-26,14152f5,6_final,,,,,,,,make ir-strap-ends (ends of the M9 straps only): 4.56% VDD 4.61% VSS at grid bank 2; over the 3% limit; reported only
 signoff-fifth,2026-12-26,14152f5,6_final,39.8,0.0,7.0,,0,66898,10821,whole make signoff --record from a fresh clone beside the locked limits: SIGNOFF PASS with lock judged; every project check passes; IR 0.69%/0.90%; pending empty
+signoff-release,2026-12-26,14152f5,6_final,39.8,0.0,7.0,,0,66898,10821,signoff run --release on the build of signoff-fifth in the same clone: SIGNOFF PASS with the release bars; record 17 of 17 figures unchanged

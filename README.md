@@ -12,67 +12,72 @@ copies, one per camera.
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is drawn by `make doc/layout.png` from the final layout of
-run signoff-third: state banks on the west, the peak queue and plane table
-upright on the south edge, the ray grid on the east edge, with M4 and M5
-wires shown.
+The picture is drawn by `make doc/layout.png` from the final layout of run
+signoff-fifth (commit 14152f5): state banks on the west, the peak queue and
+plane table upright on the south edge, the ray grid on the east edge, with
+the M4 and M5 wires shown.
 
-The last whole run of `make signoff`, from a clean checkout, ended in
-**SIGNOFF PASS** (run signoff-third), and every project check passed.
-Three items that the sign-off command does not measure stay open, below and
-in `signoff/pending`. The RTL is
-frozen as of commit 764fe50 (see `doc/plan.rst`).
+**Release 1.0 is signed off.** The whole `make signoff`, from a clean
+checkout of 14152f5 placed beside the locked limits, ended in
+**SIGNOFF PASS** with `lock` judged (run signoff-fifth), every project check
+passed, and `signoff/pending` is empty. `signoff run signoff/tce.toml
+--release` on that build ended in SIGNOFF PASS with every release bar met:
+29 checks passed, and `record` compared 17 figures with `runs/signoff.csv`
+(run signoff-release, `runs/signoff-release.rst`). The RTL
+is frozen as of commit 764fe50 and has not changed since. The release note
+is `doc/release-1.0.rst`.
 
 ## Targets and results
 
-Figures come from the runs named. The whole sign-off runs are recorded in
-`runs/signoff-first.rst` to `runs/signoff-fourth.rst`, and every run in
-`runs/runs.csv`. The current layout is that of signoff-third, which wrote
+Every figure comes from run signoff-fifth on commit 14152f5
+(`runs/signoff-fifth.rst`) unless another run is named. That run wrote
 `runs/signoff.csv`, the figures that the `record` check compares later runs
-with. Signoff-fourth tried a denser supply grid that was then taken back.
+with, and `runs/runs.csv` lists every run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +45.1 ps at SS, hold +5.8 ps at FF, both modes | signoff-third, e057e5d |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met in the same run | signoff-third, e057e5d |
-| Pixels in | at least 4.0 per cycle | 4.0 | bench `workload`, signoff-third, e057e5d |
-| Points out | at least 1.0 per cycle | 1.0 | bench `workload`, signoff-third, e057e5d |
-| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,946 placed | signoff-third, e057e5d |
-| Outline | 4:3 at 53% starting utilization | 318.22 x 239.76 um die, 53.1% at the start, 56.1% final | signoff-third, e057e5d |
-| SLVT share | at most 32% of cells | 14.8% of the final cells (9,937 of 66,946) | `check-slvt` in signoff-third |
-| Static IR drop | at most 3% per rail | 2.95% VDD and 1.21% VSS, fed at every M9 pin (best case) | signoff-third, e057e5d |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank, and 5 cycles in every bank for all 25,600 write-backs of the workload stripe at full rate | `make formal`, 5260312; `make check-writeback` |
-| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, the GDS or the LEF abstract | `check-tracks` in signoff-third, `check-abstract` on its layout |
-| Routing layers | signals M1 to M7, power M8 and M9 | 0 nets above M7, 0 router violations | signoff-third, e057e5d |
-| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | `check-scan` in signoff-third |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed | signoff-third, e057e5d |
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +39.8 ps at SS, hold +7.0 ps at FF, both modes | signoff-fifth, 14152f5 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met in the same run | signoff-fifth, 14152f5 |
+| Pixels in | at least 4.0 per cycle | 4.0 | bench `workload`, signoff-fifth |
+| Points out | at least 1.0 per cycle | 1.0 | bench `workload`, signoff-fifth |
+| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | signoff-fifth, 14152f5 |
+| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2 | 318.22 x 239.76 um, 76,297 um2; 53.1% at the start, 56.0% final | signoff-fifth, 14152f5 |
+| SLVT share | at most 32% of cells | 14.7% of the final cells (9,820 of 66,898) | `check-slvt` in signoff-fifth |
+| Static IR drop | at most 3% per rail | 0.69% VDD and 0.90% VSS, fed where the chip's straps cross the M9 straps every 21.6 um; 4.56% and 4.61% if fed at the strap ends alone | signoff-fifth; `make ir-strap-ends` on 14152f5 |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs of the full-rate workload, at most 5 cycles in every bank | `make formal`, 5260312; `check-writeback` in signoff-fifth |
+| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 38.1 ps at any pin of the trees, 20.6 ps at any SRAM clock pin | signoff-fifth; `check-clocks` in it |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, the GDS or the LEF abstract; with a wire on every reserved track and coupling doubled late and dropped early, +30.1 ps setup and +2.2 ps hold | `check-tracks`, `check-coupling` in signoff-fifth; `check-abstract` on its layout |
+| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | signoff-fifth, 14152f5 |
+| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | `check-scan` in signoff-fifth |
+| Power | (reported) | 113.3 mW at SS on the workload, of it 102.7 mW in the macros (estimate) | signoff-fifth, 14152f5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed, nothing pending | signoff-fifth, 14152f5 |
 
-Open items, each also in `signoff/pending`:
+Figures that pass through the SRAMs rest on the kit's typical-only views
+and are estimates. The known weaknesses, each with the case that shows it,
+are listed in `doc/plan.rst` (Known weaknesses).
 
-- The IR drop is fed at every M9 pin, since the chip's feed points are not
-  known. With real feed points it will read higher, and the best case is
-  already 0.05 points under the limit, at the supply bars of ray grid
-  bank 0. Halving the M8 and M9 pitches gave 0.87% (`runs/grid-dense.rst`),
-  but its layout failed the clock check below, so it is not in use.
-- The clock wires to the far SRAM clock pins of banks 0, 1, 5 and 6 meet the
-  60 ps slew limit only where the router keeps them on wide M6 outside the
-  banks. On the routes of run signoff-fourth, bank 6's pin reached 102.3 ps
-  at TT (`runs/signoff-fourth.rst`). The current layout meets it at 40.4 ps,
-  and `make signoff` runs the check on every build.
-- Sign-off extracts with the reserved M7 tracks empty. `make check-coupling`
-  times the block with a wire on every reserved track and passes with the
-  coupling taken as grounded (setup +36.8 ps, hold +6.0 ps). A bound for
-  switching buses, which doubles every coupling on late paths and drops it
-  on early ones, misses setup by 5.6 ps and hold by 23.2 ps
-  (`runs/coupling-first.rst`).
-- Figures that pass through the SRAMs rest on the kit's typical-only views
-  and are estimates.
+## Hand-off views
+
+`make handoff` writes the views of the final layout into `build/handoff/`,
+and `make check-abstract trial-route check-handoff-sdc check-liberty`
+checks them (`runs/handoff.rst`). The integration notes
+(`doc/integration.rst`) give the pins, orientations, clocks, resets, port
+timing, scan, feed points and reserved tracks.
+
+| View | Files |
+|---|---|
+| GDS, with the reserved M7 tracks empty | `tce.gds` |
+| LEF abstract, M7 as 32 nm strips on our own tracks, supply pins on M9 | `tce.lef` |
+| Liberty, one session a corner | `tce_SS.lib`, `tce_TT.lib`, `tce_FF.lib` |
+| Final netlist | `tce.v` |
+| SPEF | `tce_SS.spef`, `tce_TT.spef`, `tce_FF.spef` |
+| SDC of each mode, standing alone | `tce_func.sdc`, `tce_shift.sdc` |
 
 ## Repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes and the bus plan |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes with the pin list, the bus plan and the release note |
 | `rtl/` | the SystemVerilog RTL, one module per file, and the SRAM simulation models in `rtl/sram/` |
 | `model/` | the bit-exact reference model, the synthetic scene and the generator of `tests/cases/` |
 | `tb/` | the self-checking top-level bench (twelve runs), the write-back monitor, and the benches of the scan and four-state checks |
@@ -96,8 +101,13 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make place` | synthesis through detailed placement and the slow-corner timing report |
 | `make final gds` | clock trees, routing, fill and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` and the project's own checks |
-| `make check-coupling` | timing of the final layout with a wire on every reserved M7 track (also run by `make signoff`) |
+| `make check-abstract trial-route check-handoff-sdc check-liberty` | the checks of the hand-off views |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points) |
+| `make check-coupling` | timing of the final layout with a wire on every reserved M7 track, under the bound for switching buses |
+| `make feed-points` | writes the chip's feed points from the final DEF into `signoff/tce.toml` after a change of the grid |
+| `make ir-strap-ends` | the IR check with the block fed at the ends of its M9 straps alone |
+| `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout |
+| `make integration-tables` | rewrites the generated tables of `doc/integration.rst` and `doc/integration_pins.csv` |
 
 `build/` holds every result. Nothing in it is committed, and `make`
 rebuilds it from the committed files.
