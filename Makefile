@@ -3,6 +3,7 @@
 # tools/tools.mk gives the synthesis rule for $(SYNTH_NETLIST) and the
 # commands that run a layout script (PNR) and draw a picture (PICTURE).
 
+include flow/grade.mk
 include tools/tools.mk
 include flow/checks.mk
 include flow/coupling.mk
@@ -11,7 +12,7 @@ include flow/power.mk
 include flow/buses.mk
 .DEFAULT_GOAL := place
 
-FLOW ?= build/flow
+FLOW ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/tce_func.sdc
 FLOW_SHIFT_SDC ?= constraints/tce_shift.sdc
@@ -104,7 +105,7 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/gds.py
 # Sign-off, from a rebuild of everything that the final layout rests on,
 # then the project's own checks that are defined by now. Every one runs,
 # and the target fails if any of them fails.
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-scan check-xprop check-writeback check-reset-start check-tracks check-clocks check-slvt check-coupling check-feed-points
@@ -113,7 +114,7 @@ PROJECT_CHECKS := check-scan check-xprop check-writeback check-reset-start check
 CHECK_MAKE = $(MAKE) --no-print-directory
 signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds
 	@status=0; \
-	signoff run signoff/tce.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tce || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(CHECK_MAKE) $$check || status=1; \
 	done; \
@@ -121,7 +122,7 @@ signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds
 
 # setup, hold, slew and the trees on the final layout, in a few minutes
 signoff-slack: $(FLOW)/6_final.gds
-	signoff run signoff/tce.toml --only slack,electrical,clocks --out $(SIGNOFF_OUT)/slack
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/slack
 
 # timing at the slow corner, ideal clocks
 timing: $(FLOW)/reports/5_timing.summary
@@ -173,7 +174,7 @@ check-floorplan-test: $(FLOW)/3_2_scan_stitch.odb flow/check_floorplan.py
 
 # early sign-off on the placed and stitched layout
 early: $(FLOW)/3_2_scan_stitch.odb
-	signoff run signoff/tce.toml --early $(FLOW)/3_place_global.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place_global.def --out $(SIGNOFF_OUT)/$(CONFIG).early
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -190,7 +191,7 @@ cases:
 	python3 model/gen_cases.py
 
 # unbounded proof of the accumulate's write-back and bank properties
-FORMAL ?= build/formal
+FORMAL ?= $(BUILD)/formal
 formal:
 	@mkdir -p $(FORMAL)
 	@start=$$(date +%s); \

@@ -1,8 +1,13 @@
 # Ericeira-TCE functional mode (ps, fF)
 
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
-create_clock -name axil_clk -period 1886 [get_ports axil_clk]
+# The core clock period is the speed grade's, which the Makefile takes from
+# the grade's design file and the sign-off configuration sets for each mode.
+# The chip divides clk by two for axil_clk.
+set clk_period $::env(TCE_CLK_PERIOD_PS)
+set axil_period [expr {2 * $clk_period}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -67,9 +72,10 @@ set_output_delay {*}$axil -min 0 $axil_outputs
 
 # The resets are asynchronous pins. Each reaches the clear pins of its two
 # synchronizer stages, and through them the gating of the valid and ready
-# outputs, which must follow the assertion within an AXI4-Lite cycle. A hold
-# check against either clock means nothing for such a pin.
-set_max_delay -ignore_clock_latency 1886 -from [get_ports {rst_n axil_rst_n}]
+# outputs, which must follow the assertion within an AXI4-Lite cycle, two
+# core periods. A hold check against either clock means nothing for such a
+# pin.
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # scan ports

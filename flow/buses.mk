@@ -1,9 +1,9 @@
 # Bus plan tables from the final layout, included by the Makefile
 
-BUS_DIR ?= build/buses
+BUS_DIR ?= $(BUILD)/buses
 BUS_DEF ?= $(FLOW)/6_final.def
 BUS_DOC ?= doc/bus_plan.rst
-BUS_SIGNOFF ?= build/so_slack
+BUS_SIGNOFF ?= $(BUILD)/so_slack
 
 .PHONY: bus-report bus-report-test
 
@@ -15,7 +15,7 @@ bus_slack = FLOW_DIR=$(FLOW) SDC=$(FLOW_SDC) BUS_PINS=$(1) BUS_SLACK=$(2) $(PNR)
 
 # sign-off's slack of the final layout, in a folder of its own
 $(BUS_SIGNOFF)/timing/func/SS/sta.tsv: $(FLOW)/6_final.odb
-	signoff run signoff/tce.toml --only slack --out $(BUS_SIGNOFF)
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(BUS_SIGNOFF)
 
 # Rewrites the generated parts of the bus plan from the routed DEF, the
 # slack of every hop and sign-off's slack at their end pins.

@@ -3,9 +3,9 @@
 
 include tools/sim.mk
 
-FLOW ?= build/flow
+FLOW ?= $(BUILD)/flow
 PYTHON_EXE ?= python3
-CHECKS ?= build/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 LAYER_PROPERTIES ?= $(CHECK_PLATFORM)/KLayout/asap7.lyp
 SLVT_MAX_PCT ?= 32
@@ -73,7 +73,7 @@ check-scan-test: $(SCAN_DIR)/cell_flavours.v
 # The RTL runs from power-up with every input known and both resets held
 # for their minimum length, and no control output may be unknown after it.
 XPROP_DIR := $(CHECKS)/xprop
-XPROP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # $(call xprop,RTL,LOG)
 xprop = $(call simulate,tce_xprop_tb,$(1) $(wildcard rtl/sram/*.sv) tb/tce_xprop_tb.sv) > $(2) 2>&1
@@ -100,7 +100,7 @@ check-xprop-test:
 # run is kept apart from it.
 WRITEBACK_DIR := $(CHECKS)/writeback
 WRITEBACK_BOUND ?= 8
-BENCH_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 
 # $(call writeback,BOUND,LOG)
 writeback = $(call simulate,tce_tb,$(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) tb/tce_tb_writeback.sv \

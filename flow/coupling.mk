@@ -4,7 +4,7 @@ COUPLING_MODES ?= func shift
 # empty for the flow's own late factor, in flow/chip_wires.tcl
 COUPLING_FACTOR ?=
 COUPLING_DIR := $(CHECKS)/coupling
-COUPLING_SPEF_DIR ?= build/coupling
+COUPLING_SPEF_DIR ?= $(BUILD)/coupling
 
 .PHONY: check-coupling check-coupling-test
 
