@@ -19,19 +19,19 @@ CELL_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIM
 MACRO_LIBS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # synthesis
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/tce.v
 SYNTH_SDC ?= constraints/tce_func.sdc
 SLVT_MAX_PCT := 32
 ifndef SYNTH_FILES
-SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 endif
 
 .PHONY: synth equiv
 
 synth: $(SYNTH_DIR)/stats.txt
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_FILES) $(SYNTH_SDC) design.json
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_FILES) $(SYNTH_SDC) $(DESIGN_FILE)
 	rm -rf $(SYNTH_DIR)/hints $(SYNTH_NETLIST)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
