@@ -10,6 +10,7 @@ include flow/coupling.mk
 include flow/handoff.mk
 include flow/power.mk
 include flow/buses.mk
+include flow/dropin.mk
 .DEFAULT_GOAL := place
 
 FLOW ?= $(BUILD)/flow
