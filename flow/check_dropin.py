@@ -253,7 +253,7 @@ def main():
     for failure in failures:
         print("FAIL " + failure)
     if failures:
-        print("drop-in: fail")
+        print("drop-in: fail, %d findings" % len(failures))
         return 1
     print("drop-in: pass")
     return 0
