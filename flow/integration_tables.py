@@ -26,6 +26,12 @@ SUPPLIES = ["VDD", "VSS"]
 EDGE_ORDER = ["west", "east", "north", "south"]
 NM = 1000.0
 
+# A speed grade repeats none of the parts that a drop-in shares with release
+# 1.0, and writes these under its own name.
+SHARED_PARTS = ["outline", "pins", "scan", "supply", "feed-points"]
+GRADE_PARTS = ["source", "clock-skew", "insertion", "budgets", "port-slack", "references", "ir"]
+PORT_SLACK_COLUMNS = [("SS", "setup"), ("SS", "hold"), ("FF", "hold")]
+
 
 class Unusable(Exception):
     pass
@@ -265,7 +271,7 @@ def read_layout(path, supply_layer):
 # Clock report of make check-clocks
 
 def read_clock_report(path):
-    result = {"figures": {}, "gaps": {}, "verdict": None, "failures": [], "parasitics": None}
+    result = {"figures": {}, "gaps": {}, "verdict": None, "failures": [], "parasitics": None, "period": None}
     row = re.compile(r"^(ss|tt|ff)\s+(clk|axil_clk)(, crossing registers)?\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)"
                      r"\s+([-0-9.]+)\s+([-0-9.]+)$")
     for number, raw in enumerate(open(path), 1):
@@ -277,6 +283,11 @@ def read_clock_report(path):
             result["mode"], result["parasitics"] = found.groups()
             continue
         if line.startswith("tree buffers and inverters:") or re.match(r"^corner\s+(clock \(ps\)|pins)", line):
+            continue
+        found = re.match(r"^clk period timed(?: in mode (\w+))?: ([0-9.]+) ps, configuration (.+): ([0-9.]+) ps$", line)
+        if found:
+            result["period"] = {"mode": found.group(1), "timed": float(found.group(2)), "config": found.group(3),
+                                "configured": float(found.group(4))}
             continue
         found = row.match(line)
         if found:
@@ -561,6 +572,129 @@ def read_signoff(path, def_path, def_digest):
             "checks": {name: check.get("status") for name, check in checks.items()}}
 
 
+# Timing tables of the sign-off run
+
+TABLE_ROWS = {"sdc", "call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port", "reference",
+              "register", "sink", "slack", "width", "worst"}
+
+
+def read_timing_table(path, clk_period):
+    """Slack rows that start or end at a port, and the worst setup and hold slack, in ps."""
+    rows = []
+    worst = {}
+    period = None
+    ended = False
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unusable("cannot read the sign-off timing table: %s" % error)
+    with handle:
+        for number, raw in enumerate(handle, 1):
+            fields = raw.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind not in TABLE_ROWS:
+                raise Unusable("%s:%d: cannot read a row of kind '%s'" % (path, number, kind))
+            try:
+                if kind == "slack":
+                    check, value, end, start = fields[2], float(fields[4]) * NM, fields[5], fields[6]
+                    if "/" not in start or "/" not in end:
+                        rows.append((check, value, end, start))
+                elif kind == "worst":
+                    worst[{"max": "setup", "min": "hold"}[fields[1]]] = float(fields[2]) * NM
+                elif kind == "clock" and fields[1] == "clk":
+                    period = float(fields[2]) * NM
+                elif kind == "end":
+                    ended = True
+            except (IndexError, KeyError, ValueError):
+                raise Unusable("%s:%d: cannot read '%s'" % (path, number, raw.strip()[:80]))
+    if not ended or sorted(worst) != ["hold", "setup"]:
+        raise Unusable("%s is cut off or has no worst slack" % path)
+    if period is None or abs(period - clk_period) > 0.01:
+        raise Unusable("%s times clk at %s ps, not the SDC's %g ps" % (path, period, clk_period))
+    return rows, worst
+
+
+def port_slack_part(report_path, signoff, core_period, budget_rows, resets):
+    """Worst slack of each functional port group, from the sign-off run's timing tables."""
+    timing = os.path.join(os.path.dirname(report_path), "timing", "func")
+    tables = {}
+    for corner in sorted({corner for corner, _ in PORT_SLACK_COLUMNS}):
+        path = os.path.join(timing, corner, "sta.tsv")
+        rows, worst = read_timing_table(path, core_period)
+        for check in ("setup", "hold"):
+            figure = signoff["figures"].get("%s_slack_func_%s_ns" % (check, corner))
+            if figure is None or abs(figure * NM - worst[check]) > 0.001:
+                raise Unusable("%s gives a worst %s slack of %.3f ps, where %s gives %s ns"
+                               % (path, check, worst[check], report_path, figure))
+        tables[corner] = (path, rows)
+
+    groups = sorted((row for row in budget_rows if row["mode"] == "func"),
+                    key=lambda r: (r["pattern"] == "*", r["pattern"], r["clock"], r["direction"]))
+    group_of = {port: index for index, row in enumerate(groups) for port in row["ports"]}
+    reset_ports = sorted(port for mode, port in resets if mode == "func")
+    for port in reset_ports:
+        group_of[port] = "resets"
+    worst = defaultdict(dict)
+    seen = defaultdict(set)
+    for corner, (path, rows) in tables.items():
+        for check, value, end, start in rows:
+            if check in ("output setup", "output hold"):
+                port, column = end, (corner, check.split()[1])
+            elif check in ("setup", "hold", "recovery") and "/" not in start:
+                port, column = start, (corner, "hold" if check == "hold" else "setup")
+            else:
+                raise Unusable("%s: cannot place the %s path from %s to %s" % (path, check, start, end))
+            if column not in PORT_SLACK_COLUMNS:
+                continue
+            if port not in group_of:
+                raise Unusable("%s: a %s path at %s, which has no budget" % (path, check, port))
+            key = group_of[port]
+            worst[key][column] = min(value, worst[key].get(column, value))
+            seen[column].add(port)
+    outputs = {port for group in groups if group["direction"] == "output" for port in group["ports"]}
+    unseen = sorted(port for port in outputs if any(port not in seen[column] for column in PORT_SLACK_COLUMNS))
+    if ("SS", "setup") not in worst["resets"]:
+        raise Unusable("%s has no slack of the reset bound" % tables["SS"][0])
+
+    def cell(key, column, none):
+        value = worst[key].get(column)
+        return none if value is None else format(value, ",.1f")
+
+    rows = [[ports_text(group["ports"]), len(group["ports"]), "``%s``" % group["clock"], group["direction"]] +
+            [cell(index, column, "none seen") for column in PORT_SLACK_COLUMNS] for index, group in enumerate(groups)]
+    rows.append([bits_text(reset_ports), len(reset_ports), "none", "reset bound"] +
+                [cell("resets", column, "no check") for column in PORT_SLACK_COLUMNS])
+    lines = list_table(["Ports", "Pins", "Clock", "Kind"] + ["%s at %s (ps)" % (check.capitalize(), corner)
+                                                           for corner, check in PORT_SLACK_COLUMNS],
+                       rows, [34, 6, 12, 12, 12, 12, 12])
+    inputs = {port for group in groups if group["direction"] == "input" for port in group["ports"]}
+    counts = [len(seen[column] & inputs) for column in PORT_SLACK_COLUMNS]
+    if unseen:
+        outputs_text = "Every output has a figure of its own but %s, to which the tables hold no path." % (
+            ", ".join("``%s``" % port for port in unseen[:-1]) + " and " * (len(unseen) > 1) + "``%s``" % unseen[-1])
+    else:
+        outputs_text = "Every output has a figure of its own."
+    return lines + [""] + paragraph(
+        "The figures are the worst slack of each group in functional use, against the budgets above, from the timing "
+        "tables of the sign-off run. %s The tables keep only the worst path into each register pin, so an input is "
+        "seen only where its own path is the worst into some register, and %d of the %d budgeted inputs are seen at "
+        "SS setup, %d at SS hold and %d at FF hold. The others have at least the slack of the registers that they "
+        "reach. The reset bound is timed from the pin to the synchronizers' clear pins." % (
+            outputs_text, counts[0], len(inputs), counts[1], counts[2]))
+
+
+def part_lines(text, name, path):
+    """Lines of a generated part as the doc holds them."""
+    begin = ".. generated by %s: %s\n" % (SCRIPT, name)
+    end = ".. end of generated part: %s\n" % name
+    if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
+        raise Unusable("%s has no single generated part '%s'" % (path, name))
+    body = text.split(begin)[1].split(end)[0]
+    if not body.startswith("\n") or not body.endswith("\n\n"):
+        raise Unusable("%s: the generated part '%s' is not as this script writes it" % (path, name))
+    return body[1:-2].split("\n")
+
+
 # Tables
 
 def list_table(header, rows, widths=None, title=None):
@@ -620,6 +754,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of a sign-off run, read if it exists")
     parser.add_argument("--doc", required=True)
     parser.add_argument("--csv", required=True, help="every pin of the abstract, written")
+    parser.add_argument("--grade", help="configuration of a speed grade, written in parts of its own")
     args = parser.parse_args()
     try:
         return write(args)
@@ -711,6 +846,22 @@ def write(args):
     if len(set(shift_periods.values())) != 1:
         raise Unusable("%s: the clocks differ in scan shift" % args.sdc[1])
 
+    # A clock report that gives the clk period it timed must have timed the
+    # period of this configuration's hand-off SDC.
+    for mode, report in clocks.items():
+        timed = report["period"]
+        if timed is None:
+            continue
+        where = "%s/%s.rpt" % (args.clocks, mode)
+        sdc_period = sdcs[mode]["clocks"]["clk"]["period"]
+        if timed["mode"] not in (None, mode):
+            raise Unusable("%s gives the clk period of mode %s" % (where, timed["mode"]))
+        if abs(timed["timed"] - timed["configured"]) > 0.01 or abs(timed["timed"] - sdc_period) > 0.01:
+            raise Unusable("%s: clk was timed at %g ps, where %s gives %g ps and %s %g ps" % (
+                where, timed["timed"], timed["config"], timed["configured"], sdc_paths[mode], sdc_period))
+        if os.path.normpath(timed["config"]) != os.path.normpath(args.config):
+            raise Unusable("%s was timed for the configuration %s, not %s" % (where, timed["config"], args.config))
+
     limits = tomllib.load(open(args.limits, "rb"))
     config = tomllib.load(open(args.config, "rb"))
     entries = port_entries(limits, config)
@@ -774,6 +925,11 @@ def write(args):
     # feed points and sign-off
     feed = read_feed_points(args.config, supply_layer)
     signoff = read_signoff(args.signoff, args.layout, layout_digest) if os.path.exists(args.signoff) else None
+    grade = args.grade
+    if grade and feed is None:
+        raise Unusable("%s has no feed point block generated by flow/feed_points.py" % args.config)
+    label = "%g GHz grade" % round(NM / core_period, 2)
+    text = open(args.doc).read()
 
     blocks = {}
     commit = git_commit([args.doc, args.csv, "flow/integration_tables.py", "flow/handoff.mk"])
@@ -784,11 +940,28 @@ def write(args):
         ran = [name for name, status in signoff["checks"].items() if status in ("pass", "fail")]
         scope = "every check" if not signoff["not_run"] else "the checks %s" % " and ".join(
             [", ".join(ran[:-1]), ran[-1]] if len(ran) > 1 else ran)
-        source += (" The IR and power figures are from ``%s``, a sign-off run of %s on the same DEF, which ended "
-                   "SIGNOFF %s." % (args.signoff, scope, signoff["verdict"]))
+        source += (" The port slack, IR and power figures are from ``%s``, a sign-off run of %s on the same DEF, "
+                   "which ended SIGNOFF %s." % (args.signoff, scope, signoff["verdict"]))
     else:
         source += " No sign-off report of this layout was found at ``%s``, so no sign-off figure is given." % args.signoff
     blocks["source"] = paragraph(source)
+    if grade:
+        source = ("The parts of the %s (configuration ``%s``) follow the matching parts of release 1.0. They were "
+                  "written at commit %s from the layout in ``%s`` (its SHA-256 begins %s), its LEF abstract "
+                  "``%s``, the hand-off SDC files ``%s`` and ``%s``, and the clock reports ``%s`` and ``%s`` of "
+                  "``make GRADE=%s check-clocks`` on it." % (
+                      label, grade, commit, args.layout, layout_digest[:12], args.lef, args.sdc[0], args.sdc[1],
+                      os.path.join(args.clocks, "func.rpt"), os.path.join(args.clocks, "shift.rpt"),
+                      grade.split("_", 1)[-1]))
+        if signoff:
+            source += (" The port slack, IR and power figures are from ``%s``, a sign-off run of %s on the same DEF, "
+                       "which ended SIGNOFF %s." % (args.signoff, scope, signoff["verdict"]))
+        else:
+            source += (" No sign-off report of this layout was found at ``%s``, so no sign-off figure is given."
+                       % args.signoff)
+        source += (" The grade's outline, pins, scan chains, supply straps and feed points give exactly the tables "
+                   "of release 1.0 and ``%s``, so they are not repeated." % args.csv)
+        grade_blocks = {"source": paragraph(source)}
 
     # outline
     blocks["outline"] = list_table(["Figure", "Value"], [
@@ -846,7 +1019,7 @@ def write(args):
     clock_pins = [by_name["clk"], by_name["axil_clk"]]
 
     # clocks
-    blocks["clock-skew"] = paragraph(
+    skew_text = (
         "``axil_clk`` is %s ps and ``clk`` %s ps in the functional SDC, so ``axil_clk`` is ``clk`` divided by two. "
         "Within a clock the SDC adds %.0f ps of setup and %.0f ps of hold uncertainty, and between the clocks %.0f ps "
         "more, both ways and for setup and hold alike. The chip may therefore deliver the two rising edges at our pins "
@@ -854,6 +1027,9 @@ def write(args):
         "x = %s um (``clk``) and x = %s um (``axil_clk``) on the north edge, %.3f um apart."
         % (whole(axil_period), whole(core_period), within["setup"], within["hold"], skew, skew, shift_skew,
            um(clock_pins[0]["x"]), um(clock_pins[1]["x"]), abs(clock_pins[0]["x"] - clock_pins[1]["x"])))
+    blocks["clock-skew"] = paragraph(skew_text)
+    if grade:
+        grade_blocks["clock-skew"] = paragraph("In the %s, %s" % (label, skew_text))
     func = clocks["func"]
     rows = []
     for corner in CORNERS:
@@ -880,6 +1056,9 @@ def write(args):
         failures = [failure for mode in clocks for failure in clocks[mode]["failures"]]
         insertion += [""] + paragraph("The clock check failed on: %s." % "; ".join(failures[:4]))
     blocks["insertion"] = insertion
+    if grade:
+        grade_blocks["insertion"] = paragraph("The %s has these insertion delays on its own layout." % label) + \
+            [""] + insertion
 
     # port budgets
     rows = []
@@ -888,18 +1067,45 @@ def write(args):
         ports = row["ports"]
         rows.append([row["mode"], ports_text(ports), len(ports), "``%s``" % row["clock"], row["direction"],
                      whole(row["max"]), whole(row["min"])])
-    budgets = list_table(["Mode", "Ports", "Pins", "Clock", "Kind", "Chip's share, max (ps)", "min (ps)"], rows,
-                         [8, 36, 6, 12, 9, 16, 9])
+    budget_table = list_table(["Mode", "Ports", "Pins", "Clock", "Kind", "Chip's share, max (ps)", "min (ps)"], rows,
+                              [8, 36, 6, 12, 9, 16, 9])
     drivers = sorted({(r["driver"], r["load"]) for r in budget_rows})
     if len(drivers) != 1:
         raise Unusable("the port entries differ in driver or load: %s" % drivers)
     reset_bound = {mode: resets[(mode, "rst_n")]["value"] for mode in sdcs}
-    budgets += [""] + paragraph(
-        "Every budgeted input is driven by a ``%s`` and every output loaded with %g fF. The reset pins have no budget but "
-        "a bound of %s ps (functional) and %s ps (scan shift) from the pin to the synchronizers' clear pins and the "
-        "outputs that they gate, counted without the clock tree's delay, and no hold check." % (
-            drivers[0][0], drivers[0][1], whole(reset_bound["func"]), whole(reset_bound["shift"])))
-    blocks["budgets"] = budgets
+    drives = "Every budgeted input is driven by a ``%s`` and every output loaded with %g fF." % drivers[0]
+    blocks["budgets"] = budget_table + [""] + paragraph(
+        "%s The reset pins have no budget but a bound of %s ps (functional) and %s ps (scan shift) from the pin to the "
+        "synchronizers' clear pins and the outputs that they gate, counted without the clock tree's delay, and no hold "
+        "check." % (drives, whole(reset_bound["func"]), whole(reset_bound["shift"])))
+    if grade:
+        # The budgets are the chip's own delays, so the grade states only
+        # where they differ from release 1.0's table.
+        bound = ("two core periods, %s ps," % whole(reset_bound["func"])
+                 if abs(reset_bound["func"] - 2 * core_period) < 0.05 else "%s ps" % whole(reset_bound["func"]))
+        reset_text = ("Its reset pins are bound to %s in functional use and %s ps in scan shift, from the pin to "
+                      "the synchronizers' clear pins and the outputs that they gate."
+                      % (bound, whole(reset_bound["shift"])))
+        released = part_lines(text, "budgets", args.doc)
+        if released[:len(budget_table)] == budget_table and drives in " ".join(released):
+            grade_blocks["budgets"] = paragraph(
+                "The %s has the budgets, drivers and loads of the table above, since they are the chip's own delays "
+                "and do not scale with the clock. %s" % (label, reset_text))
+        else:
+            grade_blocks["budgets"] = paragraph("The %s has these budgets." % label) + [""] + budget_table + [""] + \
+                paragraph("%s %s" % (drives, reset_text))
+
+    # port slack
+    if signoff:
+        port_slack = port_slack_part(args.signoff, signoff, core_period, budget_rows, resets)
+    else:
+        port_slack = paragraph("No sign-off report of this layout was read, so no port slack is given.")
+    blocks["port-slack"] = port_slack
+    if grade and signoff:
+        grade_blocks["port-slack"] = paragraph("The %s gives this slack against the same budgets." % label) + \
+            [""] + port_slack
+    elif grade:
+        grade_blocks["port-slack"] = port_slack
 
     rows = []
     for mode in ("func", "shift"):
@@ -924,6 +1130,9 @@ def write(args):
             os.path.basename(args.sdc[0]), whole(sdcs["func"]["lines"]), sdcs["func"]["count"],
             os.path.basename(args.sdc[1]), whole(sdcs["shift"]["lines"]), sdcs["shift"]["count"]))
     blocks["references"] = references
+    if grade:
+        grade_blocks["references"] = paragraph("The hand-off SDC files of the %s name their own reference registers."
+                                               % label) + [""] + references
 
     # scan
     rows = []
@@ -984,11 +1193,20 @@ def write(args):
         figures = signoff["figures"]
         ir = list_table(["Net", "Static drop at SS, estimate", "Limit", "Worst point (x, y um)", "Fed"], rows,
                         [8, 20, 8, 40, 24])
+        macro_figure = "the specification's figure for each macro"
+        if grade:
+            powers = defaultdict(list)
+            for macro, power in sorted(limits.get("power", {}).get("macro_mw", {}).items()):
+                powers[power].append(macro)
+            if not powers:
+                raise Unusable("%s gives no power of the macros" % args.limits)
+            macro_figure = "the figures of ``%s``, %s" % (args.limits, ", ".join(
+                "%g mW for each %s" % (power, " and ".join(names)) for power, names in sorted(powers.items())))
         ir += [""] + paragraph(
             "The drop is taken at %.2f V and at the workload's power of %.1f mW, of which %.1f mW is the macros', the "
-            "power of their Liberty views plus the specification's figure for each macro. The macro power is an "
-            "estimate, and so are the drops that rest on it. The sign-off run's IR check %s." % (
-                supply, figures["power_mw"], figures["macro_power_mw"],
+            "power of their Liberty views plus %s. The macro power is an estimate, and so are the drops that rest on "
+            "it. The sign-off run's IR check %s." % (
+                supply, figures["power_mw"], figures["macro_power_mw"], macro_figure,
                 "passed" if signoff["checks"]["ir"] == "pass" else "failed"))
         if not feed and all("pin shapes" in signoff["feeding"][net] for net in SUPPLIES):
             ir += [""] + paragraph(
@@ -998,24 +1216,14 @@ def write(args):
             raise Unusable("%s fed the grid at its pin shapes, not at the feed points now in %s; run sign-off again"
                            % (args.signoff, args.config))
         blocks["ir"] = ir
+        if grade:
+            grade_blocks["ir"] = paragraph("The %s gives this static drop at the same feed points." % label) + [""] + ir
     else:
         blocks["ir"] = paragraph("No sign-off report of this layout was read, so no IR figure is given.")
+        if grade:
+            grade_blocks["ir"] = blocks["ir"]
 
-    # the doc and the pin list
-    text = open(args.doc).read()
-    for name, lines in blocks.items():
-        begin = ".. generated by %s: %s\n" % (SCRIPT, name)
-        end = ".. end of generated part: %s\n" % name
-        if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
-            raise Unusable("%s has no single generated part '%s'" % (args.doc, name))
-        head, rest = text.split(begin)
-        _, tail = rest.split(end)
-        text = head + begin + "\n" + "\n".join(lines) + "\n\n" + end + tail
-    left = re.findall(r"^\.\. generated by %s: (\S+)$" % re.escape(SCRIPT), text, re.M)
-    unknown = sorted(set(left) - set(blocks))
-    if unknown:
-        raise Unusable("%s has a generated part '%s' that this script does not write" % (args.doc, unknown[0]))
-
+    # the pin list
     rows = io.StringIO()
     table = csv.writer(rows, lineterminator="\n")
     table.writerow(["pin", "direction", "use", "layer", "edge", "x_um", "y_um", "width_um", "height_um"])
@@ -1028,10 +1236,44 @@ def write(args):
                             um((low + high) / 2), um(strap_width), um(high - low)])
     header = "# generated by %s from %s and %s; do not edit\n" % (SCRIPT, args.lef, args.layout)
 
+    # A grade writes only its own parts. The parts that it does not repeat
+    # must read exactly as release 1.0's.
+    if grade:
+        differing = [name for name in SHARED_PARTS if part_lines(text, name, args.doc) != blocks[name]]
+        if differing:
+            raise Unusable("%s: the %s of %s %s from release 1.0's, so it is no drop-in" % (
+                args.doc, " and ".join("part '%s'" % name for name in differing), grade,
+                "differ" if len(differing) > 1 else "differs"))
+        try:
+            released = open(args.csv).read().split("\n", 1)
+        except OSError as error:
+            raise Unusable("cannot read release 1.0's pin list: %s" % error)
+        if len(released) != 2 or released[1] != rows.getvalue():
+            raise Unusable("the pins and straps of %s differ from release 1.0's in %s" % (grade, args.csv))
+        written = {"%s %s" % (name, grade): grade_blocks[name] for name in GRADE_PARTS}
+    else:
+        written = blocks
+
+    # the doc
+    for name, lines in written.items():
+        begin = ".. generated by %s: %s\n" % (SCRIPT, name)
+        end = ".. end of generated part: %s\n" % name
+        if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
+            raise Unusable("%s has no single generated part '%s'" % (args.doc, name))
+        head, rest = text.split(begin)
+        _, tail = rest.split(end)
+        text = head + begin + "\n" + "\n".join(lines) + "\n\n" + end + tail
+    left = re.findall(r"^\.\. generated by %s: (.+)$" % re.escape(SCRIPT), text, re.M)
+    for name in left:
+        found = re.match(r"^(\S+)(?: (tce_\d+))?$", name)
+        if not found or found.group(1) not in (GRADE_PARTS if found.group(2) else blocks):
+            raise Unusable("%s has a generated part '%s' that this script does not write" % (args.doc, name))
+
     with open(args.doc, "w") as out:
         out.write(text)
-    with open(args.csv, "w") as out:
-        out.write(header + rows.getvalue())
+    if not grade:
+        with open(args.csv, "w") as out:
+            out.write(header + rows.getvalue())
 
     print("%s: %s x %s um, %d signal pins (%s), %d VDD and %d VSS straps" % (
         args.lef, um(width), um(height), counted,
@@ -1045,7 +1287,10 @@ def write(args):
     print("sign-off report: %s" % ("IR VDD %.2f%%, VSS %.2f%%" % (signoff["drops"]["VDD"]["pct"],
                                                                 signoff["drops"]["VSS"]["pct"])
                                    if signoff else "none at " + args.signoff))
-    print("integration_tables: wrote %d generated parts of %s and %s" % (len(blocks), args.doc, args.csv))
+    if grade:
+        print("integration_tables: wrote the %d parts of %s in %s" % (len(written), grade, args.doc))
+    else:
+        print("integration_tables: wrote %d generated parts of %s and %s" % (len(blocks), args.doc, args.csv))
     if feed_missing:
         print("FAIL %s has no feed point block generated by flow/feed_points.py; the feed point part of %s says so"
               % (args.config, args.doc))
