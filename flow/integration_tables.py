@@ -670,8 +670,8 @@ def port_slack_part(report_path, signoff, core_period, budget_rows, resets):
     inputs = {port for group in groups if group["direction"] == "input" for port in group["ports"]}
     counts = [len(seen[column] & inputs) for column in PORT_SLACK_COLUMNS]
     if unseen:
-        outputs_text = "Every output has a figure of its own but %s, to which the tables hold no path." % (
-            ", ".join("``%s``" % port for port in unseen[:-1]) + " and " * (len(unseen) > 1) + "``%s``" % unseen[-1])
+        outputs_text = "Every output has a figure of its own but %s, to which the tables hold no path." % joined(
+            ["``%s``" % port for port in unseen])
     else:
         outputs_text = "Every output has a figure of its own."
     return lines + [""] + paragraph(
@@ -706,6 +706,10 @@ def list_table(header, rows, widths=None, title=None):
         for number, cell in enumerate(row):
             lines.append(("   * - " if number == 0 else "     - ") + (str(cell) if str(cell) else " "))
     return lines
+
+
+def joined(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
 
 
 def paragraph(text):
@@ -940,8 +944,13 @@ def write(args):
         ran = [name for name, status in signoff["checks"].items() if status in ("pass", "fail")]
         scope = "every check" if not signoff["not_run"] else "the checks %s" % " and ".join(
             [", ".join(ran[:-1]), ran[-1]] if len(ran) > 1 else ran)
+        failing = ["%s (%s)" % (name, status) for name, status in signoff["checks"].items()
+                   if status not in ("pass", "n/a")]
+        ended = "SIGNOFF %s" % signoff["verdict"]
+        if signoff["verdict"] != "PASS" and failing:
+            ended += " on its %s %s" % (joined(failing), "checks" if len(failing) > 1 else "check")
         source += (" The port slack, IR and power figures are from ``%s``, a sign-off run of %s on the same DEF, "
-                   "which ended SIGNOFF %s." % (args.signoff, scope, signoff["verdict"]))
+                   "which ended %s." % (args.signoff, scope, ended))
     else:
         source += " No sign-off report of this layout was found at ``%s``, so no sign-off figure is given." % args.signoff
     blocks["source"] = paragraph(source)
@@ -955,7 +964,7 @@ def write(args):
                       grade.split("_", 1)[-1]))
         if signoff:
             source += (" The port slack, IR and power figures are from ``%s``, a sign-off run of %s on the same DEF, "
-                       "which ended SIGNOFF %s." % (args.signoff, scope, signoff["verdict"]))
+                       "which ended %s." % (args.signoff, scope, ended))
         else:
             source += (" No sign-off report of this layout was found at ``%s``, so no sign-off figure is given."
                        % args.signoff)
@@ -1200,8 +1209,8 @@ def write(args):
                 powers[power].append(macro)
             if not powers:
                 raise Unusable("%s gives no power of the macros" % args.limits)
-            macro_figure = "the figures of ``%s``, %s" % (args.limits, ", ".join(
-                "%g mW for each %s" % (power, " and ".join(names)) for power, names in sorted(powers.items())))
+            macro_figure = "the figures of ``%s``, %s" % (args.limits, joined(
+                ["%g mW for each %s" % (power, " and ".join(names)) for power, names in sorted(powers.items())]))
         ir += [""] + paragraph(
             "The drop is taken at %.2f V and at the workload's power of %.1f mW, of which %.1f mW is the macros', the "
             "power of their Liberty views plus %s. The macro power is an estimate, and so are the drops that rest on "
