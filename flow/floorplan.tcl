@@ -160,54 +160,27 @@ foreach {left right} {0 1 2 3 5 6 7 8} {
 
 # Pins
 # Pixels enter on the west edge between the bank rows, points leave on the
-# east edge between the grid banks. The north edge takes AXI4-Lite, clocks,
-# resets and test pins over the ridge column and the band east of it.
-proc edge_span {edge from to} {
-    format "%s:%.3f-%.3f" $edge [expr {$::core_margin + $from}] [expr {$::core_margin + $to}]
-}
-set north_end [expr {$grid_x - $macro_halo}]
-
-# Chains 0 to 14 each take a slice of the clk flops from west to east, so
-# each pair of scan pins stands over its slice. Chain 15 (axil_clk) sits at
-# the west end, next to the AXI4-Lite pins.
-set scan_west [expr {$core_margin + $west_width}]
-set scan_east [expr {$core_margin + $north_end}]
-for {set i 0} {$i < $scan_chains} {incr i} {
-    if {$i < $scan_chains_clk} {
-        set x [expr {$scan_west + ($i + 0.5) * ($scan_east - $scan_west) / $scan_chains_clk}]
-    } else {
-        set x [expr {$scan_west + 1.0}]
+# east edge between the grid banks, and AXI4-Lite, the clocks, the resets
+# and the scan pins stand on the north edge. Every pin stays where release
+# 1.0 put it, so that each speed grade can replace the other in the chip:
+# flow/pins.csv holds that floorplan's pins, and every port must be in it.
+set pin_plan [open [file join [file dirname [info script]] pins.csv]]
+set planned 0
+foreach line [split [read $pin_plan] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+        continue
     }
-    place_pin -pin_name "scan_in\[$i\]" -layer $pin_layer_vertical -location [list [expr {$x - 0.24}] $die_height] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$i\]" -layer $pin_layer_vertical -location [list [expr {$x + 0.24}] $die_height] -force_to_die_boundary
-}
-
-# Both clock pins stand together over the middle of the core, so that each
-# tree starts at the centre of its loads and the two can be matched at the
-# registers where the domains meet.
-set clock_x [expr {$core_margin + $core_width / 2}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$clock_x - 0.48}] $die_height] -force_to_die_boundary
-place_pin -pin_name axil_clk -layer $pin_layer_vertical -location [list [expr {$clock_x + 0.48}] $die_height] -force_to_die_boundary
-
-set west_pins [get_ports $pins_west]
-set east_pins [get_ports $pins_east]
-set north_pins [get_ports $pins_north]
-set fixed_pins [get_ports {scan_in* scan_out* clk axil_clk}]
-set band_low [expr {$bank_height + $macro_halo}]
-set band_high [expr {$core_height - $bank_height - $macro_halo}]
-set_io_pin_constraint -pin_names $west_pins -region [edge_span left $band_low $band_high]
-set_io_pin_constraint -pin_names $east_pins -region [edge_span right [expr {2 * $grid_height}] [expr {$core_height - 2 * $grid_height}]]
-set north_other {}
-foreach port $north_pins {
-    if {$port ni $fixed_pins} {
-        lappend north_other $port
+    lassign [split $line ,] name direction layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+        error "the pin plan names $name, which is no port"
     }
+    place_pin -pin_name $name -layer $layer -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -pin_size [list [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
+    incr planned
 }
-set_io_pin_constraint -pin_names $north_other -region [edge_span top $west_width [expr {$west_width + $ridge_column + 2 * $pair_width}]]
-set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins]}]
-if {$placed != [llength [get_ports *]]} {
-    error "pin sides name $placed of [llength [get_ports *]] ports"
+close $pin_plan
+if {$planned != [llength [get_ports *]]} {
+    error "the pin plan places $planned of [llength [get_ports *]] ports"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 save_stage 1_floorplan
