@@ -49,7 +49,7 @@ proc corner_summary {} {
 proc load_tree_constraints {} {
     set ::clock_tree_built 1
     load_constraints
-    set_wire_rc -clock -layer M5
+    set_clock_wire_rc
     set_propagated_clock [all_clocks]
 }
 

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # that every pin of the network stays within sign-off's 60 ps at TT.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
-set_wire_rc -clock -layer M5
+set_clock_wire_rc
 set_max_transition 50 -clock_path [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
+set_clock_wire_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

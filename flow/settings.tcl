@@ -73,3 +73,11 @@ set place_density 0.60
 # Every net over 120 um of estimated wire gets repeaters, so that no
 # unbuffered run passes 150 um once routed.
 set max_wire_length 120
+
+# The repairs before routing see the kit's wire capacitance, which counts
+# each coupling once. The bound for switching neighbours counts it twice,
+# and on the long nets of the routed grade coupling is about half of the
+# capacitance, so the bank buses lost some 180 ps to the bound. The 1.2 GHz
+# grade (833 ps) has no such slack left, so its repairs see signal wires at
+# 1.5 times the kit's capacitance. Release 1.0 (943 ps) keeps the kit's.
+set wire_capacitance_scale [dict get {943 1.0 833 1.5} $::env(TCE_CLK_PERIOD_PS)]
