@@ -150,6 +150,7 @@ ci-flow: flow-checks check-floorplan check-floorplan-test
 
 flow-checks: $(FLOW)/3_2_scan_stitch.odb
 	$(call run_layout,flow/checks.tcl,checks)
+	@grep -E "^clk period timed" $(FLOW)/logs/checks.log
 	@tail -1 $(FLOW)/logs/checks.log
 
 check-floorplan: $(FLOW)/3_2_scan_stitch.odb flow/check_floorplan.py

@@ -1,8 +1,10 @@
 # Worst setup and hold slack of each bus hop on the final layout
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 load_stage_corners 6_final
 load_tree_constraints
+check_clock_period func
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $flow_dir/6_final.spef
 }

@@ -25,6 +25,7 @@ bus-report: $(FLOW)/6_final.odb $(BUS_SIGNOFF)/timing/func/SS/sta.tsv
 	@rm -f $(BUS_DIR)/buses.json $(BUS_DIR)/pins.txt $(BUS_DIR)/slack.txt
 	$(bus_trace) --def $(BUS_DEF) --json $(BUS_DIR)/buses.json --pins $(BUS_DIR)/pins.txt
 	$(call bus_slack,$(BUS_DIR)/pins.txt,$(BUS_DIR)/slack.txt,$(BUS_DIR)/slack.log) || { tail -20 $(BUS_DIR)/slack.log; exit 1; }
+	@grep -E "^clk period timed" $(BUS_DIR)/slack.log
 	@tail -1 $(BUS_DIR)/slack.log
 	$(bus_write) --json $(BUS_DIR)/buses.json --slack $(BUS_DIR)/slack.txt --signoff $(BUS_SIGNOFF) --doc $(BUS_DOC)
 

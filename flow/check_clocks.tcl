@@ -2,6 +2,7 @@
 # the slew at every pin of the trees, in one mode
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 # The typical corner is read too, for the clock slew limit that sign-off
 # applies there.
@@ -14,6 +15,7 @@ set failures {}
 read_corner_libraries
 read_db $::env(CLOCK_DB)
 load_tree_constraints
+set period_line [check_clock_period $mode]
 if {$::env(CLOCK_SPEF) ne ""} {
     foreach corner [dict keys $corners] {
         read_spef -corner $corner $::env(CLOCK_SPEF)
@@ -88,6 +90,7 @@ proc say {text} {
     puts $::report $text
 }
 say "Clock trees in mode $mode, parasitics $parasitics"
+say $period_line
 say [format "tree buffers and inverters: clk %d, axil_clk %d; clock network pins %d" \
     [dict get $tree_buffers clk] [dict get $tree_buffers axil_clk] [dict size $network]]
 

@@ -1,5 +1,6 @@
 # Port-group slack at one corner, flat or through the block's Liberty view
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 set kind $::env(CHECK_KIND)
 set corner $::env(CHECK_CORNER)
@@ -101,6 +102,7 @@ if {$kind eq "flat"} {
     }
     read_db $::env(FINAL_DB)
     read_sdc $sdc
+    check_clock_period func
     read_spef $::env(HANDOFF_DIR)/tce_$corner.spef
 
     # The clock arrival at each reference register, which the Liberty run
@@ -199,5 +201,6 @@ set channel [open $top_sdc w]
 puts $channel [join $lines \n]
 close $channel
 read_sdc $top_sdc
+check_clock_period func
 
 write_slacks $check_dir/liberty_$corner.txt {}

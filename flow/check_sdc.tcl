@@ -1,5 +1,6 @@
 # A hand-off SDC, read on the hand-off netlist in a session of its own
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 set sdc $::env(CHECK_SDC)
 set_thread_count $::env(TOOL_THREADS)
@@ -14,6 +15,7 @@ puts "sdc check: reading $sdc"
 read_sdc $sdc
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
 puts "sdc check: done reading $sdc"
+check_clock_period $::env(CHECK_MODE)
 
 # Slack with the hand-off parasitics, for comparison with the final report
 dict for {corner tag} $corners {

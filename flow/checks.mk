@@ -12,11 +12,11 @@ SLVT_MAX_PCT ?= 32
 
 .PHONY: checks check-scan check-xprop check-writeback check-reset-start check-tracks check-slvt check-clocks
 .PHONY: checks-test check-scan-test check-xprop-test check-writeback-test check-reset-start-test check-tracks-test
-.PHONY: check-slvt-test check-clocks-test
+.PHONY: check-slvt-test check-clocks-test check-period-test
 
 checks: check-scan check-xprop check-writeback check-reset-start check-tracks check-slvt check-clocks check-coupling check-feed-points
 checks-test: check-scan-test check-xprop-test check-writeback-test check-reset-start-test check-tracks-test check-slvt-test \
-  check-clocks-test check-coupling-test check-feed-points-test
+  check-clocks-test check-period-test check-coupling-test check-feed-points-test
 
 # The latest layout of a kind from detailed placement on, by stage name
 latest_layout = $(lastword $(sort $(wildcard $(FLOW)/[4-9]_*.$(1))))
@@ -227,6 +227,24 @@ check-clocks:
 	  echo; \
 	done; \
 	exit $$status
+
+# The release's clk period against the 1.2 GHz grade's configuration. The
+# check must stop at the period, before it times anything.
+PERIOD_TEST_PS := $(shell python3 flow/grade.py design design.json)
+PERIOD_TEST_CONFIG := signoff/tce_1200.toml
+PERIOD_TEST_CONFIG_PS := $(shell python3 flow/grade.py config $(PERIOD_TEST_CONFIG))
+
+check-period-test:
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	$(call require,$(CLOCK_DB),CLOCK_DB)
+	test -n "$(PERIOD_TEST_PS)" -a -n "$(PERIOD_TEST_CONFIG_PS)" -a "$(PERIOD_TEST_PS)" != "$(PERIOD_TEST_CONFIG_PS)"
+	@mkdir -p $(CLOCK_DIR)/test
+	rm -f $(CLOCK_DIR)/test/period.rpt
+	! TCE_CLK_PERIOD_PS=$(PERIOD_TEST_PS) CONFIG_PERIOD_PS=$(PERIOD_TEST_CONFIG_PS) PERIOD_CONFIG=$(PERIOD_TEST_CONFIG) \
+	  $(call check_clocks,func,constraints/tce_func.sdc,$(CLOCK_DIR)/test/period)
+	grep "FAIL clk period timed: $(PERIOD_TEST_PS) ps, configuration $(PERIOD_TEST_CONFIG): $(PERIOD_TEST_CONFIG_PS) ps" \
+	  $(CLOCK_DIR)/test/period.log
+	test ! -f $(CLOCK_DIR)/test/period.rpt
 
 # The functional SDC with a clock path slew limit that no tree meets
 check-clocks-test:

@@ -1,5 +1,6 @@
 # Constraint, macro and supply checks on the stitched placement
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 load_stage 3_2_scan_stitch
 set block [ord::get_db_block]
@@ -16,6 +17,9 @@ foreach line [split $messages \n] {
     }
 }
 source $rc_script
+if {[catch {check_clock_period func} message]} {
+    lappend failures $message
+}
 
 # Unconstrained endpoints, unclocked registers, clock and loop faults. The
 # functional SDC holds scan_en at 0 and cuts the scan ports, so the scan

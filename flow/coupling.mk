@@ -30,15 +30,16 @@ check-coupling:
 	cat $(COUPLING_DIR)/report.txt; \
 	exit $$status
 
-# The functional SDC with a clk period of 600 ps, which the layout misses
+# The functional SDC and the configuration both with clk at 600 ps, which
+# the layout misses. The period check passes, so the bound must fail.
 check-coupling-test:
 	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
 	$(call require,$(COUPLING_DB),COUPLING_DB)
 	@mkdir -p $(COUPLING_DIR)/test
-	sed -E 's/^(create_clock -name clk -period )[0-9.]+/\1600/' constraints/tce_func.sdc > $(COUPLING_DIR)/test/tight.sdc
-	! cmp -s constraints/tce_func.sdc $(COUPLING_DIR)/test/tight.sdc
 	rm -f $(COUPLING_DIR)/test/tight.rpt $(COUPLING_DIR)/test/tight.log
-	! $(call check_coupling,func,$(COUPLING_DIR)/test/tight.sdc,$(COUPLING_DIR)/test/tight.rpt,$(COUPLING_DIR)/test/tight.log,$(COUPLING_DIR)/test)
+	! TCE_CLK_PERIOD_PS=600 CONFIG_PERIOD_PS=600 PERIOD_CONFIG="$(SIGNOFF_CONFIG) with clk at 600 ps" \
+	  $(call check_coupling,func,constraints/tce_func.sdc,$(COUPLING_DIR)/test/tight.rpt,$(COUPLING_DIR)/test/tight.log,$(COUPLING_DIR)/test)
+	grep "^clk period timed: 600 ps, configuration .*: 600 ps$$" $(COUPLING_DIR)/test/tight.rpt
 	grep "^FAIL setup at ss with the chip wires, coupling x[0-9.]* late: WNS -" $(COUPLING_DIR)/test/tight.rpt
 	grep -E "coupling to the reserved tracks in mode func: [0-9]+ failures" $(COUPLING_DIR)/test/tight.log
 

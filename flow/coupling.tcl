@@ -1,6 +1,7 @@
 # Timing of the final layout with the chip's wires on the reserved M7 tracks
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] chip_wires.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 set mode $::env(COUPLING_MODE)
 set layout $flow_dir/6_final.odb
@@ -22,6 +23,7 @@ set failures {}
 read_corner_libraries
 read_db $layout
 load_tree_constraints
+set period_line [check_clock_period $mode]
 
 # Each parasitics file is read for every corner, as the final stage does.
 # The couplings are kept by pairs only for report_net_couplings.
@@ -168,6 +170,7 @@ proc say {text} {
     puts $::report $text
 }
 say "Mode $mode, layout $layout"
+say $period_line
 say [format "%d chip wires on the reserved %s tracks, %d nm wide, coupling %.1f fF to %d of our nets" \
     [llength $chip_nets] $reserved_layer $reserved_width_nm $coupled_total [dict size $coupled_nets]]
 if {$victim ne ""} {

@@ -15,12 +15,18 @@ $(error GRADE=$(GRADE) has no sign-off configuration $(SIGNOFF_CONFIG))
 endif
 
 # The constraints read the core clock period from the environment. Every
-# timing check also compares the period it timed with the configuration's.
+# timing check compares the clk period it timed, in each mode, with the
+# configuration's, which flow/period.tcl reads from these variables.
 export TCE_CLK_PERIOD_PS := $(shell python3 flow/grade.py design $(DESIGN_FILE))
-CONFIG_PERIOD_PS := $(shell python3 flow/grade.py config $(SIGNOFF_CONFIG))
+export CONFIG_PERIOD_PS := $(shell python3 flow/grade.py config $(SIGNOFF_CONFIG))
+export CONFIG_SHIFT_PERIOD_PS := $(shell python3 flow/grade.py config $(SIGNOFF_CONFIG) --mode shift)
+export PERIOD_CONFIG := $(SIGNOFF_CONFIG)
 ifeq ($(TCE_CLK_PERIOD_PS),)
 $(error $(DESIGN_FILE) gives no clk period)
 endif
 ifeq ($(CONFIG_PERIOD_PS),)
 $(error $(SIGNOFF_CONFIG) gives no clk period)
+endif
+ifeq ($(CONFIG_SHIFT_PERIOD_PS),)
+$(error $(SIGNOFF_CONFIG) gives no clk period in scan shift)
 endif

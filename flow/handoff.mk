@@ -49,18 +49,18 @@ $(HANDOFF_SDCS): $(HANDOFF)/tce_%.sdc: constraints/tce_%.sdc $(FINAL_DB) flow/wr
   $(HANDOFF_SCRIPTS)
 	$(call handoff_layout,flow/write_sdc.tcl,sdc_$*,SDC_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@ \
 	  FINAL_SPEF=$(FLOW)/$(HANDOFF_STAGE).spef)
-	@grep -E "^$*: wrote" $(HANDOFF)/logs/sdc_$*.log
+	@grep -E "^($*: wrote|clk period timed)" $(HANDOFF)/logs/sdc_$*.log
 
 # A hand-off SDC must name none of the sign-off's procedures, and a session of
 # its own must read it on the hand-off netlist without a warning.
 SIGNOFF_WORDS := /opt/signoff|at_mean_arrival|mean_clock_arrival|^[[:space:]]*source[[:space:]]
 
-# $(call check_sdc,SDC,LOG) is one shell command.
+# $(call check_sdc,SDC,LOG,MODE) is one shell command.
 check_sdc = ! grep -n -E '$(SIGNOFF_WORDS)' $(1) \
-  && FLOW_DIR=$(FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_NETLIST=$(HANDOFF)/tce.v CHECK_SDC=$(1) \
+  && FLOW_DIR=$(FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_NETLIST=$(HANDOFF)/tce.v CHECK_SDC=$(1) CHECK_MODE=$(3) \
      TOOL_THREADS=$(TOOL_THREADS) $(PNR) flow/check_sdc.tcl > $(2) 2>&1 \
   && ! sed -n '/^sdc check: reading/,/^sdc check: done/p' $(2) | grep -i -E 'warning|error' \
-  && grep '^sdc check: ' $(2)
+  && grep -E '^(sdc check: |clk period timed)' $(2)
 
 HANDOFF_SDC_INPUTS := $(HANDOFF)/tce.v $(HANDOFF)/tce_SS.spef $(HANDOFF)/tce_FF.spef flow/check_sdc.tcl
 
@@ -69,7 +69,7 @@ check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_SDC_INPUTS)
 	@mkdir -p $(HANDOFF)/logs
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do \
-	  if $(call check_sdc,$(HANDOFF)/tce_$$mode.sdc,$(HANDOFF)/logs/check_sdc_$$mode.log); then \
+	  if $(call check_sdc,$(HANDOFF)/tce_$$mode.sdc,$(HANDOFF)/logs/check_sdc_$$mode.log,$$mode); then \
 	    echo "$$mode SDC: pass"; else echo "FAIL $$mode SDC"; status=1; fi; \
 	done; \
 	exit $$status
@@ -80,11 +80,11 @@ check-handoff-sdc-test: $(HANDOFF)/tce_func.sdc $(HANDOFF_SDC_INPUTS)
 	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
 	@mkdir -p $(HANDOFF)/test
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/tce_func.sdc; } > $(HANDOFF)/test/sourced.sdc
-	! ( $(call check_sdc,$(HANDOFF)/test/sourced.sdc,$(HANDOFF)/test/check_sdc_sourced.log) )
+	! ( $(call check_sdc,$(HANDOFF)/test/sourced.sdc,$(HANDOFF)/test/check_sdc_sourced.log,func) )
 	sed 's/^set_load -pin_load 4.0000 \[get_ports {m_pt_tlast}\]$$/set_load -pin_load 4.0000 [get_ports {m_pt_last}]/' \
 	  $(HANDOFF)/tce_func.sdc > $(HANDOFF)/test/port.sdc
 	! cmp -s $(HANDOFF)/tce_func.sdc $(HANDOFF)/test/port.sdc
-	! ( $(call check_sdc,$(HANDOFF)/test/port.sdc,$(HANDOFF)/test/check_sdc_port.log) )
+	! ( $(call check_sdc,$(HANDOFF)/test/port.sdc,$(HANDOFF)/test/check_sdc_port.log,func) )
 	grep m_pt_last $(HANDOFF)/test/check_sdc_port.log
 
 # LEF abstract, checked before it is kept
@@ -116,7 +116,7 @@ $(HANDOFF)/tce_liberty.sdc: constraints/tce_handoff.sdc
 
 $(HANDOFF)/tce_%.lib $(HANDOFF)/tce_%.spef: $(FINAL_DB) $(HANDOFF)/tce_liberty.sdc flow/liberty.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_layout,flow/liberty.tcl,liberty_$*,LIBERTY_CORNER=$* LIBERTY_SDC=$(HANDOFF)/tce_liberty.sdc)
-	@grep -E "^$*: setup" $(HANDOFF)/logs/liberty_$*.log
+	@grep -E "^($*: setup|clk period timed)" $(HANDOFF)/logs/liberty_$*.log
 
 # Port timing through the Liberty views against flat timing of the final
 # layout, both from the functional hand-off SDC: setup and hold at SS, hold
@@ -146,6 +146,7 @@ check-liberty: $(LIBERTY_CHECK_INPUTS)
 	  $(call liberty_run,liberty,$$corner,$(LIBERTY_CHECK),$(HANDOFF)/tce_$$corner.lib); \
 	done; \
 	echo "check-liberty runs: $$(( $$(date +%s) - start )) s"
+	@grep "^clk period timed" $(foreach kind,flat liberty,$(foreach corner,SS FF,$(LIBERTY_CHECK)/$(kind)_$(corner).log))
 	@$(call liberty_table,$(LIBERTY_CHECK))
 
 # The check must fail with the SS view in ns where it says ps, which makes

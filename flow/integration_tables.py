@@ -265,7 +265,7 @@ def read_layout(path, supply_layer):
 # Clock report of make check-clocks
 
 def read_clock_report(path):
-    result = {"figures": {}, "gaps": {}, "verdict": None, "failures": [], "parasitics": None}
+    result = {"figures": {}, "gaps": {}, "verdict": None, "failures": [], "parasitics": None, "period": None}
     row = re.compile(r"^(ss|tt|ff)\s+(clk|axil_clk)(, crossing registers)?\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)"
                      r"\s+([-0-9.]+)\s+([-0-9.]+)$")
     for number, raw in enumerate(open(path), 1):
@@ -277,6 +277,10 @@ def read_clock_report(path):
             result["mode"], result["parasitics"] = found.groups()
             continue
         if line.startswith("tree buffers and inverters:") or re.match(r"^corner\s+(clock \(ps\)|pins)", line):
+            continue
+        found = re.match(r"^clk period timed( in mode \w+)?: ([0-9.]+) ps, configuration .*: ([0-9.]+) ps$", line)
+        if found:
+            result["period"] = float(found.group(2))
             continue
         found = row.match(line)
         if found:
@@ -302,6 +306,8 @@ def read_clock_report(path):
         raise Unusable("%s:%d: cannot read '%s'" % (path, number, line))
     if result["verdict"] is None or result["parasitics"] is None:
         raise Unusable("%s: no mode line or no verdict" % path)
+    if result["period"] is None:
+        raise Unusable("%s: no clk period line" % path)
     for corner in CORNERS:
         for clock in CLOCKS:
             for crossing in (False, True):
@@ -431,6 +437,13 @@ def clock_skew_allowance(sdc, path):
 
 
 # Specification's port budgets
+
+def limit_period_ps(limits, mode):
+    for entry in limits.get("timing", {}).get("clock", []):
+        if fnmatch.fnmatchcase("clk", entry["name"]) and mode in entry.get("modes", [mode]) and "period_ns" in entry:
+            return entry["period_ns"] * 1000.0
+    raise Unusable("the limits give no period of clk in mode %s" % mode)
+
 
 def port_entries(limits, config):
     entries = []
@@ -711,7 +724,16 @@ def write(args):
     if len(set(shift_periods.values())) != 1:
         raise Unusable("%s: the clocks differ in scan shift" % args.sdc[1])
 
+    # The hand-off SDC and the clock reports must be of the grade that the
+    # limits describe, since both are kept in the build folder across runs.
     limits = tomllib.load(open(args.limits, "rb"))
+    limit_periods = {mode: limit_period_ps(limits, mode) for mode in ("func", "shift")}
+    for mode, period in (("func", core_period), ("shift", shift_periods["clk"])):
+        if abs(period - limit_periods[mode]) > 0.01:
+            raise Unusable("%s: clk is %g ps, where %s gives %g ps" % (sdc_paths[mode], period, args.limits, limit_periods[mode]))
+        if abs(clocks[mode]["period"] - limit_periods[mode]) > 0.01:
+            raise Unusable("%s/%s.rpt: clk was timed at %g ps, where %s gives %g ps"
+                           % (args.clocks, mode, clocks[mode]["period"], args.limits, limit_periods[mode]))
     config = tomllib.load(open(args.config, "rb"))
     entries = port_entries(limits, config)
     budget_rows = []

@@ -1,5 +1,6 @@
 # Liberty view and SPEF of the final layout at one corner
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 # One corner a session. With several loaded, the fast view would take the
 # slow corner's clock-to-output delays.
@@ -31,6 +32,7 @@ read_db $::env(FINAL_DB)
 # The SDC has no driving cell, because the model would count its delay into
 # every arc from the clock pins.
 read_sdc $::env(LIBERTY_SDC)
+check_clock_period func
 set_propagated_clock [all_clocks]
 
 # The kit has one set of extraction rules, so every corner gets the same

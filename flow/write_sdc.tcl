@@ -1,5 +1,6 @@
 # Stand-alone SDC of one mode, resolved on the final layout
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] period.tcl]
 
 set mode $::env(SDC_MODE)
 set source_sdc $::env(MODE_SDC)
@@ -16,6 +17,7 @@ read_db $::env(FINAL_DB)
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $source_sdc
+check_clock_period $mode
 read_spef $spef
 set_propagated_clock [all_clocks]
 
