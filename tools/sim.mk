@@ -8,6 +8,10 @@
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 
+# $(call sim_options,DEFINES,FOLDERS) gives NAME=VALUE defines and include
+# folders as the simulator's options.
+sim_options = $(addprefix -D,$(1)) $(addprefix -I,$(2))
+
 simulate = poppy sim --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2)
 simulate_netlist = poppy sim -nospecify --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2)
 
