@@ -183,7 +183,7 @@ clean-flow:
 FORCE:
 
 # reference model self-checks
-.PHONY: model-check cases formal
+.PHONY: model-check cases formal formal-test
 model-check:
 	python3 -m unittest discover -s model
 
@@ -191,11 +191,40 @@ model-check:
 cases:
 	python3 model/gen_cases.py
 
-# unbounded proof of the accumulate's write-back and bank properties
+# Unbounded proof of the accumulate's write-back and bank properties, on the
+# RTL, include folders and defines of the grade's design file. Every task
+# must end in PASS.
 FORMAL ?= $(BUILD)/formal
+
+# $(call write_sby,DESIGN,SBY)
+write_sby = $(PYTHON_EXE) formal/write_sby.py --design $(1) --template formal/tce_accum.sby --out $(2)
+
 formal:
 	@mkdir -p $(FORMAL)
+	$(call write_sby,$(DESIGN_FILE),$(FORMAL)/tce_accum.sby)
 	@start=$$(date +%s); \
-	sby -f -j 2 --prefix $(FORMAL)/tce_accum formal/tce_accum.sby > $(FORMAL)/tce_accum.log 2>&1; \
-	rc=$$?; grep -h "DONE (" $(FORMAL)/tce_accum_*/logfile.txt | sed 's/^SBY [0-9:]* //'; \
-	echo "formal: rc $$rc, $$(( $$(date +%s) - start )) s"; exit $$rc
+	sby -f -j 2 --prefix $(FORMAL)/tce_accum $(FORMAL)/tce_accum.sby > $(FORMAL)/tce_accum.log 2>&1; \
+	rc=$$?; tasks=0; passed=0; \
+	for task in $$(sby --dumptasks $(FORMAL)/tce_accum.sby); do \
+	  tasks=$$((tasks + 1)); \
+	  grep -qs '^PASS' $(FORMAL)/tce_accum_$$task/status && passed=$$((passed + 1)); \
+	  grep -hs "DONE (" $(FORMAL)/tce_accum_$$task/logfile.txt | sed 's/^SBY [0-9:]* //'; \
+	done; \
+	echo "formal: $(DESIGN_FILE), $$passed of $$tasks tasks PASS, rc $$rc, $$(( $$(date +%s) - start )) s"; \
+	test $$rc -eq 0 -a $$tasks -gt 0 -a $$passed -eq $$tasks
+
+# A copy of the accumulate unit whose Gray frames are never written back,
+# named in a copy of the design file in place of the unit, must fail the
+# write-back bound in the proof of bank 0.
+formal-test:
+	@mkdir -p $(FORMAL)/test
+	sed "s/return frame < 4'(FRAME_LINE_FIRST);/return frame < 4'(FRAME_GRAY_FIRST);/" rtl/tce_accum.sv > $(FORMAL)/test/tce_accum.sv
+	! cmp -s rtl/tce_accum.sv $(FORMAL)/test/tce_accum.sv
+	sed 's|"rtl/tce_accum.sv"|"$(FORMAL)/test/tce_accum.sv"|' $(DESIGN_FILE) > $(FORMAL)/test/design.json
+	! cmp -s $(DESIGN_FILE) $(FORMAL)/test/design.json
+	$(call write_sby,$(FORMAL)/test/design.json,$(FORMAL)/test/tce_accum.sby)
+	grep -q "^$$(realpath $(FORMAL))/test/tce_accum.sv$$" $(FORMAL)/test/tce_accum.sby
+	! sby -f --prefix $(FORMAL)/test/tce_accum $(FORMAL)/test/tce_accum.sby bank0 > $(FORMAL)/test/tce_accum.log 2>&1
+	grep "^FAIL" $(FORMAL)/test/tce_accum_bank0/status
+	line=$$(grep -n 'assert (!since_read_q\[7\]);' formal/tce_accum_formal.sv | cut -d: -f1); \
+	grep -m 1 "Assert failed in tce_accum_formal: tce_accum_formal.sv:$$line\." $(FORMAL)/test/tce_accum_bank0/logfile.txt

@@ -24,6 +24,26 @@ latest_layout = $(lastword $(sort $(wildcard $(FLOW)/[4-9]_*.$(1))))
 # $(call require,FILE,VARIABLE) fails unless FILE exists.
 require = @test -n "$(1)" -a -f "$(1)" || { echo "$(2) names no file: '$(1)'"; exit 1; }
 
+# The grade's RTL and bench, as its design file gives them. The simulation
+# checks build the design with its defines and include folders as the
+# sign-off bench does, since a grade's parameters are set by its defines.
+# $(call design_list,VARIABLE,LIST)
+define design_list
+$(1) := $$(shell $(PYTHON_EXE) flow/design_files.py $(DESIGN_FILE) $(2))
+ifneq ($$(.SHELLSTATUS),0)
+$$(error $(DESIGN_FILE) gives no usable $(2))
+endif
+endef
+$(eval $(call design_list,RTL_FILES,files))
+$(eval $(call design_list,RTL_INC,inc))
+$(eval $(call design_list,RTL_DEFINES,defines))
+$(eval $(call design_list,BENCH_DESIGN_FILES,bench-files))
+$(eval $(call design_list,BENCH_INC,bench-inc))
+$(eval $(call design_list,BENCH_DEFINES,bench-defines))
+RTL_OPTIONS = $(call sim_options,$(RTL_DEFINES),$(RTL_INC))
+BENCH_OPTIONS = $(call sim_options,$(RTL_DEFINES) $(BENCH_DEFINES),$(RTL_INC) $(BENCH_INC))
+design_note = @echo "$(DESIGN_FILE): $(words $(1)) RTL files, defines: $(or $(strip $(2)),none)"
+
 # Scan shift
 # The chains are traced from the netlist itself, and every chain shifts a
 # random pattern that must come out after as many cycles as the chain has
@@ -73,13 +93,14 @@ check-scan-test: $(SCAN_DIR)/cell_flavours.v
 # The RTL runs from power-up with every input known and both resets held
 # for their minimum length, and no control output may be unknown after it.
 XPROP_DIR := $(CHECKS)/xprop
-XPROP_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+XPROP_RTL ?= $(RTL_FILES)
 
 # $(call xprop,RTL,LOG)
-xprop = $(call simulate,tce_xprop_tb,$(1) $(wildcard rtl/sram/*.sv) tb/tce_xprop_tb.sv) > $(2) 2>&1
+xprop = $(call simulate,tce_xprop_tb,$(RTL_OPTIONS) $(1) $(wildcard rtl/sram/*.sv) tb/tce_xprop_tb.sv) > $(2) 2>&1
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
+	$(call design_note,$(XPROP_RTL),$(RTL_DEFINES))
 	$(call xprop,$(XPROP_RTL),$(XPROP_DIR)/xprop.log) || { grep -E "unknown|xprop|rror" $(XPROP_DIR)/xprop.log; exit 1; }
 	@grep -q "^xprop passed" $(XPROP_DIR)/xprop.log || { tail -20 $(XPROP_DIR)/xprop.log; exit 1; }
 	@grep "^xprop passed" $(XPROP_DIR)/xprop.log
@@ -100,14 +121,15 @@ check-xprop-test:
 # run is kept apart from it.
 WRITEBACK_DIR := $(CHECKS)/writeback
 WRITEBACK_BOUND ?= 8
-BENCH_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+BENCH_FILES ?= $(BENCH_DESIGN_FILES)
 
 # $(call writeback,BOUND,LOG)
-writeback = $(call simulate,tce_tb,$(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) tb/tce_tb_writeback.sv \
-  +test=workload +writeback_bound=$(1)) > $(2) 2>&1
+writeback = $(call simulate,tce_tb,$(BENCH_OPTIONS) $(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) \
+  tb/tce_tb_writeback.sv +test=workload +writeback_bound=$(1)) > $(2) 2>&1
 
 check-writeback:
 	@mkdir -p $(WRITEBACK_DIR)
+	$(call design_note,$(XPROP_RTL),$(RTL_DEFINES) $(BENCH_DEFINES))
 	$(call writeback,$(WRITEBACK_BOUND),$(WRITEBACK_DIR)/workload.log) \
 	  || { grep -E "rror|FAIL|^writeback" $(WRITEBACK_DIR)/workload.log | head -30; exit 1; }
 	@grep -q "^BENCH PASS" $(WRITEBACK_DIR)/workload.log || { tail -20 $(WRITEBACK_DIR)/workload.log; exit 1; }
@@ -129,11 +151,12 @@ RESET_DIR := $(CHECKS)/reset_start
 RESET_STARTS ?= random:1 random:2 random:3 1
 
 # $(call reset_start,RTL,START,LOG)
-reset_start = $(call simulate_from,tce_tb,tce,$(2),$(1) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) +test=reset_min) \
-  > $(3) 2>&1
+reset_start = $(call simulate_from,tce_tb,tce,$(2),$(BENCH_OPTIONS) $(1) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) \
+  +test=reset_min) > $(3) 2>&1
 
 check-reset-start:
 	@mkdir -p $(RESET_DIR)
+	$(call design_note,$(XPROP_RTL),$(RTL_DEFINES) $(BENCH_DEFINES))
 	@status=0; \
 	for start in $(RESET_STARTS); do \
 	  log=$(RESET_DIR)/$$(echo $$start | tr : _).log; \
