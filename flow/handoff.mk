@@ -216,8 +216,9 @@ integration-tables: $(INTEGRATION_INPUTS)
 	  $(INTEGRATION_DOC),$(INTEGRATION_PINS))
 
 # Each broken input must stop the script before it writes anything: an
-# abstract pin without its shape, a clock report without its TT rows, a
-# sign-off report of another layout and a feed point off the VDD straps.
+# abstract pin without its shape, a clock report without its TT rows, one
+# timed at another clk period, a sign-off report of another layout and a
+# feed point off the VDD straps.
 # Without its feed point block the configuration must fail the script too.
 integration-tables-test: $(INTEGRATION_INPUTS)
 	@mkdir -p $(INTEGRATION_DIR)/test/clocks
@@ -234,6 +235,15 @@ integration-tables-test: $(INTEGRATION_INPUTS)
 	  $(INTEGRATION_DIR)/test/none.json,$(INTEGRATION_DIR)/test/integration.rst,$(INTEGRATION_DIR)/test/pins.csv) \
 	  > $(INTEGRATION_DIR)/test/clocks.log
 	grep "no tt figures for clk" $(INTEGRATION_DIR)/test/clocks.log
+	@mkdir -p $(INTEGRATION_DIR)/test/period
+	cp $(INTEGRATION_CLOCKS)/shift.rpt $(INTEGRATION_DIR)/test/period/
+	sed 's/^clk period timed: [0-9.]* ps/clk period timed: 1000 ps/' $(INTEGRATION_CLOCKS)/func.rpt \
+	  > $(INTEGRATION_DIR)/test/period/func.rpt
+	! cmp -s $(INTEGRATION_CLOCKS)/func.rpt $(INTEGRATION_DIR)/test/period/func.rpt
+	! $(call integration_tables,$(HANDOFF)/tce.lef,$(INTEGRATION_DIR)/test/period,$(SIGNOFF_CONFIG),\
+	  $(INTEGRATION_DIR)/test/none.json,$(INTEGRATION_DIR)/test/integration.rst,$(INTEGRATION_DIR)/test/pins.csv) \
+	  > $(INTEGRATION_DIR)/test/period.log
+	grep "clk was timed at 1000 ps" $(INTEGRATION_DIR)/test/period.log
 	echo '{"inputs": {"$(INTEGRATION_DEF)": "0"}}' > $(INTEGRATION_DIR)/test/report.json
 	! $(call integration_tables,$(HANDOFF)/tce.lef,$(INTEGRATION_CLOCKS),$(SIGNOFF_CONFIG),\
 	  $(INTEGRATION_DIR)/test/report.json,$(INTEGRATION_DIR)/test/integration.rst,$(INTEGRATION_DIR)/test/pins.csv) \
