@@ -110,6 +110,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-scan check-xprop check-writeback check-reset-start check-tracks check-clocks check-slvt check-coupling check-feed-points
+# A grade must also drop into release 1.0's place, whose abstract make
+# handoff builds without a grade.
+PROJECT_CHECKS += $(if $(GRADE),check-dropin)
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory

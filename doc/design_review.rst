@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second time by reading the plan against
 the requirements. Each row is a fault that was shown with a concrete case.
-The first twelve come from the first review, the last five from the second.
+The first twelve come from the first review, the next five from the second.
+The SG rows come from a review of the 1.2 GHz grade's plan against its
+budgets, and SG-5 from the grade's first drop-in check.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +178,54 @@ The first twelve come from the first review, the last five from the second.
      - The admission rule reserves one pair for the packer at all times.
        An assertion checks that the queue never overflows.
      - bench run ``queue`` and the overflow assertion
+   * - SG-1
+     - The 1.2 GHz grade closes at +5 ps and loses about 10 ps to the chip
+       wires. ``check-coupling`` and ``check-clocks`` read the 1.0 SDC and
+       ``check-feed-points`` the 1.0 configuration, so the grade is timed
+       at 943 ps and passes with about +105 ps.
+     - high
+     - Every project check takes the grade's SDC, settings and
+       configuration, prints the ``clk`` period that it timed and fails
+       unless it equals the configuration's (``flow/period.tcl``).
+     - ``make check-period-test`` (943 ps timed against the grade's 833 ps
+       fails), and the period lines of every check in the grade's
+       ``make GRADE=1200 signoff``
+   * - SG-2
+     - A grade whose extra bank-bus stations put a write-back at 9 cycles
+       is still proved and monitored with the default parameters, at 5.
+     - high
+     - ``make formal``, ``check-writeback``, ``check-xprop`` and
+       ``check-reset-start`` build the RTL files, include folders and
+       defines of the grade's design file, and run for both grades.
+     - ``make formal-test`` (a copy that never writes Gray frames back
+       fails the bound), and the four checks with ``GRADE=1200`` in CI
+   * - SG-3
+     - The lock holds the grade's limits, so a clone of release 1.0
+       (60b7a73) beside it fails ``lock`` for a missing file.
+     - medium
+     - Release 1.0 is signed off again from the release 1.1 commit with no
+       grade selected, and the release note says that 60b7a73 is older
+       than the grade's lock.
+     - ``make signoff`` from a clean checkout of release 1.1
+       (``runs/release-1.1.rst``)
+   * - SG-4
+     - The reset pins are bounded at 1,886 ps, one AXI4-Lite cycle of 1.0,
+       which the grade's 1,666 ps AXI4-Lite cycle doesn't fit.
+     - medium
+     - The bound is two core periods in the SDC of both grades, 1,886 ps
+       and 1,666 ps, and the integration tables are generated for each.
+     - sign-off's ``max_delays_ns`` (8.886 and 8.666 with the scan shift
+       bound) and the grade's budgets table in ``doc/integration.rst``
+   * - SG-5
+     - The pin placer spreads the pins by the netlist, and the grade's
+       netlist put 228 of its 357 signal pins on other tracks than 1.0's,
+       so the grade was no drop-in.
+     - high
+     - Both grades place every pin from ``flow/pins.csv``, 1.0's
+       floorplan pins, and ``make check-dropin`` compares the grade's
+       abstract and feed points with 1.0's.
+     - ``make check-dropin`` and ``make check-dropin-test`` (a pin moved by
+       one M5 track fails)
 
 Reset rules
 -----------
