@@ -313,6 +313,8 @@ def read_clock_report(path):
         raise Unusable("%s:%d: cannot read '%s'" % (path, number, line))
     if result["verdict"] is None or result["parasitics"] is None:
         raise Unusable("%s: no mode line or no verdict" % path)
+    if result["period"] is None:
+        raise Unusable("%s: no clk period line" % path)
     for corner in CORNERS:
         for clock in CLOCKS:
             for crossing in (False, True):
@@ -442,6 +444,13 @@ def clock_skew_allowance(sdc, path):
 
 
 # Specification's port budgets
+
+def limit_period_ps(limits, mode):
+    for entry in limits.get("timing", {}).get("clock", []):
+        if fnmatch.fnmatchcase("clk", entry["name"]) and mode in entry.get("modes", [mode]) and "period_ns" in entry:
+            return entry["period_ns"] * 1000.0
+    raise Unusable("the limits give no period of clk in mode %s" % mode)
+
 
 def port_entries(limits, config):
     entries = []
@@ -850,23 +859,21 @@ def write(args):
     if len(set(shift_periods.values())) != 1:
         raise Unusable("%s: the clocks differ in scan shift" % args.sdc[1])
 
-    # A clock report that gives the clk period it timed must have timed the
-    # period of this configuration's hand-off SDC.
+    # The hand-off SDC and the clock reports must be of the grade that the
+    # limits describe, since both are kept in the build folder across runs.
+    limits = tomllib.load(open(args.limits, "rb"))
+    limit_periods = {mode: limit_period_ps(limits, mode) for mode in ("func", "shift")}
+    for mode, period in (("func", core_period), ("shift", shift_periods["clk"])):
+        if abs(period - limit_periods[mode]) > 0.01:
+            raise Unusable("%s: clk is %g ps, where %s gives %g ps" % (sdc_paths[mode], period, args.limits, limit_periods[mode]))
     for mode, report in clocks.items():
         timed = report["period"]
-        if timed is None:
-            continue
         where = "%s/%s.rpt" % (args.clocks, mode)
-        sdc_period = sdcs[mode]["clocks"]["clk"]["period"]
         if timed["mode"] not in (None, mode):
             raise Unusable("%s gives the clk period of mode %s" % (where, timed["mode"]))
-        if abs(timed["timed"] - timed["configured"]) > 0.01 or abs(timed["timed"] - sdc_period) > 0.01:
+        if abs(timed["timed"] - timed["configured"]) > 0.01 or abs(timed["timed"] - limit_periods[mode]) > 0.01:
             raise Unusable("%s: clk was timed at %g ps, where %s gives %g ps and %s %g ps" % (
-                where, timed["timed"], timed["config"], timed["configured"], sdc_paths[mode], sdc_period))
-        if os.path.normpath(timed["config"]) != os.path.normpath(args.config):
-            raise Unusable("%s was timed for the configuration %s, not %s" % (where, timed["config"], args.config))
-
-    limits = tomllib.load(open(args.limits, "rb"))
+                where, timed["timed"], timed["config"], timed["configured"], args.limits, limit_periods[mode]))
     config = tomllib.load(open(args.config, "rb"))
     entries = port_entries(limits, config)
     budget_rows = []
