@@ -863,9 +863,10 @@ def write(args):
     # limits describe, since both are kept in the build folder across runs.
     limits = tomllib.load(open(args.limits, "rb"))
     limit_periods = {mode: limit_period_ps(limits, mode) for mode in ("func", "shift")}
-    for mode, period in (("func", core_period), ("shift", shift_periods["clk"])):
-        if abs(period - limit_periods[mode]) > 0.01:
-            raise Unusable("%s: clk is %g ps, where %s gives %g ps" % (sdc_paths[mode], period, args.limits, limit_periods[mode]))
+    for mode, sdc_period in (("func", core_period), ("shift", shift_periods["clk"])):
+        if abs(sdc_period - limit_periods[mode]) > 0.01:
+            raise Unusable("%s: clk is %g ps, where %s gives %g ps"
+                           % (sdc_paths[mode], sdc_period, args.limits, limit_periods[mode]))
     for mode, report in clocks.items():
         timed = report["period"]
         where = "%s/%s.rpt" % (args.clocks, mode)
