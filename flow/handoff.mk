@@ -36,9 +36,15 @@ $(HANDOFF)/tce.gds: $(FLOW)/$(HANDOFF_STAGE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/tce.v: $(FINAL_DB)
+$(HANDOFF)/tce.v: $(FLOW)/$(HANDOFF_STAGE).v
 	@mkdir -p $(@D)
-	cp $(FLOW)/$(HANDOFF_STAGE).v $@
+	cp $< $@
+
+# The final netlist is written with the final database. The copy above
+# follows the netlist itself, so that a layout given with make -o still
+# replaces an older copy.
+$(FLOW)/$(HANDOFF_STAGE).v: $(FINAL_DB)
+	@test -f $@
 
 # Each mode's SDC as it stands on the final layout. The working SDC counts
 # the port budgets from the mean clock arrival at the registers through a
