@@ -106,7 +106,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make check-coupling` | timing of the final layout with a wire on every reserved M7 track, under the bound for switching buses |
 | `make feed-points` | writes the chip's feed points from the final DEF into `signoff/tce.toml` after a change of the grid |
 | `make ir-strap-ends` | the IR check with the block fed at the ends of its M9 straps alone |
-| `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout |
+| `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout; with `GRADE=1200` only the 1.2 GHz grade's own parts |
 | `make integration-tables` | rewrites the generated tables of `doc/integration.rst` and `doc/integration_pins.csv`; with `GRADE=1200` only the 1.2 GHz grade's own parts of `doc/integration.rst` |
 
 `build/` holds every result. Nothing in it is committed, and `make`
