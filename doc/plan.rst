@@ -679,6 +679,83 @@ SIGNOFF PASS with every project check passing and nothing in
 ``signoff/pending``. Flat timing across levels is not needed, because the
 block has one level.
 
+Speed grades
+------------
+
+Release 1.1 adds a 1.2 GHz grade of the same block for the chip's
+high-rate camera option. It is built from the same RTL, constraints and
+scripts as release 1.0 and differs only in the core clock: ``clk`` is
+833 ps and ``axil_clk``, still ``clk`` divided by two, 1,666 ps. Scan shift
+stays at 10 ns. The grade has its own design file
+(``designs/tce_1200.json``), sign-off configuration
+(``signoff/tce_1200.toml``, on the locked ``signoff/tce_1200.limits.toml``)
+and build folder (``build/tce_1200``), and ``make GRADE=1200`` builds it.
+The SDC reads the core period from ``TCE_CLK_PERIOD_PS``, which the
+Makefile takes from the design file and each sign-off mode sets in its
+``vars``. The AXI4-Lite period and the reset pins' bound are twice the core
+period in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (``tce``)
+     - 1.2 GHz grade (``tce_1200``)
+   * - ``clk`` period
+     - 943 ps
+     - 833 ps
+   * - ``axil_clk`` period
+     - 1,886 ps
+     - 1,666 ps
+   * - Reset pins' bound
+     - 1,886 ps
+     - 1,666 ps
+   * - Pixel stream, left inside after 470 ps and setup uncertainty
+     - 445 ps
+     - 335 ps
+   * - Point stream, left inside after 425 ps and setup uncertainty
+     - 490 ps
+     - 380 ps
+   * - AXI4-Lite, left inside after 755 ps and setup uncertainty
+     - 1,103 ps
+     - 883 ps
+   * - Macro power for the IR run, 256-word and 2048x39 macros
+     - 2.5 and 3.5 mW
+     - 2.84 and 3.97 mW
+
+The port budgets are the chip's own delays and stay absolute, so the grade
+has 110 ps less inside the block on every stream port. The stream ports
+are registered at the pins, and the grade's port paths still close with
++43.7 ps at SS.
+
+The grade must drop into the place of a 1.0 instance. Die, macros,
+tracks, straps and feed points follow from the floorplan scripts, which
+the two grades share. The pins do not: the pin placer orders them by the
+netlist, and the grade's first layout had 228 of its 357 signal pins on
+other tracks. Both grades therefore place every pin from
+``flow/pins.csv``, the pins of release 1.0's floorplan, written by
+``flow/pin_plan.py``. ``make check-dropin`` holds the grade's LEF abstract
+(die, pins with their shapes, obstructions) and its feed points to
+release 1.0's.
+
+Timing closed by physical means, with no RTL change. Synthesis at 833 ps
+uses more LVT and SLVT by itself (14.1% SLVT against 8.5%), and the final
+layout has 16.7% SLVT, well inside the 32% limit. The class that limits
+the grade is the bank buses under the coupling bound for switching
+neighbours. With coupling counted twice, the bank write-data fan-out lost
+about 180 ps, which 1.0's period absorbed and the grade's did not. The
+grade's repairs before routing therefore see signal wires at 1.5 times the
+kit's capacitance, the late share of coupling on long nets, and the bound
+then closes with +2.5 ps of setup and +1.0 ps of hold. With the coupling
+grounded, the ports (+43.7 ps) and the reciprocal multipliers (+51.1 ps)
+are the closest classes (``runs/grade-1200-first.rst``,
+``runs/grade-1200-signoff.rst``).
+
+Every project check runs for both grades. Each timing check prints the
+``clk`` period that it timed and fails unless it equals the
+configuration's, and the proof and the checks inside the design build the
+RTL, include folders and defines of the grade's design file.
+
 RTL freeze
 ----------
 
