@@ -829,3 +829,36 @@ These are known and left as they are. Each names the case that shows it.
      - The bench may not reach inside the design, so
        ``make check-writeback`` binds the monitor in a run of its own.
      - The sign-off's bench runs do not print the write-back figure.
+   * - The 1.2 GHz grade closes the coupling bound with little margin
+     - ``make GRADE=1200 check-coupling``: +2.5 ps of setup at SS with the
+       tracks empty and +1.0 ps of hold at FF with the chip wires, on the
+       bank buses (``runs/grade-1200-signoff.rst``)
+     - A change of the grade's routes can bring misses back. Its repairs
+       before routing estimate signal wires at 1.5 times the kit's
+       capacitance, a factor taken from one routed layout.
+   * - Two bank write-data nets of the 1.2 GHz grade run over 150 um
+     - ``make GRADE=1200 bus-report``: nets into banks 5 and 6 of 173.4
+       and 169.8 um, with 186 and 168 ps of slew at SS
+     - Their paths meet timing, but the grade misses the 150 um that
+       release 1.0 keeps on every bus net.
+   * - The 1.2 GHz grade's clock trees are larger than release 1.0's
+     - 752 tree buffers against 578, and 365.7 ps of mean ``clk``
+       insertion at SS against 306.0 ps, on both of the grade's layouts
+     - More clock power and more on-chip variation on the clock paths.
+       The cause has not been traced.
+   * - The layout stages do not compare the period they build with
+     - The flow's stages read the grade's SDC but, unlike the checks, do
+       not print or compare the ``clk`` period.
+     - A layout built with the wrong ``TCE_CLK_PERIOD_PS`` would only show
+       at the checks and the sign-off, which compare it.
+   * - Synthesis and the equivalence check ignore the design file's defines
+     - Today no grade sets a define. The simulation checks and the proof
+       take them from the design file, synthesis and equivalence do not.
+     - A grade that sets parameters through defines would be synthesized
+       and compared with the defaults.
+   * - The drop-in check compares the LEF abstract and the feed points only
+     - ``make check-dropin`` reads no GDS, Liberty or DEF. A diff of the
+       macro lines of the two final DEFs shows the 18 macros at the same
+       places and orientations.
+     - A difference that the abstract doesn't show, such as a GDS shape
+       outside the outline, would pass it.
