@@ -27,3 +27,9 @@ ir-crossings-dense,2026-12-26,4f75be1-dirty,6_final,,,,,,,,signoff --only ir fed
 ir-strap-ends,2026-12-26,14152f5,6_final,,,,,,,,make ir-strap-ends (ends of the M9 straps only): 4.56% VDD 4.61% VSS at grid bank 2; over the 3% limit; reported only
 signoff-fifth,2026-12-26,14152f5,6_final,39.8,0.0,7.0,,0,66898,10821,whole make signoff --record from a fresh clone beside the locked limits: SIGNOFF PASS with lock judged; every project check passes; IR 0.69%/0.90%; pending empty
 signoff-release,2026-12-26,14152f5,6_final,39.8,0.0,7.0,,0,66898,10821,signoff run --release on the build of signoff-fifth in the same clone: SIGNOFF PASS with the release bars; record 17 of 17 figures unchanged
+synth-grade-1200,2026-12-26,28296fa,synthesis,-7,,,,,56768,8985,the 1.0 RTL synthesized at 833 ps; the layout estimate misses by 7 ps on a port path that layout buffers; 14.1% SLVT
+place-grade-1200,2026-12-26,9c500b9,4_place_detail,23.6,0.0,-2.5,,,61993,10268,the grade at detailed placement with ideal clocks at SS; the 20 worst endpoints are all multiplier products; 1.0 on the same scripts +26.8 ps
+grade-first,2026-12-26,81ff4ee,6_final,36.5,0.0,9.4,,0,69110,10981,the grade on the release's flow unchanged: sign-off passes every check but record (no row); 228 pins moved against 1.0; coupling hold -0.7 ps at FF
+grade-pins,2026-12-26,e02b6c4,6_final,16.5,0.0,8.5,,0,,,flow figures; pins from 1.0's floorplan; coupling bound setup -53.5 ps at ten bank-bus and scan_out endpoints that the ECO can't repair
+grade-wirecap,2026-12-26,9c500b9,6_final,41.3,0.0,6.9,,0,,,flow figures; repairs before routing at 1.5 times the kit's wire capacitance; coupling bound +2.5 ps setup and +1.0 ps hold
+grade-1200-signoff,2026-12-26,9c500b9,6_final,43.7,0.0,5.9,,0,69791,11039,make GRADE=1200 signoff --record in the working tree: SIGNOFF PASS; every project check passes; IR 0.78%/1.02%; 16.7% SLVT
