@@ -1058,7 +1058,8 @@ def write(args):
                          "%.1f" % crossing["mean"]])
     insertion = list_table(["Corner", "Clock", "Registers", "Mean insertion (ps)", "Range (ps)", "Skew (ps)",
                             "Mean at the crossing registers (ps)"], rows, [9, 12, 11, 16, 18, 10, 24])
-    gaps = ["%.1f ps at %s" % (func["gaps"][corner], corner.upper()) for corner in CORNERS]
+    gaps = ["%.1f ps %s ``clk`` at %s" % (abs(func["gaps"][corner]), "after" if func["gaps"][corner] >= 0 else "before",
+                                          corner.upper()) for corner in CORNERS]
     gaps = ", ".join(gaps[:-1]) + " and " + gaps[-1]
     worst = max(abs(a["mean"] - b["mean"]) for key, a in func["figures"].items()
                 for other, b in clocks["shift"]["figures"].items() if key == other)
@@ -1067,7 +1068,7 @@ def write(args):
                "gave %s" % ", ".join("%s in %s" % (clocks[mode]["verdict"], mode) for mode in ("func", "shift")))
     same = ("reads the same figures" if worst < 0.05 else "reads within %.1f ps of these figures" % worst)
     insertion += [""] + paragraph(
-        "At the registers on paths between the two clocks, ``axil_clk`` arrives %s after ``clk``. The scan "
+        "At the registers on paths between the two clocks, ``axil_clk`` arrives %s. The scan "
         "shift report %s. ``make check-clocks`` %s." % (gaps, same, verdict))
     if any(clocks[mode]["verdict"] != "pass" for mode in clocks):
         failures = [failure for mode in clocks for failure in clocks[mode]["failures"]]
