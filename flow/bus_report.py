@@ -286,7 +286,7 @@ def matches(patterns, name):
 def git_commit():
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
-        own = [":!doc/bus_plan.rst", ":!flow/bus_report.py", ":!flow/bus_slack.tcl", ":!flow/buses.mk"]
+        own = [":!doc/*.rst", ":!doc/*.csv", ":!flow/bus_report.py", ":!flow/bus_slack.tcl", ":!flow/buses.mk"]
         changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", "."] + own,
                                  capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
@@ -673,12 +673,12 @@ def write(args):
 
     blocks = {}
     source = (
-        "These figures come from ``%s``, built by the flow from commit %s (%s standard cells besides taps, fill "
+        "These figures were written at commit %s from ``%s`` (%s standard cells besides taps, fill "
         "and decaps, %s nets). The setup and hold columns time the bus's own paths, from its start pins to its "
         "end pins, on the final database with the flow's extracted parasitics. The end pin columns are "
         "sign-off's worst slack at the same end pins (``%s``), from its own extraction and over every path that "
         "ends there. Setup is at SS and hold the worse of SS and FF, in functional mode."
-        % (data["def"], data["commit"], format(data["cells"], ","), format(data["nets"], ","), args.signoff))
+        % (data["commit"], data["def"], format(data["cells"], ","), format(data["nets"], ","), args.signoff))
     blocks["source"] = paragraph(source)
 
     def station_rows(selected):
