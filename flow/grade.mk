@@ -5,7 +5,8 @@
 # from the same RTL, constraints and scripts with its own clock period.
 
 GRADE ?=
-CONFIG := tce$(if $(GRADE),_$(GRADE))
+export TCE_CONFIG := tce$(if $(GRADE),_$(GRADE))
+CONFIG := $(TCE_CONFIG)
 BUILD := build$(if $(GRADE),/$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 DESIGN_FILE := $(if $(GRADE),designs/$(CONFIG).json,design.json)

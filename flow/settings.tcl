@@ -78,6 +78,6 @@ set max_wire_length 120
 # each coupling once. The bound for switching neighbours counts it twice,
 # and on the long nets of the routed grade coupling is about half of the
 # capacitance, so the bank buses lost some 180 ps to the bound. The 1.2 GHz
-# grade (833 ps) has no such slack left, so its repairs see signal wires at
-# 1.5 times the kit's capacitance. Release 1.0 (943 ps) keeps the kit's.
-set wire_capacitance_scale [dict get {943 1.0 833 1.5} $::env(TCE_CLK_PERIOD_PS)]
+# grade has no such slack left, so its repairs see signal wires at 1.5
+# times the kit's capacitance. Release 1.0 keeps the kit's.
+set wire_capacitance_scale [dict get {tce 1.0 tce_1200 1.5} $::env(TCE_CONFIG)]
