@@ -33,3 +33,5 @@ grade-first,2026-12-26,81ff4ee,6_final,36.5,0.0,9.4,,0,69110,10981,the grade on 
 grade-pins,2026-12-26,e02b6c4,6_final,16.5,0.0,8.5,,0,,,flow figures; pins from 1.0's floorplan; coupling bound setup -53.5 ps at ten bank-bus and scan_out endpoints that the ECO can't repair
 grade-wirecap,2026-12-26,9c500b9,6_final,41.3,0.0,6.9,,0,,,flow figures; repairs before routing at 1.5 times the kit's wire capacitance; coupling bound +2.5 ps setup and +1.0 ps hold
 grade-1200-signoff,2026-12-26,9c500b9,6_final,43.7,0.0,5.9,,0,69791,11039,make GRADE=1200 signoff --record in the working tree: SIGNOFF PASS; every project check passes; IR 0.78%/1.02%; 16.7% SLVT
+release-1.1-tce,2026-12-26,e31ca65,6_final,39.8,0.0,7.0,,0,66898,10821,make signoff from a fresh clone beside the locked limits and bench: SIGNOFF PASS with lock judged; every project check passes; record unchanged; then signoff run --release: SIGNOFF PASS
+release-1.1-tce_1200,2026-12-26,e31ca65,6_final,43.7,0.0,5.9,,0,69791,11039,make GRADE=1200 signoff --record from the same clone: SIGNOFF PASS; every project check and the drop-in check pass; rows equal to grade-1200-signoff; then signoff run --release: SIGNOFF PASS

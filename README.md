@@ -6,51 +6,61 @@ camera stripe on a 64-bit AXI4-Stream, four pixels per cycle, decodes the
 Gray code of every pixel, finds the projected lines in the four line frames
 and turns each line crossing into an x, y, z point on a 128-bit AXI4-Stream,
 one point per cycle. Software loads the ray grid, the plane table and the
-stripe geometry over AXI4-Lite. The block is built in ASAP7 at 1.06 GHz,
-flat, with about 55,000 cells and 18 SRAM macros. The chip carries two
-copies, one per camera.
+stripe geometry over AXI4-Lite. The block is built in ASAP7,
+flat, with about 55,000 cells and 18 SRAM macros, in two speed grades from
+the same RTL: release 1.0 (`tce`) at 1.06 GHz and the 1.2 GHz grade
+(`tce_1200`), which drops into the place of a 1.0 instance. The chip
+carries two copies, one per camera.
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is drawn by `make doc/layout.png` from the final layout of run
-signoff-fifth (commit 14152f5): state banks on the west, the peak queue and
+The picture is drawn by `make doc/layout.png` from the final layout of
+release 1.0 (run signoff-fifth, the same placement and routing as in run
+release-1.1): state banks on the west, the peak queue and
 plane table upright on the south edge, the ray grid on the east edge, with
-the M4 and M5 wires shown.
+the M4 and M5 wires shown. The 1.2 GHz grade has the same outline, macros
+and pins.
 
-**Release 1.0 is signed off.** The whole `make signoff`, from a clean
-checkout of 14152f5 placed beside the locked limits, ended in
-**SIGNOFF PASS** with `lock` judged (run signoff-fifth), every project check
-passed, and `signoff/pending` is empty. `signoff run signoff/tce.toml
---release` on that build ended in SIGNOFF PASS with every release bar met:
-29 checks passed, and `record` compared 17 figures with `runs/signoff.csv`
-(run signoff-release, `runs/signoff-release.rst`). The RTL
-is frozen as of commit 764fe50 and has not changed since. The release note
-is `doc/release-1.0.rst`.
+**Release 1.1 is signed off in both grades.** From one clean checkout of
+commit e31ca65 placed beside the locked limits and bench, `make signoff`
+(release 1.0) and `make GRADE=1200 signoff SIGNOFF_FLAGS=--record` each
+ended in **SIGNOFF PASS** with `lock` judged and every project check
+passing, the grade's drop-in check included, and `signoff run
+signoff/tce_1200.toml --release` and `signoff run signoff/tce.toml
+--release` each ended in SIGNOFF PASS with every release bar met (run
+release-1.1, `runs/release-1.1.rst`). Later commits change reports,
+documents and the key of one flow setting, and both grades rebuild from
+them to the same netlists and final DEFs, byte for byte.
+`tb/pending`, the one list of open items, is empty. The RTL is frozen as of
+commit 764fe50 and is the same in both grades. Release 1.0's own commit,
+60b7a73, is older than the grade's locked limits, so a clone of it beside
+the current lock fails `lock` for a missing file. The release notes are
+`doc/release-1.0.rst` and `doc/release-1.1.rst`.
 
 ## Targets and results
 
-Every figure comes from run signoff-fifth on commit 14152f5
-(`runs/signoff-fifth.rst`) unless another run is named. That run wrote
-`runs/signoff.csv`, the figures that the `record` check compares later runs
-with, and `runs/runs.csv` lists every run.
+Every figure comes from run release-1.1 on commit e31ca65
+(`runs/release-1.1.rst`) unless another run is named. `runs/signoff.csv`
+holds the figures that the `record` check compares later runs with, under
+`tce` and `tce_1200`, and `runs/runs.csv` lists every run.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | setup slack +39.8 ps at SS, hold +7.0 ps at FF, both modes | signoff-fifth, 14152f5 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met in the same run | signoff-fifth, 14152f5 |
-| Pixels in | at least 4.0 per cycle | 4.0 | bench `workload`, signoff-fifth |
-| Points out | at least 1.0 per cycle | 1.0 | bench `workload`, signoff-fifth |
-| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | signoff-fifth, 14152f5 |
-| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2 | 318.22 x 239.76 um, 76,297 um2; 53.1% at the start, 56.0% final | signoff-fifth, 14152f5 |
-| SLVT share | at most 32% of cells | 14.7% of the final cells (9,820 of 66,898) | `check-slvt` in signoff-fifth |
-| Static IR drop | at most 3% per rail | 0.69% VDD and 0.90% VSS, fed where the chip's straps cross the M9 straps every 21.6 um; 4.56% and 4.61% if fed at the strap ends alone | signoff-fifth; `make ir-strap-ends` on 14152f5 |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs of the full-rate workload, at most 5 cycles in every bank | `make formal`, 5260312; `check-writeback` in signoff-fifth |
-| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 38.1 ps at any pin of the trees, 20.6 ps at any SRAM clock pin | signoff-fifth; `check-clocks` in it |
-| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, the GDS or the LEF abstract; with a wire on every reserved track and coupling doubled late and dropped early, +30.1 ps setup and +2.2 ps hold | `check-tracks`, `check-coupling` in signoff-fifth; `check-abstract` on its layout |
-| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | signoff-fifth, 14152f5 |
-| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | `check-scan` in signoff-fifth |
-| Power | (reported) | 113.3 mW at SS on the workload, of it 102.7 mW in the macros (estimate) | signoff-fifth, 14152f5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed, nothing pending | signoff-fifth, 14152f5 |
+| Target | Specification | Release 1.0 (`tce`) | 1.2 GHz grade (`tce_1200`) | Run |
+|---|---|---|---|---|
+| Core clock | 943 ps (1.0) or 833 ps (grade) at SS, 0.63 V, 100 C, 5% OCV | setup +39.8 ps at SS, hold +7.0 ps at FF, both modes | setup +43.7 ps at SS, hold +5.9 ps at FF, both modes | release-1.1, e31ca65 |
+| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-1.1, e31ca65 |
+| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-1.1 |
+| Points out | at least 1.0 per cycle | 1.0 | 1.0 | bench `workload`, release-1.1 |
+| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | 56,768 synthesized, 69,791 placed | release-1.1, e31ca65 |
+| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, the grade on 1.0's | 318.22 x 239.76 um, 76,297 um2; 56.0% final | the same die, pins, macros and feed points (`check-dropin`); 56.3% final | release-1.1, e31ca65 |
+| SLVT share | at most 32% of cells | 14.7% of the final cells | 16.7% of the final cells | `check-slvt` in release-1.1 |
+| Static IR drop | at most 3% per rail, with the chip's feed points | 0.69% VDD, 0.90% VSS | 0.78% VDD, 1.02% VSS, at the grade's macro powers | release-1.1, e31ca65 |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs at full rate, at most 5 cycles | the same, proved and measured on the grade's design file | `make formal`, `check-writeback` in release-1.1 |
+| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 20.6 ps at any SRAM clock pin | 23.9 ps at the register pins, 20.9 ps at any SRAM clock pin | release-1.1; `check-clocks` in it |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +30.1 ps setup, +2.2 ps hold | none on the DEF, GDS or LEF; coupling bound +2.5 ps setup, +1.0 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-1.1 |
+| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-1.1, e31ca65 |
+| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | the same | `check-scan` in release-1.1 |
+| Power | (reported) | 113.3 mW at SS, 102.7 mW in the macros (estimate) | 128.4 mW at SS, 116.1 mW in the macros (estimate) | release-1.1, e31ca65 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed | SIGNOFF PASS and the release bars, every project check passed | release-1.1, e31ca65 |
 
 Figures that pass through the SRAMs rest on the kit's typical-only views
 and are estimates. The known weaknesses, each with the case that shows it,
@@ -58,11 +68,16 @@ are listed in `doc/plan.rst` (Known weaknesses).
 
 ## Hand-off views
 
-`make handoff` writes the views of the final layout into `build/handoff/`,
-and `make check-abstract trial-route check-handoff-sdc check-liberty`
-checks them (`runs/handoff.rst`). The integration notes
-(`doc/integration.rst`) give the pins, orientations, clocks, resets, port
-timing, scan, feed points and reserved tracks.
+`make handoff` writes the views of release 1.0's final layout into
+`build/handoff/`, and `make GRADE=1200 handoff` those of the 1.2 GHz grade
+into `build/tce_1200/handoff/`, under the same file names, so that the chip
+can swap one set for the other. `make check-abstract trial-route
+check-handoff-sdc check-liberty` checks them, with `GRADE=1200` for the
+grade (`runs/handoff.rst`, `runs/release-1.1.rst`), and `make check-dropin`
+holds the grade's abstract and feed points to release 1.0's. The
+integration notes (`doc/integration.rst`) give the pins, orientations,
+clocks, resets, port timing, scan, feed points and reserved tracks, with
+the grade's own tables where its figures differ.
 
 | View | Files |
 |---|---|
@@ -80,12 +95,13 @@ timing, scan, feed points and reserved tracks.
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes with the pin list, the bus plan and the release note |
 | `rtl/` | the SystemVerilog RTL, one module per file, and the SRAM simulation models in `rtl/sram/` |
 | `model/` | the bit-exact reference model, the synthetic scene and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level bench (twelve runs), the write-back monitor, and the benches of the scan and four-state checks |
+| `tb/` | the locked self-checking top-level bench (twelve runs), the write-back monitor, the benches of the scan and four-state checks, and `tb/pending`, the one list of open items |
 | `formal/` | the proof of the accumulate's write-back properties |
 | `constraints/` | the SDC for the `func` and `shift` modes, and the hand-off SDC |
-| `flow/` | one layout script per stage, the project's own checks and the hand-off views |
+| `flow/` | one layout script per stage, the frozen pin plan (`pins.csv`), the grade settings (`grade.mk`), the project's own checks and the hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration of each grade (`tce.toml`, `tce_1200.toml`) and the locked limits |
+| `designs/` | the design file of the 1.2 GHz grade, beside `design.json` of release 1.0 |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Use
@@ -97,14 +113,16 @@ required: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, the resets from random starts, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, the resets from random starts, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off, for release 1.0 and then for the 1.2 GHz grade (its lock and design file in place of the bench, which its RTL shares) |
+| `GRADE=1200` | on any `make` command below, builds or checks the 1.2 GHz grade in `build/tce_1200/` |
 | `make place` | synthesis through detailed placement and the slow-corner timing report |
 | `make final gds` | clock trees, routing, fill and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make check-abstract trial-route check-handoff-sdc check-liberty` | the checks of the hand-off views |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points) |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` (or `tce_1200.toml`) and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points, and for the grade the drop-in check); each timing check prints the `clk` period it timed and fails unless it is the configuration's |
+| `make check-dropin` | compares the grade's LEF abstract and feed points with release 1.0's; needs both `make handoff` runs |
 | `make check-coupling` | timing of the final layout with a wire on every reserved M7 track, under the bound for switching buses |
-| `make feed-points` | writes the chip's feed points from the final DEF into `signoff/tce.toml` after a change of the grid |
+| `make feed-points` | writes the chip's feed points from the final DEF into the grade's sign-off configuration after a change of the grid |
 | `make ir-strap-ends` | the IR check with the block fed at the ends of its M9 straps alone |
 | `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout; with `GRADE=1200` only the 1.2 GHz grade's own parts |
 | `make integration-tables` | rewrites the generated tables of `doc/integration.rst` and `doc/integration_pins.csv`; with `GRADE=1200` only the 1.2 GHz grade's own parts of `doc/integration.rst` |
