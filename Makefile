@@ -11,6 +11,7 @@ include flow/handoff.mk
 include flow/power.mk
 include flow/buses.mk
 include flow/dropin.mk
+include eco/eco.mk
 .DEFAULT_GOAL := place
 
 FLOW ?= $(BUILD)/flow

@@ -333,6 +333,39 @@ which no peak can have because ``position`` never exceeds 327,584.
 ``m_pt_tlast`` is 1 on the beat of every entry whose ``last`` flag is set,
 so each line frame ends with exactly one ``m_pt_tlast``.
 
+Point stream timing
+-------------------
+
+The consumer may drive ``m_pt_tready`` as AXI4-Stream allows, high or low
+in any cycle and whatever ``m_pt_tvalid`` does. What it costs the point
+stream is bounded by two rules. Both compare runs of the same input, in
+which every pixel beat and register access is offered in the same cycle
+and held until it is accepted.
+
+Stall rule. Take a run with ``m_pt_tready`` held high from reset, and let
+point beat ``k`` be transferred there in cycle ``t(k)``. In a run with any
+other ``m_pt_tready``, beat ``k`` is transferred in a cycle ``t'(k)`` with
+
+    t'(k) <= t(k) + s(k)
+
+where ``s(k)`` is the number of cycles before ``t'(k)`` in which
+``m_pt_tvalid`` was high and ``m_pt_tready`` low. A cycle in which
+``m_pt_tready`` is low while ``m_pt_tvalid`` is low costs nothing. The
+beats and their order are the same in both runs.
+
+Presentation rule. ``m_pt_tvalid`` never waits for ``m_pt_tready``. After
+the last pixel beat of a line frame is accepted, ``m_pt_tvalid`` is low in
+at most 96 cycles before the beat with that frame's ``m_pt_tlast`` is on
+the port, whatever ``m_pt_tready`` does. A consumer that raises
+``m_pt_tready`` only once it sees ``m_pt_tvalid`` is therefore served, one
+beat every two cycles.
+
+Note that the stream need not be free of gaps while points are inside. The
+triangulation pipeline moves only when an entry comes in, and is flushed
+when a line frame's last entry has come in or after 24 cycles without one,
+so a line frame whose peaks come every two or three cycles gives points at
+that rate.
+
 Registers
 ---------
 
