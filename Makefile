@@ -11,7 +11,6 @@ include flow/handoff.mk
 include flow/power.mk
 include flow/buses.mk
 include flow/dropin.mk
-include eco/eco.mk
 .DEFAULT_GOAL := place
 
 FLOW ?= $(BUILD)/flow
@@ -117,13 +116,24 @@ PROJECT_CHECKS += $(if $(GRADE),check-dropin)
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory
-signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds
+# The release's ECO follows, with its own sign-off and checks.
+signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds $(if $(GRADE),$(DROPIN_BASE_LEF))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(CHECK_MAKE) $$check || status=1; \
 	done; \
+	$(CHECK_MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# Release 1.0's abstract, which the grade and both ECO layouts must match.
+# Only a build without a grade makes it, so it is built in a make of its
+# own, which takes none of this one's variables.
+ifneq ($(DROPIN_BASE_LEF),$(HANDOFF)/tce.lef)
+$(DROPIN_BASE_LEF): FORCE
+	env MAKEFLAGS= MAKELEVEL= $(MAKE) --no-print-directory GRADE= $@
+endif
+check-dropin: $(DROPIN_BASE_LEF)
 
 # setup, hold, slew and the trees on the final layout, in a few minutes
 signoff-slack: $(FLOW)/6_final.gds
@@ -233,3 +243,6 @@ formal-test:
 	grep "^FAIL" $(FORMAL)/test/tce_accum_bank0/status
 	line=$$(grep -n 'assert (!since_read_q\[7\]);' formal/tce_accum_formal.sv | cut -d: -f1); \
 	grep -m 1 "Assert failed in tce_accum_formal: tce_accum_formal.sv:$$line\." $(FORMAL)/test/tce_accum_bank0/logfile.txt
+
+# Functional ECO 1 on both releases, after every variable above
+include eco/eco.mk

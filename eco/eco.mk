@@ -56,3 +56,82 @@ $(ECO_CHECK_ONLY).sum: $(ECO_CHECK_PATCHES) $(ECO_SOURCES) eco/eco.mk FORCE
 
 $(ECO_CHECK_ONLY)/patched.txt: $(ECO_CHECK_ONLY).sum
 	$(call apply_patches,$(ECO_CHECK_ONLY),$(ECO_CHECK_PATCHES))
+
+# The rules below run in the top make only. The patched RTL's synthesis and
+# the checks on the ECO layout call make again with the ECO's folders.
+ifndef ECO_SUBMAKE
+
+ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/tce.v
+ECO_PATCH := $(ECO_BUILD)/patch
+ECO_GDS := $(ECO_FLOW)/6_final.gds
+
+.PHONY: eco eco-synth eco-signoff eco-checks
+
+eco: $(ECO_GDS)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# the release's synthesis, on the patched copy
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched.txt tools/synth.tcl $(SYNTH_SDC) $(ECO_DESIGN_FILE)
+	$(ECO_MAKE) SYNTH_DIR=$(ECO_BUILD)/synth DESIGN_FILE=$(ECO_DESIGN_FILE) $@
+
+# The patch as the layout stage reads it
+$(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/patch.json eco/patch_tcl.py
+	$(PYTHON_EXE) eco/patch_tcl.py $< > $@.part
+	mv $@.part $@
+
+# The layout stage starts from the release's final layout. It runs again
+# when the content of the start layout, the patch or a script changes.
+ECO_LAYOUT_INPUTS := $(FLOW)/6_final.odb $(ECO_PATCH)/patch.tcl eco/layout.tcl $(FLOW_SDC) $(FLOW_CORNERS) $(FLOW_COMMON)
+$(ECO_FLOW)/6_1_fill.sum: $(ECO_LAYOUT_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/6_1_fill.odb: $(ECO_FLOW)/6_1_fill.sum
+	$(call run_eco_layout,eco/layout.tcl,eco_layout,START_DB=$(FLOW)/6_final.odb PATCH=$(ECO_PATCH)/patch.tcl)
+
+# the release's final stage and GDS, in the ECO's folder
+$(ECO_FLOW)/6_final.sum: $(ECO_FLOW)/6_1_fill.odb $(FLOW_SDC) $(FLOW_CORNERS) flow/final.tcl $(FLOW_COMMON) FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.sum
+	$(call run_eco_layout,flow/final.tcl,6_final,)
+
+$(ECO_GDS): $(ECO_FLOW)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_FLOW)/6_final.def --settings flow/settings.tcl \
+	  --cells $(GDS_CELLS) --out $@ > $(ECO_FLOW)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
+	@tail -3 $(ECO_FLOW)/logs/6_gds.log
+
+# $(call run_eco_layout,SCRIPT,LOG,VARIABLES) runs a layout script in the
+# ECO's folder. The release's configuration name stays in TCE_CONFIG, which
+# the release's settings are keyed on.
+define run_eco_layout
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, must come from tools/tools.mk))
+	@mkdir -p $(ECO_FLOW)/logs
+	@start=$$(date +%s); \
+	FLOW_DIR=$(ECO_FLOW) SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) $(3) $(PNR) $(1) > $(ECO_FLOW)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(ECO_FLOW)/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/$(2).time
+endef
+
+# Sign-off of the ECO layout, then the project's checks on it. The checks
+# run in a second make on the ECO's folders, which takes the layout as it
+# is (-o) and never runs the release's stages there.
+ECO_CHECK_MAKE = $(ECO_MAKE) -o $(ECO_FLOW)/6_1_fill.odb -o $(ECO_FLOW)/6_final.odb \
+  BUILD=$(ECO_BUILD) CONFIG=$(ECO_CONFIG) DESIGN_FILE=$(ECO_DESIGN_FILE) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+  DROPIN_GRADE_LEF=$(ECO_BUILD)/handoff/tce.lef DROPIN_GRADE_CONFIG=$(ECO_SIGNOFF_CONFIG)
+ECO_CHECKS := $(filter-out check-dropin,$(PROJECT_CHECKS)) check-dropin check-point-timing
+
+eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_GDS) $(DROPIN_BASE_LEF)
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/$(ECO_CONFIG) || status=1; \
+	$(ECO_CHECK_MAKE) $(ECO_BUILD)/handoff/tce.lef || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(ECO_CHECK_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+endif
