@@ -117,6 +117,16 @@ define run_eco_layout
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/$(2).time
 endef
 
+# The layout stage must stop when a start cell moves. Here one is shifted
+# by a site after legalization, in a folder of its own.
+.PHONY: eco-layout-test
+eco-layout-test: $(ECO_PATCH)/patch.tcl
+	@mkdir -p $(ECO_BUILD)/test
+	! FLOW_DIR=$(ECO_BUILD)/test START_DB=$(FLOW)/6_final.odb PATCH=$(ECO_PATCH)/patch.tcl \
+	  ECO_TEST_MOVE='u_tri.advance$$_DFF_P_' SDC=$(FLOW_SDC) $(PNR) eco/layout.tcl > $(ECO_BUILD)/test/layout.log 2>&1
+	grep "^moved or changed: u_tri.advance" $(ECO_BUILD)/test/layout.log
+	grep "1 start cells moved or changed" $(ECO_BUILD)/test/layout.log
+
 # Sign-off of the ECO layout, then the project's checks on it. The checks
 # run in a second make on the ECO's folders, which takes the layout as it
 # is (-o) and never runs the release's stages there.

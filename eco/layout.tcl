@@ -134,14 +134,15 @@ while {[llength $waiting] > 0} {
     set waiting $next
 }
 
-# Fillers give way around each new cell, and every other cell is locked
-# while the new ones are legalized.
-set window [expr {4 * $dbu}]
+# Fillers give way within 2 um to each side of a new cell and one row up
+# and down, and every other cell is locked while the new ones are legalized.
+set window_x [expr {2 * $dbu}]
+set window_y [expr {round(0.27 * $dbu)}]
 set boxes {}
 foreach inst $added {
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
-        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    lappend boxes [list [expr {[$box xMin] - $window_x}] [expr {[$box yMin] - $window_y}] \
+        [expr {[$box xMax] + $window_x}] [expr {[$box yMax] + $window_y}]]
 }
 set fillers_removed 0
 if {[llength $boxes] > 0} {
@@ -189,8 +190,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# No start cell moves or changes master, and every removed one was meant.
-set removed_names [lmap cell [dict get $patch remove] {dict get $cell name}]
+# No start cell moves or changes master. ECO_TEST_MOVE names a start cell
+# that is shifted by one site here, to see this check fail.
+if {[info exists ::env(ECO_TEST_MOVE)]} {
+    set inst [must_find Inst $::env(ECO_TEST_MOVE)]
+    set place [$inst getLocation]
+    $inst setLocation [expr {[lindex $place 0] + round(0.054 * $dbu)}] [lindex $place 1]
+}
 set moved 0
 dict for {name before} $start_cells {
     set inst [$block findInst $name]
