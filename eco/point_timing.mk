@@ -9,7 +9,8 @@
 #   workload  low in the last line frame until the stripe's last pixel beat
 #   drop      drops while m_pt_tvalid is low, each ending in a stall, inside
 #             line frames, across line frame ends and across idle flushes
-#   waiting   raised only after m_pt_tvalid is seen, dropped after each beat
+#   waiting   raised only after m_pt_tvalid is seen, dropped after each beat,
+#             over an empty line frame too
 #   random    random runs of 1 to 40 cycles from POINT_TIMING_SEED
 
 POINT_TIMING_PATTERNS := workload drop waiting random

@@ -133,7 +133,7 @@
 +endmodule
 --- /dev/null
 +++ b/tests/point_timing/tce_point_timing_tb.sv
-@@ -0,0 +1,709 @@
+@@ -0,0 +1,714 @@
 +// Point stream timing: an engine under test beside a reference engine
 +module tce_point_timing_tb;
 +  timeunit 1ns;
@@ -253,7 +253,12 @@
 +        segments.push_back('{"workload", 1, 3'b001});
 +        segments.push_back('{"stripes", 3, 3'b100});
 +      end
-+      "waiting", "random": begin
++      "waiting": begin
++        segments.push_back('{"workload", 1, '0});
++        segments.push_back('{"stripes", 3, '0});
++        segments.push_back('{"empty", 2, '0});
++      end
++      "random": begin
 +        segments.push_back('{"workload", 1, '0});
 +        segments.push_back('{"stripes", 3, '0});
 +      end
