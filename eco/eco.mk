@@ -57,6 +57,9 @@ $(ECO_CHECK_ONLY).sum: $(ECO_CHECK_PATCHES) $(ECO_SOURCES) eco/eco.mk FORCE
 $(ECO_CHECK_ONLY)/patched.txt: $(ECO_CHECK_ONLY).sum
 	$(call apply_patches,$(ECO_CHECK_ONLY),$(ECO_CHECK_PATCHES))
 
+# point stream timing check
+include eco/point_timing.mk
+
 # The rules below run in the top make only. The patched RTL's synthesis and
 # the checks on the ECO layout call make again with the ECO's folders.
 ifndef ECO_SUBMAKE
