@@ -112,3 +112,18 @@ check-point-timing-test: $(ECO_SRC)/patched.txt
 	@$(call point_timing_patterns,$(POINT_TIMING_TEST)/src,$(POINT_TIMING_TEST),waiting); \
 	test "$$failed" = " waiting" || { echo "the waiting pattern did not fail"; exit 1; }
 	grep -m 1 "^ERROR: .*: presentation rule: engine under test" $(POINT_TIMING_TEST)/waiting.log
+
+# The flush count never loaded, as the sign-off's mutant of the ECO's new
+# register does it, must fail the stall rule in the drop pattern, which the
+# locked bench does not catch.
+check-point-timing-test: check-point-timing-mutant
+.PHONY: check-point-timing-mutant
+check-point-timing-mutant: $(ECO_SRC)/patched.txt
+	rm -rf $(POINT_TIMING_TEST)/mutant
+	mkdir -p $(POINT_TIMING_TEST)/mutant
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tests $(POINT_TIMING_TEST)/mutant/
+	sed -i 's/end else if (flush_start) begin/end else if (1'"'"'b0) begin/' $(POINT_TIMING_TEST)/mutant/rtl/tce_tri.sv
+	! cmp -s $(ECO_SRC)/rtl/tce_tri.sv $(POINT_TIMING_TEST)/mutant/rtl/tce_tri.sv
+	@$(call point_timing_patterns,$(POINT_TIMING_TEST)/mutant,$(POINT_TIMING_TEST)/mutant_logs,drop); \
+	test "$$failed" = " drop" || { echo "the drop pattern did not fail"; exit 1; }
+	grep -m 1 "^ERROR: .*: stall rule: beat " $(POINT_TIMING_TEST)/mutant_logs/drop.log

@@ -8,7 +8,8 @@ stall and presentation rules of the interface in every cycle. We ran it at
 commit c7563b3 with the simulator on both source copies of the ECO:
 ``build/eco1/check_only`` (release 1.0's RTL with the check patch alone) and
 ``build/eco1/src`` with the flush fix ``eco/eco1/rtl-1-flush-until-out.patch``
-(sha256 45b34537824a) added, which is not committed yet.
+(sha256 45b34537824a) added, which was committed after this run as the
+reason for it showed here.
 
 Released RTL
 ------------
@@ -88,5 +89,4 @@ The drops are placed from the reference's flushes, so their lengths are
 only a lower bound. Inside the workload's line frames a beat comes every
 few cycles, and no drop there stays idle for more than 5 cycles before it
 turns into a stall. The bench runs at the 1.06 GHz period for both grades,
-which changes nothing in a zero-delay RTL run. No CI step runs the check
-yet.
+which changes nothing in a zero-delay RTL run.
