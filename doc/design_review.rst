@@ -6,7 +6,9 @@ requirements and the plan, and a second time by reading the plan against
 the requirements. Each row is a fault that was shown with a concrete case.
 The first twelve come from the first review, the next five from the second.
 The SG rows come from a review of the 1.2 GHz grade's plan against its
-budgets, and SG-5 from the grade's first drop-in check.
+budgets, and SG-5 from the grade's first drop-in check. EC-0 is the
+functional change of ECO 1, and EC-1 to EC-5 come from a review of the
+ECO's plan.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +228,77 @@ budgets, and SG-5 from the grade's first drop-in check.
        abstract and feed points with 1.0's.
      - ``make check-dropin`` and ``make check-dropin-test`` (a pin moved by
        one M5 track fails)
+   * - EC-0
+     - A consumer holds ``m_pt_tready`` low while ``m_pt_tvalid`` is low
+       across a line frame's end. The frame's flush runs, the first point
+       out becomes a stall, and the next frame's first entry ends the
+       flush. The entries left inside then move only with new input, and
+       the frame's last points come up to 14 cycles later than the stall
+       accounts for.
+     - medium
+     - ECO 1 (``eco/eco1/rtl-1-flush-until-out.patch``). A flush, once
+       started, owes every entry then inside the advances that take it
+       out, and new input no longer ends it. Five new registers count the
+       advances owed. Releases 1.0 and 1.1 keep the fault.
+     - ``make check-point-timing`` on the patched copy, and
+       ``make check-point-timing-released`` (``runs/point-timing-released.rst``)
+   * - EC-1
+     - A rule of the form "no cycle without a point while one is inside"
+       fails on the workload, since the pipeline holds about 31 entries
+       while a line frame delivers one every two or three cycles, and it
+       can't be seen at the ports. A fix that flushes only while
+       ``m_pt_tready`` is high passes every pattern that ends in a release,
+       yet makes ``m_pt_tvalid`` wait for ``m_pt_tready``.
+     - high
+     - The interface states a stall rule against a run with
+       ``m_pt_tready`` held high, and a presentation rule that bounds the
+       cycles with ``m_pt_tvalid`` low before a frame's last point.
+     - ``make check-point-timing``, and ``make check-point-timing-test``
+       (a copy that flushes only while ``m_pt_tready`` is high fails the
+       presentation rule with a consumer that waits for ``m_pt_tvalid``)
+   * - EC-2
+     - The release's timing ECO stage (``flow/eco.tcl``) routes every clock
+       net with M7 wire again and repairs the whole block, which moves and
+       resizes start cells and costs the grade its 1.0 ps of hold margin
+       under the coupling bound.
+     - high
+     - A separate layout stage, ``eco/layout.tcl``, places the patch's cells
+       with every other cell locked, routes only the nets that the patch
+       touches and stops if a start cell moved.
+     - the empty-patch run (``runs/eco1-empty-patch.rst``), ``make
+       eco-layout-test`` and the ``frozen`` check of both ECO
+       configurations
+   * - EC-3
+     - A parameter in ``rtl/`` or a change to the synthesis or flow scripts
+       resynthesizes and lays out both releases again, and a configuration
+       name that ``flow/settings.tcl`` doesn't know stops the flow.
+     - high
+     - The RTL and test changes are patches that make applies to copies
+       under ``build/eco1``. ``rtl/``, ``tools/``, the constraints and the
+       released flow scripts stay as they are, and the ECO's layout stage
+       runs with the release's configuration name.
+     - the release run's comparison of both releases' synthesized netlists
+       and final DEFs with release 1.1's
+   * - EC-4
+     - Copying whole synthesized cones removes the repeaters of the
+       grade's 205.3 um hop from the pair flags into the grid enables
+       (the enables are ``advance_next & ...``), and leaves nets over
+       120 um and cells that the patch report doesn't list.
+     - high
+     - The patch script cuts each copied cone at released nets whose
+       function is unchanged, prefers the nets that fed the old cone, and
+       refuses a patch that would remove a flow buffer on an unchanged
+       function.
+     - the patch report, ``make check-eco-patch-test`` and the bus report
+       of both ECO layouts
+   * - EC-5
+     - CI took 21 minutes at release 1.1 with runs beside it, and the ECO
+       adds to it.
+     - medium
+     - CI runs the point timing check and the locked bench on the patched
+       copy once, and the ECO configurations' lock, and skips steps that
+       repeat the same work on identical RTL.
+     - the CI timing on an idle machine (``runs/ci-eco1.rst``)
 
 Reset rules
 -----------

@@ -41,7 +41,7 @@ define apply_patches
 endef
 
 # A copy is made again when a patch or a released source changes content.
-$(ECO_SRC).sum: $(ECO_CHECK_PATCHES) $(ECO_RTL_PATCHES) $(ECO_SOURCES) eco/eco.mk FORCE
+$(ECO_SRC).sum: $(ECO_CHECK_PATCHES) $(ECO_RTL_PATCHES) $(ECO_SOURCES) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -49,7 +49,7 @@ $(ECO_SRC).sum: $(ECO_CHECK_PATCHES) $(ECO_RTL_PATCHES) $(ECO_SOURCES) eco/eco.m
 $(ECO_SRC)/patched.txt: $(ECO_SRC).sum
 	$(call apply_patches,$(ECO_SRC),$(ECO_CHECK_PATCHES) $(ECO_RTL_PATCHES))
 
-$(ECO_CHECK_ONLY).sum: $(ECO_CHECK_PATCHES) $(ECO_SOURCES) eco/eco.mk FORCE
+$(ECO_CHECK_ONLY).sum: $(ECO_CHECK_PATCHES) $(ECO_SOURCES) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -70,7 +70,7 @@ ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/tce.v
 ECO_PATCH := $(ECO_BUILD)/patch
 ECO_GDS := $(ECO_FLOW)/6_final.gds
 
-.PHONY: eco eco-synth eco-signoff eco-checks
+.PHONY: eco eco-synth eco-signoff
 
 eco: $(ECO_GDS)
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -119,6 +119,17 @@ define run_eco_layout
 	  || { tail -40 $(ECO_FLOW)/logs/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/$(2).time
 endef
+
+# The patched RTL before layout: lock, design, the locked bench, coverage
+# and mutants in sign-off, the write-back proof, the four-state, write-back
+# and reset-start runs, and the point timing check.
+ECO_RTL_MAKE = $(ECO_MAKE) DESIGN_FILE=$(ECO_DESIGN_FILE) BUILD=$(ECO_BUILD) CONFIG=$(ECO_CONFIG) \
+  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+.PHONY: eco-function
+eco-function: $(ECO_SRC)/patched.txt
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
+	$(ECO_RTL_MAKE) formal check-xprop check-writeback check-reset-start
+	$(MAKE) --no-print-directory check-point-timing
 
 # The layout stage must stop when a start cell moves. Here one is shifted
 # by a site after legalization, in a folder of its own.

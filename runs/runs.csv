@@ -36,3 +36,4 @@ grade-1200-signoff,2026-12-26,9c500b9,6_final,43.7,0.0,5.9,,0,69791,11039,make G
 release-1.1-tce,2026-12-26,e31ca65,6_final,39.8,0.0,7.0,,0,66898,10821,make signoff from a fresh clone beside the locked limits and bench: SIGNOFF PASS with lock judged; every project check passes; record unchanged; then signoff run --release: SIGNOFF PASS
 release-1.1-tce_1200,2026-12-26,e31ca65,6_final,43.7,0.0,5.9,,0,69791,11039,make GRADE=1200 signoff --record from the same clone: SIGNOFF PASS; every project check and the drop-in check pass; rows equal to grade-1200-signoff; then signoff run --release: SIGNOFF PASS
 point-timing-released,2026-12-26,c7563b3,rtl,,,,,,,,point stream timing check on release 1.0's RTL: workload passes; drop fails the stall rule (29 beats late by up to 14 cycles); empty line frame leaves tvalid low 104 cycles with tready high; all four patterns pass with the flush fix
+eco1-empty-patch,2026-12-26,805d8fb,6_final,,,,,,,,ECO layout stage with an empty patch on both releases: final DEFs byte-identical to the releases'; grade's coupling bound +2.5 setup / +1.0 hold; frozen check refuses a start equal to the final layout
