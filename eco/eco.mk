@@ -56,3 +56,5 @@ $(ECO_CHECK_ONLY).sum: $(ECO_CHECK_PATCHES) $(ECO_SOURCES) eco/eco.mk FORCE
 
 $(ECO_CHECK_ONLY)/patched.txt: $(ECO_CHECK_ONLY).sum
 	$(call apply_patches,$(ECO_CHECK_ONLY),$(ECO_CHECK_PATCHES))
+
+include eco/patch.mk
