@@ -701,6 +701,9 @@ def main():
     except (PatchError, CellError, views.ViewError) as error:
         print("FAIL %s" % error)
         return 1
+    except OSError as error:
+        print("FAIL cannot read %s: %s" % (error.filename, error.strerror))
+        return 1
 
 
 if __name__ == "__main__":
