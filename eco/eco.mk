@@ -57,8 +57,9 @@ $(ECO_CHECK_ONLY).sum: $(ECO_CHECK_PATCHES) $(ECO_SOURCES) FORCE
 $(ECO_CHECK_ONLY)/patched.txt: $(ECO_CHECK_ONLY).sum
 	$(call apply_patches,$(ECO_CHECK_ONLY),$(ECO_CHECK_PATCHES))
 
-# point stream timing check
+# point stream timing check, and the netlist patch
 include eco/point_timing.mk
+include eco/patch.mk
 
 # The rules below run in the top make only. The patched RTL's synthesis and
 # the checks on the ECO layout call make again with the ECO's folders.
@@ -67,7 +68,6 @@ ifndef ECO_SUBMAKE
 ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1
 ECO_FLOW := $(ECO_BUILD)/flow
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/tce.v
-ECO_PATCH := $(ECO_BUILD)/patch
 ECO_GDS := $(ECO_FLOW)/6_final.gds
 
 .PHONY: eco eco-synth eco-signoff
