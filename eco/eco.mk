@@ -79,6 +79,18 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/patched.txt tools/synth.tcl $(SYNTH_SDC) $(ECO_DESIGN_FILE)
 	$(ECO_MAKE) SYNTH_DIR=$(ECO_BUILD)/synth DESIGN_FILE=$(ECO_DESIGN_FILE) $@
 
+# The frozen exceptions and the goals of cells_added and nets_rerouted in
+# the ECO's configuration, from the patch and the layout stage
+.PHONY: eco-frozen-config
+eco-frozen-config: $(ECO_PATCH)/patch.json $(ECO_FLOW)/6_1_fill.odb eco/frozen_config.py
+	$(PYTHON_EXE) eco/frozen_config.py --patch $(ECO_PATCH)/patch.json \
+	  --summary $(ECO_FLOW)/reports/eco_layout.summary --config $(ECO_SIGNOFF_CONFIG)
+
+# The patch report is committed beside the patches, one for each release.
+.PHONY: eco-report
+eco-report: $(ECO_PATCH)/patch.json
+	cp $(ECO_PATCH)/patch.rst eco/$(ECO)/patch-$(TCE_CONFIG).rst
+
 # The patch as the layout stage reads it
 $(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/patch.json eco/patch_tcl.py
 	$(PYTHON_EXE) eco/patch_tcl.py $< > $@.part
