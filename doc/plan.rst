@@ -778,14 +778,23 @@ These are known and left as they are. Each names the case that shows it.
    * - Weakness
      - Case that shows it
      - Effect
-   * - A held frame can still freeze a few empty slots in the
-       triangulation pipeline
+   * - Releases 1.0 and 1.1 (``tce``, ``tce_1200``) still lose output
+       cycles after a stall that paused a flush. ECO 1 (``tce_eco1``,
+       ``tce_1200_eco1``) removes the gap.
      - A consumer that holds ``m_pt_tready`` low while ``m_pt_tvalid`` is
-       low lets a flush run, and a stall right after it freezes the slots
-       that the flush left (``runs/bench-drain.rst``). No bench run drives
-       this pattern.
-     - A few cycles without a point after the release, so the output rate
-       dips below 1.0 for that stripe. No point is lost or changed.
+       low across a line frame's end lets the flush run, the first point
+       becomes a stall, and the next frame's first entry ends the flush.
+       ``make check-point-timing-released`` shows 29 beats late, by up to
+       14 cycles (``runs/point-timing-released.rst``, ``doc/eco1.rst``).
+     - The frame's last points leave later than the stall explains, and an
+       empty line frame can leave ``m_pt_tvalid`` low for 104 cycles. No
+       point is lost or changed.
+   * - The stall rule counts every stall since reset
+     - ``s(k)`` in the interface's stall rule grows with each stall, so an
+       early harmless stall covers a later loss. The point timing check
+       runs its frame-end drops first for that reason, and its random
+       pattern (seed 1) passes on the released RTL.
+     - A loss that follows long stalls can pass the check unseen.
    * - Mutant survivors 19, 27 and 91
      - ``runs/mutants.rst``: a stuck bit of the normalized reciprocal, a
        partial-sum bit that the multiply drops, and a state compare that

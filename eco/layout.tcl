@@ -90,26 +90,11 @@ global_connect
 puts "patch: [llength [dict get $patch remove]] cells removed, [dict size $new_cells] added,\
     [llength [dict get $patch nets]] nets made, [llength [dict get $patch connect]] pins moved"
 
-# Each new cell starts at the mean place of the pins it connects to, which
-# lie on placed cells or, for a cell inside a new cone, on new cells placed
-# before it. Cells that see no placed pin yet wait for a later round.
-proc pin_places {inst} {
-    set places {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set peer [$other getInst]
-            if {$peer ne $inst && [$peer isPlaced]} {
-                lappend places [$peer getLocation]
-            }
-        }
-    }
-    return $places
-}
-# A place over a macro or its halo moves to the nearest edge of the halo,
+# Each new cell starts at the mean of the centres of its nets, each net's
+# centre taken over its other pins, so that a net of many pins pulls no
+# harder than a net of two. Cells inside a new cone see the new cells
+# around them, so the places are found again a few times over. A place
+# over a macro or its halo then moves to the nearest edge of the halo,
 # where the rows are, so that the new cell's fillers are taken out there.
 set keepouts {}
 set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
@@ -141,28 +126,64 @@ proc outside_keepouts {x y} {
     return [list $x $y]
 }
 
-set waiting [lmap name [dict keys $new_cells] {$block findInst $name}]
-while {[llength $waiting] > 0} {
-    set next {}
-    foreach inst $waiting {
-        set places [pin_places $inst]
-        if {[llength $places] == 0} {
-            lappend next $inst
+# the mean of the net centres around a cell, or nothing if none is known
+proc net_centre_place {inst places} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set nets 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
-        set x 0
-        set y 0
-        foreach place $places {
-            incr x [lindex $place 0]
-            incr y [lindex $place 1]
+        set x 0.0
+        set y 0.0
+        set pins 0
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst} {
+                continue
+            }
+            set name [$peer getName]
+            if {[dict exists $places $name]} {
+                lassign [dict get $places $name] peer_x peer_y
+            } elseif {[dict exists $::new_cells $name] || ![$peer isPlaced]} {
+                continue
+            } else {
+                lassign [$peer getLocation] peer_x peer_y
+            }
+            set x [expr {$x + $peer_x}]
+            set y [expr {$y + $peer_y}]
+            incr pins
         }
-        $inst setLocation {*}[outside_keepouts [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
-        $inst setPlacementStatus PLACED
+        if {$pins > 0} {
+            set sum_x [expr {$sum_x + $x / $pins}]
+            set sum_y [expr {$sum_y + $y / $pins}]
+            incr nets
+        }
     }
-    if {[llength $next] == [llength $waiting]} {
-        error "[llength $next] new cells connect to no placed cell"
+    if {$nets == 0} {
+        return {}
     }
-    set waiting $next
+    return [list [expr {round($sum_x / $nets)}] [expr {round($sum_y / $nets)}]]
+}
+
+set places {}
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach name [dict keys $new_cells] {
+        set place [net_centre_place [$block findInst $name] $places]
+        if {$place ne {}} {
+            dict set places $name $place
+        }
+    }
+}
+foreach name [dict keys $new_cells] {
+    if {![dict exists $places $name]} {
+        error "new cell $name connects to no placed cell"
+    }
+    set inst [$block findInst $name]
+    $inst setLocation {*}[outside_keepouts {*}[dict get $places $name]]
+    $inst setPlacementStatus PLACED
 }
 
 # New cells are legalized with every other cell locked. Fillers give way
@@ -462,10 +483,12 @@ proc time_bound {name} {
 
 # Repair of the patch alone. Every start cell and every net that the patch
 # left alone are held, so that the repair can only size the new cells and
-# buffer the patch's nets. It reads the timing under the coupling bound,
-# which the release's own repairs reached only by a wire estimate, and aims
-# at 5 ps of setup slack there. The layout is routed again after it, and up
-# to two more rounds follow while the bound still misses.
+# buffer the patch's nets, and the start cells are locked in place, since
+# a buffer that the repair puts in pushes unlocked neighbours aside. The
+# repair reads the timing under the coupling bound, which the release's
+# own repairs reached only by a wire estimate, and aims at 5 ps of setup
+# slack there. The layout is routed again after it, and up to two more
+# rounds follow while the bound still misses.
 set setup_aim 5
 set patch_nets {}
 foreach name [dict keys $routed] {
@@ -480,10 +503,15 @@ while {$round < 3 && ([worst_slack -max -corner ss] < 0 || [worst_slack -min -co
     incr round
     global_route -start_incremental
     set held {}
+    set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
             $inst setDoNotTouch 1
             lappend held $inst
+            if {![$inst isFixed]} {
+                lappend locked [list $inst [$inst getPlacementStatus]]
+                $inst setPlacementStatus LOCKED
+            }
         }
     }
     foreach net [$block getNets] {
@@ -494,12 +522,15 @@ while {$round < 3 && ([worst_slack -max -corner ss] < 0 || [worst_slack -min -co
     }
     set before [dict keys $new_cells]
     repair_design -max_wire_length $max_wire_length
-    repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
     if {[worst_slack -min -corner ff] < 0} {
-        repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning
+        repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
     }
     foreach item $held {
         $item setDoNotTouch 0
+    }
+    foreach item $locked {
+        [lindex $item 0] setPlacementStatus [lindex $item 1]
     }
 
     # New repair cells join the patch, and their nets are routed again.
