@@ -98,7 +98,7 @@ $(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/patch.json eco/patch_tcl.py
 
 # The layout stage starts from the release's final layout. It runs again
 # when the content of the start layout, the patch or a script changes.
-ECO_LAYOUT_INPUTS := $(FLOW)/6_final.odb $(ECO_PATCH)/patch.tcl eco/layout.tcl $(FLOW_SDC) $(FLOW_CORNERS) $(FLOW_COMMON)
+ECO_LAYOUT_INPUTS := $(FLOW)/6_final.odb $(ECO_PATCH)/patch.tcl eco/layout.tcl tools/eco_repair.tcl $(FLOW_SDC) $(FLOW_CORNERS) $(FLOW_COMMON)
 $(ECO_FLOW)/6_1_fill.sum: $(ECO_LAYOUT_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new

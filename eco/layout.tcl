@@ -1,6 +1,7 @@
 # Functional ECO on a routed release: patch, place, route, repair, fill
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. flow chip_wires.tcl]
+source [file join [file dirname [info script]] .. tools eco_repair.tcl]
 
 read_corner_libraries
 read_db $::env(START_DB)
@@ -522,9 +523,9 @@ while {$round < 3 && ([worst_slack -max -corner ss] < 0 || [worst_slack -min -co
     }
     set before [dict keys $new_cells]
     repair_design -max_wire_length $max_wire_length
-    repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+    eco_repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_gate_cloning
     if {[worst_slack -min -corner ff] < 0} {
-        repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+        eco_repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning
     }
     foreach item $held {
         $item setDoNotTouch 0
