@@ -116,13 +116,15 @@ PROJECT_CHECKS += $(if $(GRADE),check-dropin)
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory
-# The release's ECO follows, with its own sign-off and checks.
+# The release must rebuild to release 1.1's netlist and final DEF, and its
+# ECO follows, with its own sign-off and checks.
 signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds $(if $(GRADE),$(DROPIN_BASE_LEF))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(CHECK_MAKE) $$check || status=1; \
 	done; \
+	$(CHECK_MAKE) check-release-hashes || status=1; \
 	$(CHECK_MAKE) eco-signoff || status=1; \
 	exit $$status
 

@@ -61,6 +61,26 @@ $(ECO_CHECK_ONLY)/patched.txt: $(ECO_CHECK_ONLY).sum
 include eco/point_timing.mk
 include eco/patch.mk
 
+# Both releases must rebuild to release 1.1's synthesized netlists and
+# final DEFs, byte for byte, since the ECO starts from them. Each grade
+# compares its own two files. The hashes were taken from the release 1.1
+# run's build.
+RELEASE_HASHES := eco/release-1.1.sha256
+.PHONY: check-release-hashes check-release-hashes-test
+check-release-hashes: $(SYNTH_NETLIST) $(FLOW)/6_final.def
+	@test $$(grep -cE " $(BUILD)/(synth/tce.v|flow/6_final.def)$$" $(RELEASE_HASHES)) -eq 2 \
+	  || { echo "$(RELEASE_HASHES) gives no hashes for $(BUILD)"; exit 1; }
+	grep -E " $(BUILD)/(synth/tce.v|flow/6_final.def)$$" $(RELEASE_HASHES) | sha256sum --strict -c -
+
+# A hash with its last digit changed must fail the comparison.
+check-release-hashes-test: $(SYNTH_NETLIST) $(FLOW)/6_final.def
+	@mkdir -p $(BUILD)/checks
+	grep -E " $(BUILD)/(synth/tce.v|flow/6_final.def)$$" $(RELEASE_HASHES) \
+	  | awk 'NR == 1 { digit = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (digit == "0" ? "1" : "0") } \
+	  { print $$1 "  " $$2 }' > $(BUILD)/checks/broken.sha256
+	! sha256sum --strict -c $(BUILD)/checks/broken.sha256 > $(BUILD)/checks/broken_hashes.log 2>&1
+	grep "FAILED" $(BUILD)/checks/broken_hashes.log
+
 # The rules below run in the top make only. The patched RTL's synthesis and
 # the checks on the ECO layout call make again with the ECO's folders.
 ifndef ECO_SUBMAKE
