@@ -193,6 +193,7 @@ class Patch:
 
     def compare(self):
         start, synth = self.start, self.synth
+        self.supports = {}
         self.sources = RandomSources(source_keys(start) + source_keys(synth), self.args.patterns // 64, self.args.seed)
         self.start_signature, self.start_held = simulate(start, self.sources, self.holds)
         self.synth_signature, self.synth_held = simulate(synth, self.sources, self.holds)
@@ -266,7 +267,45 @@ class Patch:
         return [candidate for candidate in self.by_hash.get(int(self.synth_hash[net]), [])
                 if self.start_held[candidate] == self.synth_held[net]
                 and self.start_fixed[candidate] == self.synth_fixed[net]
-                and np.array_equal(self.start_signature[candidate], self.synth_signature[net])]
+                and np.array_equal(self.start_signature[candidate], self.synth_signature[net])
+                and self.support(self.start, candidate) <= self.support(self.synth, net)]
+
+    def support(self, circuit, net):
+        """Registers, ports and macro or clock gate outputs that a net's logic
+        reads. A released net that reads a source which the patched net
+        doesn't is not cut, however equal the two simulate: the patch for
+        release 1.0 once took a net that also read the register interface's
+        state, which equal simulations hid and the equivalence proof found."""
+        memo = self.supports.setdefault(id(circuit), {})
+        if net in memo:
+            return memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            source = circuit.driver.get(current)
+            if source is None:
+                memo[current] = frozenset(["open " + circuit.net_names[current]])
+                continue
+            cell, pin = source
+            if cell < 0:
+                memo[current] = frozenset() if pin in self.holds or pin.startswith("1'b") else frozenset(["port " + pin])
+                continue
+            master = circuit.masters[cell]
+            if master.kind == "flop":
+                memo[current] = frozenset(["register " + circuit.names[cell]])
+                continue
+            if master.kind != "comb":
+                memo[current] = frozenset(["output %s/%s" % (circuit.names[cell], pin)])
+                continue
+            inputs = [circuit.pins[cell][input_pin] for input_pin in master.inputs]
+            if expanded:
+                memo[current] = frozenset().union(*(memo[other] for other in inputs))
+            else:
+                stack.append((current, True))
+                stack.extend((other, False) for other in inputs if other not in memo)
+        return memo[net]
 
     def has_equal(self, net):
         """Whether a released net has an equal in the patched netlist, by
