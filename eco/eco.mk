@@ -90,7 +90,7 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/tce.v
 ECO_GDS := $(ECO_FLOW)/6_final.gds
 
-.PHONY: eco eco-synth eco-signoff
+.PHONY: eco eco-synth eco-signoff eco-handoff
 
 eco: $(ECO_GDS)
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -173,6 +173,41 @@ eco-layout-test: $(ECO_PATCH)/patch.tcl
 	grep "^moved or changed: u_tri.advance" $(ECO_BUILD)/test/layout.log
 	grep "1 start cells moved or changed" $(ECO_BUILD)/test/layout.log
 
+# Hand-off views of the ECO layout and their checks, then the integration
+# tables written into copies of the integration notes and pin list, so that
+# the committed ones change only where a figure changed. The tables read
+# the ECO's sign-off report and clock reports.
+.PHONY: eco-handoff
+eco-handoff: $(ECO_GDS)
+	$(ECO_CHECK_MAKE) handoff check-abstract trial-route check-handoff-sdc check-liberty
+	@mkdir -p $(ECO_BUILD)/integration_doc
+	cp doc/integration.rst doc/integration_pins.csv $(ECO_BUILD)/integration_doc/
+	$(ECO_CHECK_MAKE) INTEGRATION_DOC=$(ECO_BUILD)/integration_doc/integration.rst \
+	  INTEGRATION_PINS=$(ECO_BUILD)/integration_doc/integration_pins.csv integration-tables
+	@for file in integration.rst integration_pins.csv; do \
+	  if cmp -s doc/$$file $(ECO_BUILD)/integration_doc/$$file; then \
+	    echo "eco-handoff: no figure of doc/$$file changes"; \
+	  else \
+	    echo "eco-handoff: doc/$$file would change:"; \
+	    diff doc/$$file $(ECO_BUILD)/integration_doc/$$file | grep '^[<>]' | head -40; \
+	  fi; \
+	done
+
+# The bus report of the ECO layout, written into a copy of the bus plan so
+# that the committed plan changes only where a figure changed. It reads the
+# slack of the ECO's sign-off run.
+.PHONY: eco-bus-report
+eco-bus-report: $(ECO_GDS)
+	@mkdir -p $(ECO_BUILD)/buses
+	cp doc/bus_plan.rst $(ECO_BUILD)/buses/bus_plan.rst
+	$(ECO_CHECK_MAKE) BUS_DOC=$(ECO_BUILD)/buses/bus_plan.rst BUS_SIGNOFF=$(ECO_BUILD)/signoff/$(ECO_CONFIG) bus-report
+	@if cmp -s doc/bus_plan.rst $(ECO_BUILD)/buses/bus_plan.rst; then \
+	  echo "eco-bus-report: no figure of doc/bus_plan.rst changes"; \
+	else \
+	  echo "eco-bus-report: doc/bus_plan.rst would change:"; \
+	  diff doc/bus_plan.rst $(ECO_BUILD)/buses/bus_plan.rst | grep '^[<>]' | head -40; \
+	fi
+
 # Sign-off of the ECO layout, then the project's checks on it. The checks
 # run in a second make on the ECO's folders, which takes the layout as it
 # is (-o) and never runs the release's stages there.
@@ -188,6 +223,7 @@ eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_GDS) $(DROPIN_BASE_LEF)
 	for check in $(ECO_CHECKS); do \
 	  $(ECO_CHECK_MAKE) $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-bus-report || status=1; \
 	exit $$status
 
 endif
