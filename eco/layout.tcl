@@ -16,6 +16,17 @@ file mkdir $reports
 # the patch as a Tcl dict: remove, nets, add, connect, scan
 source $::env(PATCH)
 
+# The database spells a bracket in a name with a backslash, as the flow
+# read it from the netlist. A new register must be spelled so too, or the
+# DEF's readers take its bracket for a bit index, and the extraction and
+# the netlist disagree on its pins.
+proc database_name {name} {
+    if {[string first "\\" $name] >= 0} {
+        return $name
+    }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc must_find {kind name} {
     set found [$::block find$kind $name]
     if {$found eq "NULL"} {
@@ -56,14 +67,14 @@ foreach name [dict get $patch nets] {
     if {[$block findNet $name] ne "NULL"} {
         error "net $name is in the start layout already"
     }
-    touch [odb::dbNet_create $block $name]
+    touch [odb::dbNet_create $block [database_name $name]]
 }
 foreach cell [dict get $patch add] {
     set master [$db findMaster [dict get $cell master]]
     if {$master eq "NULL"} {
         error "no master [dict get $cell master] for [dict get $cell name]"
     }
-    set inst [odb::dbInst_create $block $master [dict get $cell name]]
+    set inst [odb::dbInst_create $block $master [database_name [dict get $cell name]]]
     dict for {pin name} [dict get $cell pins] {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
