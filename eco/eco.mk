@@ -193,14 +193,16 @@ eco-handoff: $(ECO_GDS)
 	  fi; \
 	done
 
-# The bus report of the ECO layout, written into a copy of the bus plan so
-# that the committed plan changes only where a figure changed. It reads the
-# slack of the ECO's sign-off run.
+# The bus report of the ECO layout, written into a copy of the bus plan
+# under the release's own parts, so that a difference from the committed
+# plan is a figure that the ECO changed. It reads the slack of the ECO's
+# sign-off run.
 .PHONY: eco-bus-report
 eco-bus-report: $(ECO_GDS)
 	@mkdir -p $(ECO_BUILD)/buses
 	cp doc/bus_plan.rst $(ECO_BUILD)/buses/bus_plan.rst
-	$(ECO_CHECK_MAKE) BUS_DOC=$(ECO_BUILD)/buses/bus_plan.rst BUS_SIGNOFF=$(ECO_BUILD)/signoff/$(ECO_CONFIG) bus-report
+	$(ECO_CHECK_MAKE) CONFIG=$(TCE_CONFIG) BUS_DOC=$(ECO_BUILD)/buses/bus_plan.rst \
+	  BUS_SIGNOFF=$(ECO_BUILD)/signoff/$(ECO_CONFIG) bus-report
 	@if cmp -s doc/bus_plan.rst $(ECO_BUILD)/buses/bus_plan.rst; then \
 	  echo "eco-bus-report: no figure of doc/bus_plan.rst changes"; \
 	else \

@@ -29,3 +29,33 @@ tce_1200,setup_slack_ns,0.043732
 tce_1200,synth_cells,56768
 tce_1200,timed_endpoints,64446
 tce_1200,wire_length_um,612085
+tce_1200_eco1,bench_pixels_per_cycle,4
+tce_1200_eco1,bench_points_per_cycle,1
+tce_1200_eco1,cell_area_um2,11043.4
+tce_1200_eco1,core_area_um2,73905.1
+tce_1200_eco1,die_area_um2,76296.9
+tce_1200_eco1,excepted_endpoints,16
+tce_1200_eco1,exceptions,8
+tce_1200_eco1,hold_slack_ns,0.00591
+tce_1200_eco1,max_delays_ns,8.666
+tce_1200_eco1,period_ns,0.833
+tce_1200_eco1,power_mw,128.413
+tce_1200_eco1,setup_slack_ns,0.040584
+tce_1200_eco1,synth_cells,57760
+tce_1200_eco1,timed_endpoints,64466
+tce_1200_eco1,wire_length_um,612826
+tce_eco1,bench_pixels_per_cycle,4
+tce_eco1,bench_points_per_cycle,1
+tce_eco1,cell_area_um2,10825.2
+tce_eco1,core_area_um2,73905.1
+tce_eco1,die_area_um2,76296.9
+tce_eco1,excepted_endpoints,16
+tce_eco1,exceptions,8
+tce_eco1,hold_slack_ns,0.006987
+tce_eco1,max_delays_ns,8.886
+tce_eco1,period_ns,0.943
+tce_eco1,power_mw,113.327
+tce_eco1,setup_slack_ns,0.039805
+tce_eco1,synth_cells,54898
+tce_eco1,timed_endpoints,64466
+tce_eco1,wire_length_um,607949
