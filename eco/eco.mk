@@ -174,15 +174,17 @@ eco-layout-test: $(ECO_PATCH)/patch.tcl
 	grep "1 start cells moved or changed" $(ECO_BUILD)/test/layout.log
 
 # Hand-off views of the ECO layout and their checks, then the integration
-# tables written into copies of the integration notes and pin list, so that
-# the committed ones change only where a figure changed. The tables read
-# the ECO's sign-off report and clock reports.
+# tables written under the release's parts of copies of the integration
+# notes and pin list, so that a difference from the committed ones is a
+# figure that the ECO changed. The tables read the ECO's sign-off report
+# and clock reports.
 .PHONY: eco-handoff
 eco-handoff: $(ECO_GDS)
 	$(ECO_CHECK_MAKE) handoff check-abstract trial-route check-handoff-sdc check-liberty
 	@mkdir -p $(ECO_BUILD)/integration_doc
 	cp doc/integration.rst doc/integration_pins.csv $(ECO_BUILD)/integration_doc/
-	$(ECO_CHECK_MAKE) INTEGRATION_DOC=$(ECO_BUILD)/integration_doc/integration.rst \
+	$(ECO_CHECK_MAKE) CONFIG=$(TCE_CONFIG) INTEGRATION_SIGNOFF=$(ECO_BUILD)/signoff/$(ECO_CONFIG)/report.json \
+	  INTEGRATION_DOC=$(ECO_BUILD)/integration_doc/integration.rst \
 	  INTEGRATION_PINS=$(ECO_BUILD)/integration_doc/integration_pins.csv integration-tables
 	@for file in integration.rst integration_pins.csv; do \
 	  if cmp -s doc/$$file $(ECO_BUILD)/integration_doc/$$file; then \

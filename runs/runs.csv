@@ -37,3 +37,6 @@ release-1.1-tce,2026-12-26,e31ca65,6_final,39.8,0.0,7.0,,0,66898,10821,make sign
 release-1.1-tce_1200,2026-12-26,e31ca65,6_final,43.7,0.0,5.9,,0,69791,11039,make GRADE=1200 signoff --record from the same clone: SIGNOFF PASS; every project check and the drop-in check pass; rows equal to grade-1200-signoff; then signoff run --release: SIGNOFF PASS
 point-timing-released,2026-12-26,c7563b3,rtl,,,,,,,,point stream timing check on release 1.0's RTL: workload passes; drop fails the stall rule (29 beats late by up to 14 cycles); empty line frame leaves tvalid low 104 cycles with tready high; all four patterns pass with the flush fix
 eco1-empty-patch,2026-12-26,805d8fb,6_final,,,,,,,,ECO layout stage with an empty patch on both releases: final DEFs byte-identical to the releases'; grade's coupling bound +2.5 setup / +1.0 hold; frozen check refuses a start equal to the final layout
+eco1-first-grade,2026-12-26,b9540b8,6_final,41.1,0.0,7.4,,0,69824,11043,ECO layout stage on the grade after five versions: one repair round against the coupling bound; 49 cells added; bound +3.8 setup / +0.6 hold in the stage's own timing
+eco1-signoff-tce,2026-12-26,43d72b4,6_final,39.8,0.0,7.0,,0,66931,10825,make eco-signoff --record: SIGNOFF PASS tce_eco1; frozen 13/13; 47 cells added, 14 removed, 0 moved, 135 nets rerouted; coupling bound +10.9/+2.2; every project check passes
+eco1-signoff-tce_1200,2026-12-26,43d72b4,6_final,40.6,0.0,5.9,,0,69824,11043,make GRADE=1200 eco-signoff --record: SIGNOFF PASS tce_1200_eco1; frozen 13/13; 49 cells added, 16 removed, 0 moved, 123 nets rerouted; coupling bound +2.5/+0.6; every project check passes; bus report ran after a fix of its target

@@ -31,11 +31,24 @@ signoff/tce_1200.toml --release` and `signoff run signoff/tce.toml
 release-1.1, `runs/release-1.1.rst`). Later commits change reports,
 documents and the key of one flow setting, and both grades rebuild from
 them to the same netlists and final DEFs, byte for byte.
-`tb/pending`, the one list of open items, is empty. The RTL is frozen as of
+`tb/pending`, the one list of open items, holds two rows of ECO 1: its integration tables and bus plan are not written into `doc/`, and release 1.2 has not been run. The RTL is frozen as of
 commit 764fe50 and is the same in both grades. Release 1.0's own commit,
 60b7a73, is older than the grade's locked limits, so a clone of it beside
 the current lock fails `lock` for a missing file. The release notes are
 `doc/release-1.0.rst` and `doc/release-1.1.rst`.
+
+**ECO 1 is signed off on its working build, not yet released.** It removes
+a gap in the point output after a consumer that drops `m_pt_tready` while
+`m_pt_tvalid` is low (`doc/eco1.rst`). The RTL and test changes are patches
+in `eco/eco1/`, applied by make to a copy of the sources, and the ECO is a
+layout stage on each release's final layout, so both releases still
+rebuild byte for byte. Its layouts are `tce_eco1` (on release 1.0) and
+`tce_1200_eco1` (on the grade). `make eco-signoff` and `make GRADE=1200
+eco-signoff --record` each ended in **SIGNOFF PASS** with the `frozen`
+check passing and every project check passing (run eco1-signoff on commit
+43d72b4, `runs/eco1-signoff.rst`). Release 1.2, which signs them off from a
+clean checkout beside the lock and with `--release`, has not been run, so
+the layouts that ship are still release 1.1's, and they keep the gap.
 
 ## Targets and results
 
@@ -44,26 +57,28 @@ Every figure comes from run release-1.1 on commit e31ca65
 holds the figures that the `record` check compares later runs with, under
 `tce` and `tce_1200`, and `runs/runs.csv` lists every run.
 
-| Target | Specification | Release 1.0 (`tce`) | 1.2 GHz grade (`tce_1200`) | Run |
-|---|---|---|---|---|
-| Core clock | 943 ps (1.0) or 833 ps (grade) at SS, 0.63 V, 100 C, 5% OCV | setup +39.8 ps at SS, hold +7.0 ps at FF, both modes | setup +43.7 ps at SS, hold +5.9 ps at FF, both modes | release-1.1, e31ca65 |
-| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-1.1, e31ca65 |
-| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-1.1 |
-| Points out | at least 1.0 per cycle | 1.0 | 1.0 | bench `workload`, release-1.1 |
-| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | 56,768 synthesized, 69,791 placed | release-1.1, e31ca65 |
-| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, the grade on 1.0's | 318.22 x 239.76 um, 76,297 um2; 56.0% final | the same die, pins, macros and feed points (`check-dropin`); 56.3% final | release-1.1, e31ca65 |
-| SLVT share | at most 32% of cells | 14.7% of the final cells | 16.7% of the final cells | `check-slvt` in release-1.1 |
-| Static IR drop | at most 3% per rail, with the chip's feed points | 0.69% VDD, 0.90% VSS | 0.78% VDD, 1.02% VSS, at the grade's macro powers | release-1.1, e31ca65 |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs at full rate, at most 5 cycles | the same, proved and measured on the grade's design file | `make formal` for both grades in CI on f176ee3; `check-writeback` in release-1.1 |
-| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 20.6 ps at any SRAM clock pin | 23.9 ps at the register pins, 20.9 ps at any SRAM clock pin | release-1.1; `check-clocks` in it |
-| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +30.1 ps setup, +2.2 ps hold | none on the DEF, GDS or LEF; coupling bound +2.5 ps setup, +1.0 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-1.1 |
-| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-1.1, e31ca65 |
-| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | the same | `check-scan` in release-1.1 |
-| Power | (reported) | 113.3 mW at SS, 102.7 mW in the macros (estimate) | 128.4 mW at SS, 116.1 mW in the macros (estimate) | release-1.1, e31ca65 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed | SIGNOFF PASS and the release bars, every project check passed | release-1.1, e31ca65 |
+| Target | Specification | Release 1.0 (`tce`) | 1.2 GHz grade (`tce_1200`) | Run | ECO 1 on 1.0 (`tce_eco1`) | ECO 1 on the grade (`tce_1200_eco1`) |
+|---|---|---|---|---|---|---|
+| Core clock | 943 ps (1.0) or 833 ps (grade) at SS, 0.63 V, 100 C, 5% OCV | setup +39.8 ps at SS, hold +7.0 ps at FF, both modes | setup +43.7 ps at SS, hold +5.9 ps at FF, both modes | release-1.1, e31ca65 | setup +39.8 ps at SS, hold +7.0 ps at FF | setup +40.6 ps at SS, hold +5.9 ps at FF |
+| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-1.1, e31ca65 | met | met |
+| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-1.1 | 4.0 | 4.0 |
+| Points out | at least 1.0 per cycle | 1.0 | 1.0 | bench `workload`, release-1.1 | 1.0, and no point later than a stall accounts for (`check-point-timing`) | the same |
+| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | 56,768 synthesized, 69,791 placed | release-1.1, e31ca65 | 54,898 synthesized; 47 added, 14 removed, 0 moved | 57,760 synthesized; 49 added, 16 removed, 0 moved |
+| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, the grade on 1.0's | 318.22 x 239.76 um, 76,297 um2; 56.0% final | the same die, pins, macros and feed points (`check-dropin`); 56.3% final | release-1.1, e31ca65 | the release's die, pins and macros (`frozen`, `check-dropin`) | the same |
+| SLVT share | at most 32% of cells | 14.7% of the final cells | 16.7% of the final cells | `check-slvt` in release-1.1 | 14.7% | 16.7% |
+| Static IR drop | at most 3% per rail, with the chip's feed points | 0.69% VDD, 0.90% VSS | 0.78% VDD, 1.02% VSS, at the grade's macro powers | release-1.1, e31ca65 | 0.90% worst rail | 1.02% worst rail |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs at full rate, at most 5 cycles | the same, proved and measured on the grade's design file | `make formal` for both grades in CI on f176ee3; `check-writeback` in release-1.1 | 5 cycles, proved and measured on the patched RTL | the same |
+| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 20.6 ps at any SRAM clock pin | 23.9 ps at the register pins, 20.9 ps at any SRAM clock pin | release-1.1; `check-clocks` in it | 45.8 ps at a new register's pin, 20.6 ps at any SRAM clock pin | 54.8 ps at a new register's pin, 20.9 ps at any SRAM clock pin |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +30.1 ps setup, +2.2 ps hold | none on the DEF, GDS or LEF; coupling bound +2.5 ps setup, +1.0 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-1.1 | none; coupling bound +10.9 ps setup, +2.2 ps hold | none; coupling bound +2.5 ps setup, +0.6 ps hold |
+| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-1.1, e31ca65 | 0 router violations, DRC and LVS pass, 135 nets routed again | 0 router violations, DRC and LVS pass, 123 nets routed again |
+| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | the same | `check-scan` in release-1.1 | 16 chains, 14,177 flops, every chain shifts | the same |
+| Power | (reported) | 113.3 mW at SS, 102.7 mW in the macros (estimate) | 128.4 mW at SS, 116.1 mW in the macros (estimate) | release-1.1, e31ca65 | 113.3 mW at SS (estimate) | 128.4 mW at SS (estimate) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed | SIGNOFF PASS and the release bars, every project check passed | release-1.1, e31ca65 | SIGNOFF PASS, every project check passed | SIGNOFF PASS, every project check passed |
 
-Figures that pass through the SRAMs rest on the kit's typical-only views
-and are estimates. The known weaknesses, each with the case that shows it,
+The two ECO columns come from run eco1-signoff on commit 43d72b4
+(`runs/eco1-signoff.rst`), `check-point-timing` and the other project
+checks in it. Figures that pass through the SRAMs rest on the kit's
+typical-only views and are estimates. The known weaknesses, each with the case that shows it,
 are listed in `doc/plan.rst` (Known weaknesses).
 
 ## Hand-off views
@@ -100,8 +115,9 @@ the grade's own tables where its figures differ.
 | `constraints/` | the SDC for the `func` and `shift` modes, and the hand-off SDC |
 | `flow/` | one layout script per stage, the frozen pin plan (`pins.csv`), the grade settings (`grade.mk`), the project's own checks and the hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
-| `signoff/` | the sign-off configuration of each grade (`tce.toml`, `tce_1200.toml`) and the locked limits |
-| `designs/` | the design file of the 1.2 GHz grade, beside `design.json` of release 1.0 |
+| `signoff/` | the sign-off configuration of each grade (`tce.toml`, `tce_1200.toml`), of each ECO layout (`tce_eco1.toml`, `tce_1200_eco1.toml`) and the locked limits |
+| `eco/` | ECO 1: its RTL and test patches and patch reports (`eco/eco1/`), the netlist patch script (`patch.py`), the layout stage (`layout.tcl`), the point timing check and the make rules (`eco.mk`) |
+| `designs/` | the design files of the 1.2 GHz grade and of both ECO layouts, beside `design.json` of release 1.0 |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Use
@@ -113,7 +129,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, the resets from random starts, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off, for release 1.0 and then for the 1.2 GHz grade (its lock and design file in place of the bench, which its RTL shares) |
+| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, the resets from random starts, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off, for release 1.0 and then for the 1.2 GHz grade (its lock and design file in place of the bench, which its RTL shares), then the ECO's patched sources with its lock and design file for both ECO configurations, the locked bench on them once and the point timing check |
 | `GRADE=1200` | on any `make` command below, builds or checks the 1.2 GHz grade in `build/tce_1200/` |
 | `make place` | synthesis through detailed placement and the slow-corner timing report |
 | `make final gds` | clock trees, routing, fill and the GDS |
@@ -122,6 +138,12 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` (or `tce_1200.toml`) and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points, and for the grade the drop-in check); each timing check prints the `clk` period it timed and fails unless it is the configuration's |
 | `make check-dropin` | compares the grade's LEF abstract and feed points with release 1.0's; needs both `make handoff` runs |
 | `make check-coupling` | timing of the final layout with a wire on every reserved M7 track, under the bound for switching buses |
+| `make eco-src` | applies the patches of `eco/eco1/` to copies of the sources in `build/eco1/` |
+| `make check-point-timing` | the point timing check on the patched sources; `check-point-timing-released` shows it failing on the released RTL, and `check-point-timing-test` on two broken copies |
+| `make eco-function` | the patched RTL's checks before layout: lock, design, bench, coverage and mutants, the proof, the four-state, write-back and reset runs, and the point timing check |
+| `make eco` | the ECO's synthesis, netlist patch, layout stage, final stage and GDS on the release's final layout, in `build/tce_eco1` (or `build/tce_1200_eco1` with `GRADE=1200`) |
+| `make eco-signoff` | sign-off of the ECO layout, every project check on it and its bus report; `make signoff` runs it after the release's own, and after `check-release-hashes`, which holds the release to release 1.1's netlist and final DEF |
+| `make eco-handoff` | the ECO layout's hand-off views and their checks, and its integration tables in copies of the notes |
 | `make feed-points` | writes the chip's feed points from the final DEF into the grade's sign-off configuration after a change of the grid |
 | `make ir-strap-ends` | the IR check with the block fed at the ends of its M9 straps alone |
 | `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout; with `GRADE=1200` only the 1.2 GHz grade's own parts |
