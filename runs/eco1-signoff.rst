@@ -76,5 +76,14 @@ tables stopped on the grade, whose scan table no longer matches release
 the ``clk`` sink counts and insertion delays, port timing and one scan
 chain. Neither document is rewritten yet (``tb/pending``).
 
+The ECO's own tests ran on the same build afterwards and passed:
+``make eco-layout-test`` stopped the stage on a start cell shifted by one
+site ("moved or changed: u_tri.advance$_DFF_P_", "1 start cells moved or
+changed"), ``make check-eco-patch-test`` refused the broken netlist on
+both releases (hold buffers ``hold13303`` and ``hold16063``, and
+``hold15863``, ``hold20883`` and ``hold19962``, would have gone), and
+``make check-eco-patch-empty`` gave 0 changed endpoints, cells and nets
+on both.
+
 Not run: ``signoff run --release`` on either ECO configuration, and the
 whole of ``make signoff`` from a clean checkout, which release 1.2 needs.
