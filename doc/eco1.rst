@@ -5,8 +5,7 @@ ECO 1 changes the flush control of the triangulation pipeline on the two
 signed-off layouts, release 1.0 (``tce``) and the 1.2 GHz grade
 (``tce_1200``). The layouts that come out are ``tce_eco1`` and
 ``tce_1200_eco1``. Each has its own sign-off configuration with the
-release's limits. This note says what the fault was, how the fix was made
-as a patch on the routed layouts, and what the frozen checks show.
+release's limits.
 
 The fault
 ---------
@@ -66,16 +65,16 @@ RTL's synthesized netlist by simulation, register by register. It finds
 11 endpoints whose next state changed: ``u_tri.advance``, the four grid
 read enables, the plane read enable, and the five new registers of the
 count. For each it copies the new cone from the synthesized netlist, cut
-at released nets that carry the same function, so that the released
-repeaters and bus stations stay in use, and removes the released cells
-that then drive nothing. The reports are ``eco/eco1/patch-tce.rst`` and
+at released nets that carry the same function and read no other source,
+so that the released repeaters and bus stations stay in use, and removes
+the released cells that then drive nothing. The reports are ``eco/eco1/patch-tce.rst`` and
 ``eco/eco1/patch-tce_1200.rst``.
 
 The layout stage ``eco/layout.tcl`` starts from the release's final layout
 as make rebuilds it. It places each new cell at the mean of the centres of
 its nets, takes the fillers out around it, and legalizes the new cells
-with every other cell locked. The new registers join the scan chain of a released
-register on the same clock leaf, just ahead of it. Only the nets that the
+with every other cell locked. The new registers join the scan chain of a
+released register on the same clock leaf, just ahead of it. Only the nets that the
 patch touches are routed again, with every other net's wire fixed. Signal
 wires on M1 to M3 over a new cell may give way, since they can shut its
 pins in. The stage then times the layout under the coupling bound for the
@@ -104,7 +103,8 @@ tree, and ``eco/frozen_config.py`` writes it and the goals from the patch
 and the layout stage.
 
 Run eco1-signoff on commit 43d72b4 (``runs/eco1-signoff.rst``) gave, for
-each ECO layout against its start:
+each ECO layout against its start. The release columns are those of run
+release-1.1 (``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
