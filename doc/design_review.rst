@@ -277,8 +277,10 @@ ECO's plan.
        under ``build/eco1``. ``rtl/``, ``tools/``, the constraints and the
        released flow scripts stay as they are, and the ECO's layout stage
        runs with the release's configuration name.
-     - the release run's comparison of both releases' synthesized netlists
-       and final DEFs with release 1.1's
+     - ``make check-release-hashes``, which ``make signoff`` runs for each
+       release, holds its synthesized netlist and final DEF to release
+       1.1's SHA-256 (``eco/release-1.1.sha256``);
+       ``check-release-hashes-test`` fails on a changed hash
    * - EC-4
      - Copying whole synthesized cones removes the repeaters of the
        grade's 205.3 um hop from the pair flags into the grid enables

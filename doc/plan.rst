@@ -789,6 +789,19 @@ These are known and left as they are. Each names the case that shows it.
      - The frame's last points leave later than the stall explains, and an
        empty line frame can leave ``m_pt_tvalid`` low for 104 cycles. No
        point is lost or changed.
+   * - ECO 1's five new registers hang on one clock leaf
+     - The layout stage connects each new register to the leaf net of the
+       nearest released register and routes the branch to it. The leaf's
+       wire now runs about 100 um (``runs/eco1-signoff.rst``).
+     - Clock slew at the new registers' pins is 45.8 ps at TT on
+       ``tce_eco1`` and 54.8 ps on ``tce_1200_eco1``, against the 60 ps
+       limit and 24 to 28 ps elsewhere.
+   * - ECO 1 lengthens one scan chain in each ECO layout, not the same one
+     - The stage stitches the new registers ahead of the nearest released
+       scan flop on their clock leaf, which lies in another chain on each
+       layout. One chain grows by five flops and now inverts.
+     - The chip's test program needs each ECO layout's own chain list.
+       The integration notes don't hold it yet (``tb/pending``).
    * - The stall rule counts every stall since reset
      - ``s(k)`` in the interface's stall rule grows with each stall, so an
        early harmless stall covers a later loss. The point timing check
