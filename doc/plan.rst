@@ -799,7 +799,8 @@ These are known and left as they are. Each names the case that shows it.
    * - ECO 1 lengthens one scan chain in each ECO layout, not the same one
      - The stage stitches the new registers ahead of the nearest released
        scan flop on their clock leaf, which lies in another chain on each
-       layout. One chain grows by five flops and now inverts.
+       layout: chain 7 grows from 938 to 943 flops on ``tce_eco1``, and
+       chain 8 from 939 to 944 on ``tce_1200_eco1``.
      - The chip's test program needs each ECO layout's own chain list.
        The integration notes don't hold it yet (``tb/pending``).
    * - The stall rule counts every stall since reset
