@@ -46,9 +46,11 @@ rebuild byte for byte. Its layouts are `tce_eco1` (on release 1.0) and
 `tce_1200_eco1` (on the grade). `make eco-signoff` and `make GRADE=1200
 eco-signoff --record` each ended in **SIGNOFF PASS** with the `frozen`
 check passing and every project check passing (run eco1-signoff on commit
-43d72b4, `runs/eco1-signoff.rst`). Release 1.2, which signs them off from a
-clean checkout beside the lock and with `--release`, has not been run, so
-the layouts that ship are still release 1.1's, and they keep the gap.
+43d72b4, `runs/eco1-signoff.rst`). A fresh clone rebuilds both releases to
+release 1.1's hashes and both ECO layouts byte for byte (run eco1-rebuild,
+`runs/eco1-rebuild.rst`). Release 1.2, which signs them off from a clean
+checkout beside the lock and with `--release`, has not been run, so the
+layouts that ship are still release 1.1's, and they keep the gap.
 
 ## Targets and results
 
