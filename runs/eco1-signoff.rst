@@ -85,5 +85,15 @@ both releases (hold buffers ``hold13303`` and ``hold16063``, and
 ``make check-eco-patch-empty`` gave 0 changed endpoints, cells and nets
 on both.
 
-Not run: ``signoff run --release`` on either ECO configuration, and the
-whole of ``make signoff`` from a clean checkout, which release 1.2 needs.
+Then ``signoff run signoff/tce_eco1.toml --release`` and ``signoff run
+signoff/tce_1200_eco1.toml --release`` ran side by side on the same build
+(commit 1f57fc8), each in about 62 minutes, with ``record`` comparing 17
+figures with the rows that the first runs wrote::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tce_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tce_1200_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run: the whole of ``make signoff`` for both grades from a clean
+checkout, which release 1.2 needs.

@@ -42,3 +42,4 @@ eco1-signoff-tce,2026-12-26,43d72b4,6_final,39.8,0.0,7.0,,0,66931,10825,make eco
 eco1-signoff-tce_1200,2026-12-26,43d72b4,6_final,40.6,0.0,5.9,,0,69824,11043,make GRADE=1200 eco-signoff --record: SIGNOFF PASS tce_1200_eco1; frozen 13/13; 49 cells added, 16 removed, 0 moved, 123 nets rerouted; coupling bound +2.5/+0.6; every project check passes; bus report ran after a fix of its target
 ci-eco1,2026-12-26,587a151,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and the machine idle: 26 passed, 0 failed in 736 s (12.3 min); the ECO's four steps 33 s
 eco1-rebuild,2026-12-26,67098db,6_final,,,,,,,,fresh clone with empty build and HOME: make GRADE=1200 check-dropin builds both abstracts and passes; both releases rebuild to release 1.1's SHA-256; make eco for both grades rebuilds the signed-off ECO DEFs byte for byte
+eco1-release-runs,2026-12-26,1f57fc8,6_final,,,,,,,,signoff run --release on tce_eco1 and tce_1200_eco1 on the working build: SIGNOFF PASS each; record 17 of 17

@@ -31,7 +31,7 @@ signoff/tce_1200.toml --release` and `signoff run signoff/tce.toml
 release-1.1, `runs/release-1.1.rst`). Later commits change reports,
 documents and the key of one flow setting, and both grades rebuild from
 them to the same netlists and final DEFs, byte for byte.
-`tb/pending`, the one list of open items, holds two rows of ECO 1: its integration tables and bus plan are not written into `doc/`, and release 1.2 has not been run. The RTL is frozen as of
+`tb/pending`, the one list of open items, holds two rows of ECO 1: its integration tables and bus plan are not written into `doc/`, and release 1.2 (`make signoff` from a clean checkout) has not been run. The RTL is frozen as of
 commit 764fe50 and is the same in both grades. Release 1.0's own commit,
 60b7a73, is older than the grade's locked limits, so a clone of it beside
 the current lock fails `lock` for a missing file. The release notes are
@@ -46,7 +46,9 @@ rebuild byte for byte. Its layouts are `tce_eco1` (on release 1.0) and
 `tce_1200_eco1` (on the grade). `make eco-signoff` and `make GRADE=1200
 eco-signoff --record` each ended in **SIGNOFF PASS** with the `frozen`
 check passing and every project check passing (run eco1-signoff on commit
-43d72b4, `runs/eco1-signoff.rst`). A fresh clone rebuilds both releases to
+43d72b4), and `signoff run --release` on both ECO configurations then ended
+in SIGNOFF PASS with `record` 17 of 17 on the same build
+(`runs/eco1-signoff.rst`). A fresh clone rebuilds both releases to
 release 1.1's hashes and both ECO layouts byte for byte (run eco1-rebuild,
 `runs/eco1-rebuild.rst`). Release 1.2, which signs them off from a clean
 checkout beside the lock and with `--release`, has not been run, so the
