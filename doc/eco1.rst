@@ -166,12 +166,14 @@ the release's.
 The hand-off views of both ECO layouts pass ``check-abstract``,
 ``trial-route``, ``check-handoff-sdc`` and ``check-liberty`` (``make
 eco-handoff``), and ``check-dropin`` holds both abstracts and feed points
-to release 1.0's. The bus report runs on both ECO layouts and changes only
-slack figures, by a few ps. The integration tables change in the sink
-counts and insertion delays of ``clk``, in port timing by up to 14 ps,
-and in one scan chain, which is five flops longer (943 on release 1.0's
-ECO) and now inverts. These documents still describe the releases: the ECO's own
-parts are not written yet (``tb/pending``).
+to release 1.0's. ``doc/eco1_integration.rst`` (``make eco-tables``)
+lists every generated figure of the integration notes and the bus plan
+that differs on an ECO layout from its release's. They are the sink
+counts and insertion delays of ``clk``, the reference register of one
+clock in the hand-off SDC, port slack by up to 14 ps, bus slack by a few
+ps, and one scan chain, five flops longer in each ECO layout, whose
+inversion changes. The pins, outline, supply straps, feed points, IR
+drop, budgets and clock skew allowance read as the releases'.
 
 Note that the stall rule of the interface counts every stall since reset,
 so a loss that follows long stalls can pass the check unseen (Known

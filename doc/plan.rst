@@ -801,8 +801,9 @@ These are known and left as they are. Each names the case that shows it.
        scan flop on their clock leaf, which lies in another chain on each
        layout: chain 7 grows from 938 to 943 flops on ``tce_eco1``, and
        chain 8 from 939 to 944 on ``tce_1200_eco1``.
-     - The chip's test program needs each ECO layout's own chain list.
-       The integration notes don't hold it yet (``tb/pending``).
+     - The chip's test program needs each ECO layout's own chain list,
+       and the two ECO layouts are not drop-ins of each other for scan.
+       ``doc/eco1_integration.rst`` gives each one's changed chain.
    * - The stall rule counts every stall since reset
      - ``s(k)`` in the interface's stall rule grows with each stall, so an
        early harmless stall covers a later loss. The point timing check

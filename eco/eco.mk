@@ -181,19 +181,103 @@ eco-layout-test: $(ECO_PATCH)/patch.tcl
 .PHONY: eco-handoff
 eco-handoff: $(ECO_GDS)
 	$(ECO_CHECK_MAKE) handoff check-abstract trial-route check-handoff-sdc check-liberty
-	@mkdir -p $(ECO_BUILD)/integration_doc
-	cp doc/integration.rst doc/integration_pins.csv $(ECO_BUILD)/integration_doc/
-	$(ECO_CHECK_MAKE) CONFIG=$(TCE_CONFIG) INTEGRATION_SIGNOFF=$(ECO_BUILD)/signoff/$(ECO_CONFIG)/report.json \
-	  INTEGRATION_DOC=$(ECO_BUILD)/integration_doc/integration.rst \
-	  INTEGRATION_PINS=$(ECO_BUILD)/integration_doc/integration_pins.csv integration-tables
-	@for file in integration.rst integration_pins.csv; do \
-	  if cmp -s doc/$$file $(ECO_BUILD)/integration_doc/$$file; then \
-	    echo "eco-handoff: no figure of doc/$$file changes"; \
-	  else \
-	    echo "eco-handoff: doc/$$file would change:"; \
-	    diff doc/$$file $(ECO_BUILD)/integration_doc/$$file | grep '^[<>]' | head -40; \
-	  fi; \
+	$(MAKE) --no-print-directory eco-tables
+
+# The integration figures that the ECO changes. The integration notes are
+# regenerated from the ECO layout into a copy under its build folder, all
+# parts as for release 1.0. A grade's own parts come from a second copy in
+# which the shared parts are the ECO layout's own, so that a shared part
+# that changed does not stop them. eco/eco_tables.py then compares every
+# part of the copies and of the bus plan's copy (make eco-bus-report) with
+# the committed documents and writes this layout's part of
+# doc/$(ECO)_integration.rst. It reads the ECO's sign-off report and clock
+# reports, which make eco-signoff writes.
+ECO_TABLES := $(ECO_BUILD)/eco_tables
+ECO_DOC := doc/$(ECO)_integration.rst
+INTEGRATION_SHARED_PARTS := outline pins scan supply feed-points
+INTEGRATION_GRADE_PARTS := source clock-skew insertion budgets port-slack references ir
+INTEGRATION_PARTS := $(INTEGRATION_SHARED_PARTS) $(filter-out source,$(INTEGRATION_GRADE_PARTS))
+BUS_PARTS := stations hops layers segments
+comma := ,
+space := $(empty) $(empty)
+# "a,b" and, for a grade, "a tce_1200,b tce_1200": one argument each
+part_list = "$(subst $(space),$(comma),$(1))"
+grade_part_list = "$(subst @, ,$(subst $(space),$(comma),$(addsuffix @$(TCE_CONFIG),$(1))))"
+eco_integration_tables = $(PYTHON_EXE) flow/integration_tables.py --settings flow/settings.tcl \
+  --lef $(ECO_BUILD)/handoff/tce.lef --def $(ECO_FLOW)/6_final.def --clocks $(ECO_BUILD)/checks/clocks \
+  --sdc $(ECO_BUILD)/handoff/tce_func.sdc $(ECO_BUILD)/handoff/tce_shift.sdc \
+  --limits signoff/$(TCE_CONFIG).limits.toml --config $(ECO_SIGNOFF_CONFIG) \
+  --chains $(ECO_BUILD)/integration/chains.f --signoff $(ECO_BUILD)/signoff/$(ECO_CONFIG)/report.json \
+  --csv $(ECO_TABLES)/integration_pins.csv --doc $(1)
+ECO_SAME := --same $(ECO_TABLES)/integration_pins.csv doc/integration_pins.csv \
+  --same $(ECO_BUILD)/signoff/$(ECO_CONFIG) $(if $(GRADE),build/$(TCE_CONFIG)/signoff/$(TCE_CONFIG),build/signoff/$(TCE_CONFIG)) \
+  --same $(ECO_SIGNOFF_CONFIG) signoff/$(TCE_CONFIG).toml \
+  --same $(ECO_BUILD)/ $(if $(GRADE),build/$(TCE_CONFIG)/,build/)
+ECO_COMPARE_INTEGRATION := $(if $(GRADE),\
+  --compare "Integration notes" flow/integration_tables.py doc/integration.rst $(ECO_TABLES)/integration.rst \
+    $(call part_list,$(INTEGRATION_SHARED_PARTS)) \
+  --compare "Integration notes" flow/integration_tables.py doc/integration.rst $(ECO_TABLES)/grade.rst \
+    $(call grade_part_list,$(filter-out source,$(INTEGRATION_GRADE_PARTS)))\
+  ,--compare "Integration notes" flow/integration_tables.py doc/integration.rst $(ECO_TABLES)/integration.rst \
+    $(call part_list,$(INTEGRATION_PARTS)))
+ECO_COMPARE_BUS := --compare "Bus plan" flow/bus_report.py doc/bus_plan.rst $(ECO_BUILD)/buses/bus_plan.rst \
+  $(if $(GRADE),$(call grade_part_list,$(BUS_PARTS)),$(call part_list,$(BUS_PARTS)))
+
+.PHONY: eco-tables
+eco-tables: $(ECO_GDS) eco/eco_tables.py flow/integration_tables.py
+	@for file in $(ECO_BUILD)/signoff/$(ECO_CONFIG)/report.json $(ECO_BUILD)/checks/clocks/func.rpt \
+	  $(ECO_BUILD)/checks/clocks/shift.rpt $(ECO_BUILD)/buses/bus_plan.rst; do \
+	  test $$file -nt $(ECO_FLOW)/6_final.odb || { echo "FAIL $$file is missing or older than the ECO layout: run make$(if $(GRADE), GRADE=$(GRADE)) eco-signoff"; exit 1; }; \
 	done
+	$(ECO_CHECK_MAKE) $(ECO_BUILD)/handoff/tce.lef $(ECO_BUILD)/handoff/tce_func.sdc $(ECO_BUILD)/handoff/tce_shift.sdc \
+	  $(ECO_BUILD)/integration/chains.f
+	@rm -rf $(ECO_TABLES)
+	@mkdir -p $(ECO_TABLES)
+	cp doc/integration.rst $(ECO_TABLES)/integration.rst
+	$(call eco_integration_tables,$(ECO_TABLES)/integration.rst)
+ifdef GRADE
+	$(PYTHON_EXE) eco/eco_tables.py splice --script flow/integration_tables.py --source $(ECO_TABLES)/integration.rst \
+	  --into doc/integration.rst --out $(ECO_TABLES)/grade.rst --parts $(INTEGRATION_SHARED_PARTS)
+	$(call eco_integration_tables,$(ECO_TABLES)/grade.rst) --grade $(TCE_CONFIG)
+endif
+	$(PYTHON_EXE) eco/eco_tables.py write --doc $(ECO_DOC) --name $(ECO_CONFIG) \
+	  --release-label "$(if $(GRADE),1.2 GHz grade,release 1.0)" --make-flags "$(if $(GRADE), GRADE=$(GRADE))" \
+	  --layout $(ECO_FLOW)/6_final.def --signoff $(ECO_BUILD)/signoff/$(ECO_CONFIG)/report.json \
+	  $(ECO_COMPARE_INTEGRATION) $(ECO_COMPARE_BUS) $(ECO_SAME) \
+	  --released-pins doc/integration_pins.csv --eco-pins $(ECO_TABLES)/integration_pins.csv
+
+# eco/eco_tables.py must write a changed cell and a changed paragraph,
+# and stop on an ECO copy without a part, on a table row that lost a cell
+# and on a pin list that differs. It runs on the committed documents, with
+# no layout, so CI runs it.
+ECO_TABLES_TEST := build/$(ECO)/tables_test
+eco_tables_write = $(PYTHON_EXE) eco/eco_tables.py write --doc $(ECO_TABLES_TEST)/eco.rst --name tce_eco1 \
+  --release-label "release 1.0" --layout doc/integration_pins.csv --signoff none \
+  --compare "Integration notes" flow/integration_tables.py doc/integration.rst $(1) "scan,ir" \
+  --released-pins doc/integration_pins.csv --eco-pins $(2)
+
+.PHONY: eco-tables-test
+eco-tables-test: eco/eco_tables.py
+	@rm -rf $(ECO_TABLES_TEST)
+	@mkdir -p $(ECO_TABLES_TEST)
+	cp $(ECO_DOC) $(ECO_TABLES_TEST)/eco.rst
+	sed -e '0,/^     - 938$$/s//     - 941/' -e 's/^The chains hold 14,172 flops/The chains hold 14,175 flops/' \
+	  doc/integration.rst > $(ECO_TABLES_TEST)/changed.rst
+	$(call eco_tables_write,$(ECO_TABLES_TEST)/changed.rst,doc/integration_pins.csv) > $(ECO_TABLES_TEST)/changed.log
+	grep -q "1 of 2 parts as the release 1.0.s, 1 changed (Integration notes ..scan..)" $(ECO_TABLES_TEST)/changed.log
+	grep -q "^     - 941$$" $(ECO_TABLES_TEST)/eco.rst
+	grep -q "^   The chains hold 14,175 flops" $(ECO_TABLES_TEST)/eco.rst
+	sed '/^\.\. end of generated part: ir$$/d' doc/integration.rst > $(ECO_TABLES_TEST)/no_part.rst
+	! $(call eco_tables_write,$(ECO_TABLES_TEST)/no_part.rst,doc/integration_pins.csv) > $(ECO_TABLES_TEST)/no_part.log
+	grep -q "FAIL .* has no single generated part 'ir'" $(ECO_TABLES_TEST)/no_part.log
+	sed '0,/^     - 938$$/{//d}' doc/integration.rst > $(ECO_TABLES_TEST)/short_row.rst
+	! $(call eco_tables_write,$(ECO_TABLES_TEST)/short_row.rst,doc/integration_pins.csv) > $(ECO_TABLES_TEST)/short_row.log
+	grep -q "FAIL .* has a row of 5 cells under a header of 6" $(ECO_TABLES_TEST)/short_row.log
+	sed '3s/,0\.042,/,0.043,/' doc/integration_pins.csv > $(ECO_TABLES_TEST)/pins.csv
+	! cmp -s doc/integration_pins.csv $(ECO_TABLES_TEST)/pins.csv
+	! $(call eco_tables_write,doc/integration.rst,$(ECO_TABLES_TEST)/pins.csv) > $(ECO_TABLES_TEST)/pins.log
+	grep -q "FAIL the pin list .* differs" $(ECO_TABLES_TEST)/pins.log
+	@echo "eco-tables-test: passed (a changed cell and paragraph written; a missing part, a short row and a changed pin list stop the script)"
 
 # The bus report of the ECO layout, written into a copy of the bus plan
 # under the release's own parts, so that a difference from the committed

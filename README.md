@@ -111,7 +111,7 @@ the grade's own tables where its figures differ.
 
 | Path | Contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes with the pin list, the bus plan and the release note |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes with the pin list, the bus plan, the release notes, the ECO note and the ECO layouts' integration figures (`eco1_integration.rst`) |
 | `rtl/` | the SystemVerilog RTL, one module per file, and the SRAM simulation models in `rtl/sram/` |
 | `model/` | the bit-exact reference model, the synthetic scene and the generator of `tests/cases/` |
 | `tb/` | the locked self-checking top-level bench (twelve runs), the write-back monitor, the benches of the scan and four-state checks, and `tb/pending`, the one list of open items |
@@ -147,7 +147,8 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make eco-function` | the patched RTL's checks before layout: lock, design, bench, coverage and mutants, the proof, the four-state, write-back and reset runs, and the point timing check |
 | `make eco` | the ECO's synthesis, netlist patch, layout stage, final stage and GDS on the release's final layout, in `build/tce_eco1` (or `build/tce_1200_eco1` with `GRADE=1200`) |
 | `make eco-signoff` | sign-off of the ECO layout, every project check on it and its bus report; `make signoff` runs it after the release's own, and after `check-release-hashes`, which holds the release to release 1.1's netlist and final DEF |
-| `make eco-handoff` | the ECO layout's hand-off views and their checks, and its integration tables in copies of the notes |
+| `make eco-handoff` | the ECO layout's hand-off views and their checks, then `make eco-tables` |
+| `make eco-tables` | regenerates the integration notes and bus plan from the ECO layout into copies, and writes every figure that differs from the release's into `doc/eco1_integration.rst` (needs `make eco-signoff` first); `make eco-tables-test` shows it stopping on bad input |
 | `make feed-points` | writes the chip's feed points from the final DEF into the grade's sign-off configuration after a change of the grid |
 | `make ir-strap-ends` | the IR check with the block fed at the ends of its M9 straps alone |
 | `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout; with `GRADE=1200` only the 1.2 GHz grade's own parts |
