@@ -139,10 +139,10 @@ release-1.1 (``runs/release-1.1.rst``).
      - +30.1 / +2.2
      - +2.5 / +0.6
      - +2.5 / +1.0
-   * - worst clock slew at TT (ps)
-     - 45.8
+   * - worst clock slew at TT at the register pins, by sign-off (ps)
+     - 45.3
      - 27.8
-     - 54.8
+     - 55.2
      - 23.9
    * - power at SS (mW, estimate)
      - 113.3
@@ -160,7 +160,8 @@ setup margin falls from +30.1 to +10.9 ps, on the new enable nets. On the
 grade the hold margin under the bound falls from +1.0 to +0.6 ps and
 grounded setup from +43.7 to +40.6 ps. On both the five new registers hang
 on one clock leaf, whose wire now runs about 100 um, and their clock slew
-at TT is 45.8 and 54.8 ps against the 60 ps limit. Every other figure is
+at TT is 45.3 and 55.2 ps by sign-off (45.8 and 54.8 ps by ``make
+check-clocks``) against the 60 ps limit. Every other figure is
 the release's.
 
 The hand-off views of both ECO layouts pass ``check-abstract``,

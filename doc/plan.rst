@@ -793,9 +793,10 @@ These are known and left as they are. Each names the case that shows it.
      - The layout stage connects each new register to the leaf net of the
        nearest released register and routes the branch to it. The leaf's
        wire now runs about 100 um (``runs/eco1-signoff.rst``).
-     - Clock slew at the new registers' pins is 45.8 ps at TT on
-       ``tce_eco1`` and 54.8 ps on ``tce_1200_eco1``, against the 60 ps
-       limit and 24 to 28 ps elsewhere.
+     - Clock slew at the new registers' pins is 45.3 ps at TT on
+       ``tce_eco1`` and 55.2 ps on ``tce_1200_eco1`` by sign-off (45.8
+       and 54.8 ps by ``make check-clocks``), against the 60 ps limit and
+       24 to 28 ps at the other registers.
    * - ECO 1 lengthens one scan chain in each ECO layout, not the same one
      - The stage stitches the new registers ahead of the nearest released
        scan flop on their clock leaf, which lies in another chain on each

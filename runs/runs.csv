@@ -43,3 +43,8 @@ eco1-signoff-tce_1200,2026-12-26,43d72b4,6_final,40.6,0.0,5.9,,0,69824,11043,mak
 ci-eco1,2026-12-26,587a151,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and the machine idle: 26 passed, 0 failed in 736 s (12.3 min); the ECO's four steps 33 s
 eco1-rebuild,2026-12-26,67098db,6_final,,,,,,,,fresh clone with empty build and HOME: make GRADE=1200 check-dropin builds both abstracts and passes; both releases rebuild to release 1.1's SHA-256; make eco for both grades rebuilds the signed-off ECO DEFs byte for byte
 eco1-release-runs,2026-12-26,1f57fc8,6_final,,,,,,,,signoff run --release on tce_eco1 and tce_1200_eco1 on the working build: SIGNOFF PASS each; record 17 of 17
+release-1.2-tce,2026-12-26,d6bd720,6_final,39.8,0.0,7.0,,0,66898,10821,fresh clone beside the lock with empty build and HOME: make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS tce; every project check passes; check-release-hashes OK against release 1.1; rows equal to runs/signoff.csv
+release-1.2-tce_eco1,2026-12-26,d6bd720,6_final,39.8,0.0,7.0,,0,66931,10825,same make signoff: SIGNOFF PASS tce_eco1 (frozen 13/13; goals 6/6); every project check and check-point-timing pass; final DEF e5faea87de49 as in eco1-signoff; then signoff run --release: SIGNOFF PASS; record 17 of 17
+release-1.2-tce_1200,2026-12-26,d6bd720,6_final,43.7,0.0,5.9,,0,69791,11039,second fresh clone: make GRADE=1200 signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS tce_1200; every project check and drop-in pass (release 1.0's abstract built in the same run); check-release-hashes OK
+release-1.2-tce_1200_eco1,2026-12-26,d6bd720,6_final,40.6,0.0,5.9,,0,69824,11043,same make GRADE=1200 signoff: SIGNOFF PASS tce_1200_eco1 (frozen 13/13; goals 6/6); every project check and check-point-timing pass; final DEF ca5d006f25cd; then signoff run --release: SIGNOFF PASS; record 17 of 17; eco-handoff at d6bd720 stopped at the grade's integration tables (fixed by make eco-tables in 4a952ca)
+ci-release-1.2-loaded,2026-12-26,4a952ca,ci,,,,,,,,.ci/run on a fresh clone beside two signoff --release runs: 26 passed, 1 failed (formal: tce_accum_sva reached its 100 s timeout, 101 s clock for 25 s process time)

@@ -21,67 +21,64 @@ plane table upright on the south edge, the ray grid on the east edge, with
 the M4 and M5 wires shown. The 1.2 GHz grade has the same outline, macros
 and pins.
 
-**Release 1.1 is signed off in both grades.** From one clean checkout of
-commit e31ca65 placed beside the locked limits and bench, `make signoff`
-(release 1.0) and `make GRADE=1200 signoff SIGNOFF_FLAGS=--record` each
-ended in **SIGNOFF PASS** with `lock` judged and every project check
-passing, the grade's drop-in check included, and `signoff run
-signoff/tce_1200.toml --release` and `signoff run signoff/tce.toml
---release` each ended in SIGNOFF PASS with every release bar met (run
-release-1.1, `runs/release-1.1.rst`). Later commits change reports,
-documents and the key of one flow setting, and both grades rebuild from
-them to the same netlists and final DEFs, byte for byte.
-`tb/pending`, the one list of open items, holds two rows of ECO 1: its integration tables and bus plan are not written into `doc/`, and release 1.2 (`make signoff` from a clean checkout) has not been run. The RTL is frozen as of
-commit 764fe50 and is the same in both grades. Release 1.0's own commit,
-60b7a73, is older than the grade's locked limits, so a clone of it beside
-the current lock fails `lock` for a missing file. The release notes are
-`doc/release-1.0.rst` and `doc/release-1.1.rst`.
+**Release 1.2 is signed off: the ECO 1 layouts `tce_eco1` (in the place
+of release 1.0) and `tce_1200_eco1` (in the place of the 1.2 GHz grade)
+ship.** ECO 1 removes a gap in the point output after a consumer that
+drops `m_pt_tready` while `m_pt_tvalid` is low (`doc/eco1.rst`). Its RTL
+and test changes are patches in `eco/eco1/`, applied by make to a copy of
+the sources, and the ECO is a layout stage on each release's final layout
+that keeps its die, pins, placement and clock tree. From fresh clones of
+commit d6bd720 placed beside the locked limits and bench, one per grade,
+with an empty build folder and `HOME`, `make signoff
+SIGNOFF_FLAGS=--record` and `make GRADE=1200 signoff
+SIGNOFF_FLAGS=--record` each signed off the release (SIGNOFF PASS, every
+project check passing), held its netlist and final DEF to release 1.1's
+SHA-256, and then built and signed off its ECO layout (SIGNOFF PASS with
+the `frozen` check, every project check passing). `signoff run
+signoff/tce_eco1.toml --release` and `signoff run
+signoff/tce_1200_eco1.toml --release` then ended in SIGNOFF PASS (run
+release-1.2, `runs/release-1.2.rst`). Later commits add the ECO layouts'
+integration figures and documents and change no netlist or layout.
 
-**ECO 1 is signed off on its working build, not yet released.** It removes
-a gap in the point output after a consumer that drops `m_pt_tready` while
-`m_pt_tvalid` is low (`doc/eco1.rst`). The RTL and test changes are patches
-in `eco/eco1/`, applied by make to a copy of the sources, and the ECO is a
-layout stage on each release's final layout, so both releases still
-rebuild byte for byte. Its layouts are `tce_eco1` (on release 1.0) and
-`tce_1200_eco1` (on the grade). `make eco-signoff` and `make GRADE=1200
-eco-signoff --record` each ended in **SIGNOFF PASS** with the `frozen`
-check passing and every project check passing (run eco1-signoff on commit
-43d72b4), and `signoff run --release` on both ECO configurations then ended
-in SIGNOFF PASS with `record` 17 of 17 on the same build
-(`runs/eco1-signoff.rst`). A fresh clone rebuilds both releases to
-release 1.1's hashes and both ECO layouts byte for byte (run eco1-rebuild,
-`runs/eco1-rebuild.rst`). Release 1.2, which signs them off from a clean
-checkout beside the lock and with `--release`, has not been run, so the
-layouts that ship are still release 1.1's, and they keep the gap.
+Releases 1.0 and 1.1 stay buildable and are signed again from the 1.2
+commit in the same run, since their own commits (60b7a73 and e31ca65)
+are older than the ECO's locked limits; their layouts keep the gap. The
+RTL under `rtl/` is frozen as of commit 764fe50. `tb/pending`, the one
+list of open items, is empty. The release notes are
+`doc/release-1.0.rst`, `doc/release-1.1.rst` and `doc/release-1.2.rst`.
 
 ## Targets and results
 
-Every figure comes from run release-1.1 on commit e31ca65
-(`runs/release-1.1.rst`) unless another run is named. `runs/signoff.csv`
+Every figure comes from run release-1.2 on commit d6bd720
+(`runs/release-1.2.rst`) unless another run is named. For releases 1.0
+and 1.1 that run gave every figure of run release-1.1 on e31ca65 again,
+from the same netlists and final DEFs. `runs/signoff.csv`
 holds the figures that the `record` check compares later runs with, under
 `tce` and `tce_1200`, and `runs/runs.csv` lists every run.
 
 | Target | Specification | Release 1.0 (`tce`) | 1.2 GHz grade (`tce_1200`) | Run | ECO 1 on 1.0 (`tce_eco1`) | ECO 1 on the grade (`tce_1200_eco1`) |
 |---|---|---|---|---|---|---|
-| Core clock | 943 ps (1.0) or 833 ps (grade) at SS, 0.63 V, 100 C, 5% OCV | setup +39.8 ps at SS, hold +7.0 ps at FF, both modes | setup +43.7 ps at SS, hold +5.9 ps at FF, both modes | release-1.1, e31ca65 | setup +39.8 ps at SS, hold +7.0 ps at FF | setup +40.6 ps at SS, hold +5.9 ps at FF |
-| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-1.1, e31ca65 | met | met |
-| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-1.1 | 4.0 | 4.0 |
-| Points out | at least 1.0 per cycle | 1.0 | 1.0 | bench `workload`, release-1.1 | 1.0, and no point later than a stall accounts for (`check-point-timing`) | the same |
-| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | 56,768 synthesized, 69,791 placed | release-1.1, e31ca65 | 54,898 synthesized; 47 added, 14 removed, 0 moved | 57,760 synthesized; 49 added, 16 removed, 0 moved |
-| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, the grade on 1.0's | 318.22 x 239.76 um, 76,297 um2; 56.0% final | the same die, pins, macros and feed points (`check-dropin`); 56.3% final | release-1.1, e31ca65 | the release's die, pins and macros (`frozen`, `check-dropin`) | the same |
-| SLVT share | at most 32% of cells | 14.7% of the final cells | 16.7% of the final cells | `check-slvt` in release-1.1 | 14.7% | 16.7% |
-| Static IR drop | at most 3% per rail, with the chip's feed points | 0.69% VDD, 0.90% VSS | 0.78% VDD, 1.02% VSS, at the grade's macro powers | release-1.1, e31ca65 | 0.90% worst rail | 1.02% worst rail |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs at full rate, at most 5 cycles | the same, proved and measured on the grade's design file | `make formal` for both grades in CI on f176ee3; `check-writeback` in release-1.1 | 5 cycles, proved and measured on the patched RTL | the same |
-| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 20.6 ps at any SRAM clock pin | 23.9 ps at the register pins, 20.9 ps at any SRAM clock pin | release-1.1; `check-clocks` in it | 45.8 ps at a new register's pin, 20.6 ps at any SRAM clock pin | 54.8 ps at a new register's pin, 20.9 ps at any SRAM clock pin |
-| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +30.1 ps setup, +2.2 ps hold | none on the DEF, GDS or LEF; coupling bound +2.5 ps setup, +1.0 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-1.1 | none; coupling bound +10.9 ps setup, +2.2 ps hold | none; coupling bound +2.5 ps setup, +0.6 ps hold |
-| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-1.1, e31ca65 | 0 router violations, DRC and LVS pass, 135 nets routed again | 0 router violations, DRC and LVS pass, 123 nets routed again |
-| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | the same | `check-scan` in release-1.1 | 16 chains, 14,177 flops, every chain shifts | the same |
-| Power | (reported) | 113.3 mW at SS, 102.7 mW in the macros (estimate) | 128.4 mW at SS, 116.1 mW in the macros (estimate) | release-1.1, e31ca65 | 113.3 mW at SS (estimate) | 128.4 mW at SS (estimate) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed | SIGNOFF PASS and the release bars, every project check passed | release-1.1, e31ca65 | SIGNOFF PASS, every project check passed | SIGNOFF PASS, every project check passed |
+| Core clock | 943 ps (1.0) or 833 ps (grade) at SS, 0.63 V, 100 C, 5% OCV | setup +39.8 ps at SS, hold +7.0 ps at FF, both modes | setup +43.7 ps at SS, hold +5.9 ps at FF, both modes | release-1.2, d6bd720 | setup +39.8 ps at SS, hold +7.0 ps at FF | setup +40.6 ps at SS, hold +5.9 ps at FF |
+| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-1.2, d6bd720 | met | met |
+| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-1.2 | 4.0 | 4.0 |
+| Points out | at least 1.0 per cycle | 1.0 | 1.0 | bench `workload`, release-1.2 | 1.0, and no point later than a stall accounts for (`check-point-timing`) | the same |
+| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | 56,768 synthesized, 69,791 placed | release-1.2, d6bd720 | 54,898 synthesized; 47 added, 14 removed, 0 moved | 57,760 synthesized; 49 added, 16 removed, 0 moved |
+| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, the grade on 1.0's | 318.22 x 239.76 um, 76,297 um2; 56.0% final | the same die, pins, macros and feed points (`check-dropin`); 56.3% final | release-1.2, d6bd720 | the release's die, pins and macros (`frozen`, `check-dropin`) | the same |
+| SLVT share | at most 32% of cells | 14.7% of the final cells | 16.7% of the final cells | `check-slvt` in release-1.2 | 14.7% | 16.7% |
+| Static IR drop | at most 3% per rail, with the chip's feed points | 0.69% VDD, 0.90% VSS | 0.78% VDD, 1.02% VSS, at the grade's macro powers | release-1.2, d6bd720 | 0.90% worst rail | 1.02% worst rail |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs at full rate, at most 5 cycles | the same, proved and measured on the grade's design file | `make formal` for both grades in CI on f176ee3; `check-writeback` in release-1.2 | 5 cycles, proved and measured on the patched RTL | the same |
+| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 20.6 ps at any SRAM clock pin | 23.9 ps at the register pins, 20.9 ps at any SRAM clock pin | release-1.2, d6bd720; `check-clocks` in it | 45.3 ps at a new register's pin (45.8 ps by `check-clocks`), 20.6 ps at any SRAM clock pin | 55.2 ps at a new register's pin (54.8 ps by `check-clocks`), 20.9 ps at any SRAM clock pin |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +30.1 ps setup, +2.2 ps hold | none on the DEF, GDS or LEF; coupling bound +2.5 ps setup, +1.0 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-1.2 | none; coupling bound +10.9 ps setup, +2.2 ps hold | none; coupling bound +2.5 ps setup, +0.6 ps hold |
+| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-1.2, d6bd720 | 0 router violations, DRC and LVS pass, 135 nets routed again | 0 router violations, DRC and LVS pass, 123 nets routed again |
+| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | the same | `check-scan` in release-1.2 | 16 chains, 14,177 flops, every chain shifts | the same |
+| Power | (reported) | 113.3 mW at SS, 102.7 mW in the macros (estimate) | 128.4 mW at SS, 116.1 mW in the macros (estimate) | release-1.2, d6bd720 | 113.3 mW at SS (estimate) | 128.4 mW at SS (estimate) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed | SIGNOFF PASS and the release bars, every project check passed | release-1.2, d6bd720 | SIGNOFF PASS, every project check passed | SIGNOFF PASS, every project check passed |
 
-The two ECO columns come from run eco1-signoff on commit 43d72b4
-(`runs/eco1-signoff.rst`), `check-point-timing` and the other project
-checks in it. Figures that pass through the SRAMs rest on the kit's
+The two ECO columns come from run release-1.2 on commit d6bd720,
+`check-point-timing` and the other project checks in it, which gave the
+figures of run eco1-signoff on commit 43d72b4 (`runs/eco1-signoff.rst`)
+again from the same final DEFs. The ECO layouts' integration figures
+that differ from the releases' are in `doc/eco1_integration.rst`. Figures that pass through the SRAMs rest on the kit's
 typical-only views and are estimates. The known weaknesses, each with the case that shows it,
 are listed in `doc/plan.rst` (Known weaknesses).
 
