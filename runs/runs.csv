@@ -48,3 +48,4 @@ release-1.2-tce_eco1,2026-12-26,d6bd720,6_final,39.8,0.0,7.0,,0,66931,10825,same
 release-1.2-tce_1200,2026-12-26,d6bd720,6_final,43.7,0.0,5.9,,0,69791,11039,second fresh clone: make GRADE=1200 signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS tce_1200; every project check and drop-in pass (release 1.0's abstract built in the same run); check-release-hashes OK
 release-1.2-tce_1200_eco1,2026-12-26,d6bd720,6_final,40.6,0.0,5.9,,0,69824,11043,same make GRADE=1200 signoff: SIGNOFF PASS tce_1200_eco1 (frozen 13/13; goals 6/6); every project check and check-point-timing pass; final DEF ca5d006f25cd; then signoff run --release: SIGNOFF PASS; record 17 of 17; eco-handoff at d6bd720 stopped at the grade's integration tables (fixed by make eco-tables in 4a952ca)
 ci-release-1.2-loaded,2026-12-26,4a952ca,ci,,,,,,,,.ci/run on a fresh clone beside two signoff --release runs: 26 passed, 1 failed (formal: tce_accum_sva reached its 100 s timeout, 101 s clock for 25 s process time)
+ci-release-1.2,2026-12-26,23e6d5b,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and the machine idle: 27 passed, 0 failed in 700 s (11.7 min)
