@@ -280,7 +280,8 @@ ECO's plan.
      - ``make check-release-hashes``, which ``make signoff`` runs for each
        release, holds its synthesized netlist and final DEF to release
        1.1's SHA-256 (``eco/release-1.1.sha256``);
-       ``check-release-hashes-test`` fails on a changed hash
+       ``check-release-hashes-test`` fails on a changed hash; both
+       releases passed it in run release-1.2 (``runs/release-1.2.rst``)
    * - EC-4
      - Copying whole synthesized cones removes the repeaters of the
        grade's 205.3 um hop from the pair flags into the grid enables
@@ -300,7 +301,8 @@ ECO's plan.
      - CI runs the point timing check and the locked bench on the patched
        copy once, and the ECO configurations' lock, and skips steps that
        repeat the same work on identical RTL.
-     - the CI timing on an idle machine (``runs/ci-eco1.rst``)
+     - the CI timing on an idle machine (``runs/ci-eco1.rst``, 12.3
+       minutes; ``runs/ci-release-1.2.rst``, 11.7 minutes)
 
 Reset rules
 -----------
