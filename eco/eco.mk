@@ -62,20 +62,23 @@ include eco/point_timing.mk
 include eco/patch.mk
 
 # Both releases must rebuild to release 1.1's synthesized netlists and
-# final DEFs, byte for byte, since the ECO starts from them. Each grade
-# compares its own two files. The hashes were taken from the release 1.1
-# run's build.
+# final DEFs, byte for byte, since the ECO starts from them, and each ECO
+# layout to release 1.2's. Each grade compares its own files and its ECO
+# layout's. The releases' hashes were taken from the release 1.1 run's
+# build, and the ECO layouts' from a build whose final DEFs equal those of
+# the release 1.2 run. The GDS is left out, because two writes of one DEF
+# differ in the cells' timestamps.
 RELEASE_HASHES := eco/release-1.1.sha256
 .PHONY: check-release-hashes check-release-hashes-test
-check-release-hashes: $(SYNTH_NETLIST) $(FLOW)/6_final.def
-	@test $$(grep -cE " $(BUILD)/(synth/tce.v|flow/6_final.def)$$" $(RELEASE_HASHES)) -eq 2 \
-	  || { echo "$(RELEASE_HASHES) gives no hashes for $(BUILD)"; exit 1; }
-	grep -E " $(BUILD)/(synth/tce.v|flow/6_final.def)$$" $(RELEASE_HASHES) | sha256sum --strict -c -
+
+# $(call release_hashes,FOLDER) prints the hash lines of FOLDER's
+# synthesized netlist and final DEF.
+release_hashes = grep -E " $(1)/(synth/tce.v|flow/6_final.def)$$" $(RELEASE_HASHES)
 
 # A hash with its last digit changed must fail the comparison.
 check-release-hashes-test: $(SYNTH_NETLIST) $(FLOW)/6_final.def
 	@mkdir -p $(BUILD)/checks
-	grep -E " $(BUILD)/(synth/tce.v|flow/6_final.def)$$" $(RELEASE_HASHES) \
+	$(call release_hashes,$(BUILD)) \
 	  | awk 'NR == 1 { digit = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (digit == "0" ? "1" : "0") } \
 	  { print $$1 "  " $$2 }' > $(BUILD)/checks/broken.sha256
 	! sha256sum --strict -c $(BUILD)/checks/broken.sha256 > $(BUILD)/checks/broken_hashes.log 2>&1
@@ -89,6 +92,13 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1
 ECO_FLOW := $(ECO_BUILD)/flow
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/tce.v
 ECO_GDS := $(ECO_FLOW)/6_final.gds
+
+check-release-hashes: $(SYNTH_NETLIST) $(FLOW)/6_final.def $(ECO_SYNTH_NETLIST) $(ECO_FLOW)/6_final.odb
+	@for folder in $(BUILD) $(ECO_BUILD); do \
+	  test $$($(call release_hashes,$$folder) | wc -l) -eq 2 || { echo "$(RELEASE_HASHES) gives no hashes for $$folder"; exit 1; }; \
+	done
+	$(call release_hashes,$(BUILD)) | sha256sum --strict -c -
+	$(call release_hashes,$(ECO_BUILD)) | sha256sum --strict -c -
 
 .PHONY: eco eco-synth eco-signoff eco-handoff
 
