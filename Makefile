@@ -248,3 +248,6 @@ formal-test:
 
 # Functional ECO 1 on both releases, after every variable above
 include eco/eco.mk
+
+# Revision 2 of both grades
+include rev2/rev2.mk

@@ -16,7 +16,10 @@
 POINT_TIMING_PATTERNS := workload drop waiting random
 POINT_TIMING_DROP_PATTERNS := drop
 POINT_TIMING_SEED ?= 1
-POINT_TIMING_DIR := $(ECO_BUILD)/point_timing
+POINT_TIMING_DIR ?= $(ECO_BUILD)/point_timing
+# the design file and source copy that the check runs on
+POINT_TIMING_DESIGN ?= $(ECO_DESIGN_FILE)
+POINT_TIMING_SRC ?= $(ECO_SRC)
 POINT_TIMING_BENCH := tests/point_timing/tce_point_timing_side.sv tests/point_timing/tce_point_timing_tb.sv
 POINT_TIMING_TB := tb/tce_tb_source.sv tb/tce_tb_sink.sv tb/tce_tb_axil.sv
 
@@ -27,18 +30,18 @@ POINT_TIMING_TB := tb/tce_tb_source.sv tb/tce_tb_sink.sv tb/tce_tb_axil.sv
 # from build/eco1/src to COPY, with the copy's SRAM models and bench. Every
 # RTL file must be inside COPY, so that a copy never runs on another's RTL.
 define point_timing_run
-{ files=$$($(PYTHON_EXE) flow/design_files.py $(ECO_DESIGN_FILE) files) \
-  && defines=$$($(PYTHON_EXE) flow/design_files.py $(ECO_DESIGN_FILE) defines) \
-  && folders=$$($(PYTHON_EXE) flow/design_files.py $(ECO_DESIGN_FILE) inc) \
-  || { echo "$(ECO_DESIGN_FILE) gives no usable RTL list" > $(3); false; }; } \
-  && { files=$$(echo $$files | sed 's|$(ECO_SRC)/|$(1)/|g'); folders=$$(echo $$folders | sed 's|$(ECO_SRC)/|$(1)/|g'); \
+{ files=$$($(PYTHON_EXE) flow/design_files.py $(POINT_TIMING_DESIGN) files) \
+  && defines=$$($(PYTHON_EXE) flow/design_files.py $(POINT_TIMING_DESIGN) defines) \
+  && folders=$$($(PYTHON_EXE) flow/design_files.py $(POINT_TIMING_DESIGN) inc) \
+  || { echo "$(POINT_TIMING_DESIGN) gives no usable RTL list" > $(3); false; }; } \
+  && { files=$$(echo $$files | sed 's|$(POINT_TIMING_SRC)/|$(1)/|g'); folders=$$(echo $$folders | sed 's|$(POINT_TIMING_SRC)/|$(1)/|g'); \
     outside=""; \
     for file in $$files; do \
       case $$file in $(1)/*) test -f $$file ;; *) false ;; esac || outside="$$outside $$file"; \
     done; \
     test -z "$$outside" || { echo "RTL files missing or outside $(1):$$outside" > $(3); false; }; } \
   && options="$$(for name in $$defines; do printf -- '-D%s ' $$name; done)$$(for folder in $$folders; do printf -- '-I%s ' $$folder; done)" \
-  && $(call simulate,tce_point_timing_tb,$$options $$files $(1)/rtl/sram/*.sv $(POINT_TIMING_TB) \
+  && $(call simulate,tce_point_timing_tb,$$options $$files $(1)/rtl/sram/*.sv $(SIM_CELL_MODELS) $(POINT_TIMING_TB) \
     $(addprefix $(1)/,$(POINT_TIMING_BENCH)) +pattern=$(2) +seed=$(POINT_TIMING_SEED)) >> $(3) 2>&1
 endef
 
@@ -68,15 +71,15 @@ done
 endef
 
 # Every pattern on the ECO's sources must pass.
-check-point-timing: $(ECO_SRC)/patched.txt
-	@$(call point_timing_patterns,$(ECO_SRC),$(POINT_TIMING_DIR)/src,$(POINT_TIMING_PATTERNS)); \
+check-point-timing: $(POINT_TIMING_SRC)/patched.txt
+	@$(call point_timing_patterns,$(POINT_TIMING_SRC),$(POINT_TIMING_DIR)/src,$(POINT_TIMING_PATTERNS)); \
 	for pattern in $$failed $$broken; do \
 	  grep -E "^ERROR" $(POINT_TIMING_DIR)/src/$$pattern.log | head -6; \
 	done; \
 	if [ -z "$$failed$$broken" ]; then \
-	  echo "check-point-timing passed: $(words $(POINT_TIMING_PATTERNS)) patterns on $(ECO_SRC)"; \
+	  echo "check-point-timing passed: $(words $(POINT_TIMING_PATTERNS)) patterns on $(POINT_TIMING_SRC)"; \
 	else \
-	  echo "check-point-timing failed on $(ECO_SRC):$$failed$$broken"; exit 1; \
+	  echo "check-point-timing failed on $(POINT_TIMING_SRC):$$failed$$broken"; exit 1; \
 	fi
 
 # On the released RTL with the check patch alone, the workload pattern must

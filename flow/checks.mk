@@ -41,6 +41,10 @@ $(eval $(call design_list,BENCH_DESIGN_FILES,bench-files))
 $(eval $(call design_list,BENCH_INC,bench-inc))
 $(eval $(call design_list,BENCH_DEFINES,bench-defines))
 RTL_OPTIONS = $(call sim_options,$(RTL_DEFINES),$(RTL_INC))
+
+# Models of the kit's cells that the RTL instantiates, besides the SRAMs'
+# own. The releases instantiate none.
+SIM_CELL_MODELS ?=
 BENCH_OPTIONS = $(call sim_options,$(RTL_DEFINES) $(BENCH_DEFINES),$(RTL_INC) $(BENCH_INC))
 design_note = @echo "$(DESIGN_FILE): $(words $(1)) RTL files, defines: $(or $(strip $(2)),none)"
 
@@ -96,7 +100,7 @@ XPROP_DIR := $(CHECKS)/xprop
 XPROP_RTL ?= $(RTL_FILES)
 
 # $(call xprop,RTL,LOG)
-xprop = $(call simulate,tce_xprop_tb,$(RTL_OPTIONS) $(1) $(wildcard rtl/sram/*.sv) tb/tce_xprop_tb.sv) > $(2) 2>&1
+xprop = $(call simulate,tce_xprop_tb,$(RTL_OPTIONS) $(1) $(wildcard rtl/sram/*.sv) $(SIM_CELL_MODELS) tb/tce_xprop_tb.sv) > $(2) 2>&1
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
@@ -124,7 +128,7 @@ WRITEBACK_BOUND ?= 8
 BENCH_FILES ?= $(BENCH_DESIGN_FILES)
 
 # $(call writeback,BOUND,LOG)
-writeback = $(call simulate,tce_tb,$(BENCH_OPTIONS) $(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) \
+writeback = $(call simulate,tce_tb,$(BENCH_OPTIONS) $(XPROP_RTL) $(wildcard rtl/sram/*.sv) $(SIM_CELL_MODELS) $(BENCH_FILES) \
   tb/tce_tb_writeback.sv +test=workload +writeback_bound=$(1)) > $(2) 2>&1
 
 check-writeback:
@@ -151,7 +155,7 @@ RESET_DIR := $(CHECKS)/reset_start
 RESET_STARTS ?= random:1 random:2 random:3 1
 
 # $(call reset_start,RTL,START,LOG)
-reset_start = $(call simulate_from,tce_tb,tce,$(2),$(BENCH_OPTIONS) $(1) $(wildcard rtl/sram/*.sv) $(BENCH_FILES) \
+reset_start = $(call simulate_from,tce_tb,tce,$(2),$(BENCH_OPTIONS) $(1) $(wildcard rtl/sram/*.sv) $(SIM_CELL_MODELS) $(BENCH_FILES) \
   +test=reset_min) > $(3) 2>&1
 
 check-reset-start:

@@ -1,18 +1,32 @@
-# Speed grade, included first by the Makefile
+# Speed grade and revision, included first by the Makefile
 #
 # Release 1.0 (configuration tce) builds under build/ with no grade given.
 # GRADE=1200 builds the 1.2 GHz grade (tce_1200) under build/tce_1200/,
 # from the same RTL, constraints and scripts with its own clock period.
+# REVISION=rev2 builds revision 2 of either grade (tce_rev2 or
+# tce_1200_rev2) from synthesis, on the patched copy of the RTL that
+# rev2/rev2.mk makes.
 
 GRADE ?=
-export TCE_CONFIG := tce$(if $(GRADE),_$(GRADE))
+REVISION ?=
+export TCE_CONFIG := tce$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
 CONFIG := $(TCE_CONFIG)
-BUILD := build$(if $(GRADE),/$(CONFIG))
+BUILD := build$(if $(GRADE)$(REVISION),/$(CONFIG))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
-DESIGN_FILE := $(if $(GRADE),designs/$(CONFIG).json,design.json)
+DESIGN_FILE := $(if $(GRADE)$(REVISION),designs/$(CONFIG).json,design.json)
 
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
-$(error GRADE=$(GRADE) has no sign-off configuration $(SIGNOFF_CONFIG))
+$(error GRADE=$(GRADE) REVISION=$(REVISION) has no sign-off configuration $(SIGNOFF_CONFIG))
+endif
+
+# A revision's design file names files in its source copy, which must be
+# up to date before the design lists are read, so a make without the
+# revision brings it up to date first.
+ifneq ($(REVISION),)
+$(shell env MAKEFLAGS= MAKELEVEL= $(MAKE) -s --no-print-directory GRADE= REVISION= $(REVISION)-src >&2)
+ifneq ($(.SHELLSTATUS),0)
+$(error the source copy of $(REVISION) could not be made)
+endif
 endif
 
 # The constraints read the core clock period from the environment. Every

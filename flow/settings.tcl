@@ -79,5 +79,6 @@ set max_wire_length 120
 # and on the long nets of the routed grade coupling is about half of the
 # capacitance, so the bank buses lost some 180 ps to the bound. The 1.2 GHz
 # grade has no such slack left, so its repairs see signal wires at 1.5
-# times the kit's capacitance. Release 1.0 keeps the kit's.
-set wire_capacitance_scale [dict get {tce 1.0 tce_1200 1.5} $::env(TCE_CONFIG)]
+# times the kit's capacitance. Release 1.0 keeps the kit's, and each
+# revision its grade's.
+set wire_capacitance_scale [dict get {tce 1.0 tce_1200 1.5 tce_rev2 1.0 tce_1200_rev2 1.5} $::env(TCE_CONFIG)]

@@ -1,0 +1,47 @@
+# Revision 2, included by the Makefile after eco/eco.mk
+#
+# Revision 2 is ECO 1's function with a clock gate in front of every SRAM,
+# laid out anew from synthesis on release 1.0's floorplan. The released RTL
+# stays as it is. Its sources are a copy of rtl/ with ECO 1's check and
+# RTL patches and then the revision's own patches, which both grades'
+# revision layouts share. make REVISION=rev2 and make GRADE=1200
+# REVISION=rev2 build them under build/tce_rev2/ and build/tce_1200_rev2/.
+
+REV2_SRC := build/rev2/src
+REV2_PATCHES := $(sort $(wildcard eco/eco1/check-*.patch)) $(sort $(wildcard eco/eco1/rtl-*.patch)) \
+  $(sort $(wildcard rev2/rtl-*.patch))
+
+.PHONY: rev2-src
+
+rev2-src: $(REV2_SRC)/patched.txt
+
+$(REV2_SRC).sum: $(REV2_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REV2_SRC)/patched.txt: $(REV2_SRC).sum
+	$(call apply_patches,$(REV2_SRC),$(REV2_PATCHES))
+
+ifneq ($(REVISION),)
+
+# The clock gate wrapper instantiates the kit's cell, whose model the
+# project's own simulations take from the platform. Its latch primitive is
+# defined in the other cell files.
+SIM_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# The design file names the copy's files, which the copy's rule makes.
+$(sort $(filter $(REV2_SRC)/%,$(SYNTH_FILES) $(RTL_FILES))): $(REV2_SRC)/patched.txt ;
+
+endif
+
+# The revision's RTL before layout: lock, design, the locked bench, coverage
+# and mutants in sign-off, the write-back proof, the four-state, write-back
+# and reset-start runs, and ECO 1's point timing check on the revision's
+# copy. Both grades share the RTL, so this runs with either design file.
+.PHONY: rev2-function
+rev2-function: $(REV2_SRC)/patched.txt
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory formal check-xprop check-writeback check-reset-start
+	$(MAKE) --no-print-directory check-point-timing POINT_TIMING_DESIGN=$(DESIGN_FILE) POINT_TIMING_SRC=$(REV2_SRC) \
+	  POINT_TIMING_DIR=$(BUILD)/point_timing
