@@ -45,3 +45,17 @@ rev2-function: $(REV2_SRC)/patched.txt
 	$(MAKE) --no-print-directory formal check-xprop check-writeback check-reset-start
 	$(MAKE) --no-print-directory check-point-timing POINT_TIMING_DESIGN=$(DESIGN_FILE) POINT_TIMING_SRC=$(REV2_SRC) \
 	  POINT_TIMING_DIR=$(BUILD)/point_timing
+
+
+# Power by group and by macro of the ECO 1 layout of the revision's grade,
+# from its sign-off run, and the revision's power predicted from it, with
+# each SRAM's clk pin energy scaled by its duty in the workload run of
+# check-sram-clock
+REV2_BASE := tce$(if $(GRADE),_$(GRADE))_eco1
+.PHONY: rev2-power-prediction
+rev2-power-prediction: rev2/power_breakdown.py
+	$(PYTHON_EXE) rev2/power_breakdown.py --name $(REV2_BASE) --signoff build/$(REV2_BASE)/signoff/$(REV2_BASE) \
+	  --config signoff/$(REV2_BASE).toml --period-ps $(CONFIG_PERIOD_PS) --duty $(CHECKS)/sram_clock/duty.tsv \
+	  > $(BUILD)/power_prediction.rst
+	@tail -2 $(BUILD)/power_prediction.rst
+
