@@ -15,10 +15,11 @@ REV2_PATCHES := $(sort $(wildcard eco/eco1/check-*.patch)) $(sort $(wildcard eco
 
 rev2-src: $(REV2_SRC)/patched.txt
 
+# Both grades' makes may compare the copy at once.
 $(REV2_SRC).sum: $(REV2_PATCHES) $(ECO_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new
+	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(REV2_SRC)/patched.txt: $(REV2_SRC).sum
 	$(call apply_patches,$(REV2_SRC),$(REV2_PATCHES))
@@ -46,6 +47,7 @@ rev2-function: $(REV2_SRC)/patched.txt
 	$(MAKE) --no-print-directory check-point-timing POINT_TIMING_DESIGN=$(DESIGN_FILE) POINT_TIMING_SRC=$(REV2_SRC) \
 	  POINT_TIMING_DIR=$(BUILD)/point_timing
 
+include rev2/sram_clock.mk
 
 # Power by group and by macro of the ECO 1 layout of the revision's grade,
 # from its sign-off run, and the revision's power predicted from it, with
