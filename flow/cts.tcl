@@ -13,13 +13,27 @@ detailed_placement
 # The SRAM clock pins come off the clock while the trees are built. Left
 # on, they would get a macro tree of their own, clocked well ahead of the
 # registers that feed them, and every SRAM input would need hold cells.
+# Where an SRAM's clock comes through a clock gate of its own, the gate's
+# clock input comes off instead, so that the gate stays in front of the
+# SRAM.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[$inst isBlock]} {
         lappend srams $inst
-        [$inst findITerm clk] disconnect
+        set pin [$inst findITerm clk]
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+            dict lappend sram_gates [[$driver getInst] getName] $inst
+        } else {
+            $pin disconnect
+        }
     }
 }
+foreach name [dict keys $sram_gates] {
+    [[$block findInst $name] findITerm CLK] disconnect
+}
+puts "[llength $srams] SRAMs, [dict size $sram_gates] of their clock gates"
 
 # Trees
 # The platform prices clock wires at about 2.7 times M5's resistance,
@@ -28,11 +42,18 @@ foreach inst [$block getInsts] {
 # that every pin of the network stays within sign-off's 60 ps at TT.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
+if {$kit_rc_trees} {
+    source $rc_script
+}
 set_clock_wire_rc
 set_max_transition 50 -clock_path [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root
 set_propagated_clock [all_clocks]
+if {$kit_rc_trees && $wire_capacitance_scale != 1.0} {
+    scale_signal_capacitance $wire_capacitance_scale
+    set_clock_wire_rc
+}
 estimate_parasitics -placement
 
 # SRAM clock pins onto the register tree. Each SRAM gets a buffer of its
@@ -78,10 +99,20 @@ set dbu [$block getDbUnitsPerMicron]
 set sram_buffers {}
 # A buffer goes in before given pins only on a driven net, so each SRAM
 # first joins the trunk, and its buffer moves to its own feed once legal.
+proc gated {sram} {
+    dict for {name gated_srams} $::sram_gates {
+        if {$sram in $gated_srams} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach sram $srams {
     set pin [$sram findITerm clk]
     set box [$pin getBBox]
-    $pin connect [[[lindex $leaves 0] findITerm A] getNet]
+    if {![gated $sram]} {
+        $pin connect [[[lindex $leaves 0] findITerm A] getNet]
+    }
     set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [list [sta::db_to_sta_pin $pin]] \
         -buffer_name sram_clock -net_name sram_clock -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]]
     lappend sram_buffers $sram [sta::sta_to_db_inst $buffer]
@@ -178,12 +209,11 @@ foreach {sram buffer} $sram_buffers {
     }
 }
 
-foreach {sram buffer} $sram_buffers {
-    set pin [$sram findITerm clk]
-    lassign [$buffer getLocation] x y
+proc nearest_leaf {inst} {
+    lassign [$inst getLocation] x y
     set nearest {}
     set best {}
-    foreach leaf $leaves {
+    foreach leaf $::leaves {
         lassign [$leaf getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best} {
@@ -191,13 +221,231 @@ foreach {sram buffer} $sram_buffers {
             set nearest $leaf
         }
     }
+    return [list $nearest [expr {double($best) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+proc feed_from_leaf {sram buffer} {
+    lassign [nearest_leaf $buffer] nearest distance
     set feed [[$nearest findITerm A] getNet]
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $feed
-    puts [format "%s fed from %s, %.1f um from its buffer" [$sram getName] [$feed getName] [expr {double($best) / $dbu}]]
+    return [format "%s fed from %s, %.1f um from its buffer" [$sram getName] [$feed getName] $distance]
+}
+foreach {sram buffer} $sram_buffers {
+    if {![gated $sram]} {
+        puts [feed_from_leaf $sram $buffer]
+    }
 }
 estimate_parasitics -placement
+
+# Gated SRAMs. Each gate goes beside its SRAMs' buffers, which it drives,
+# and its clock input joins the tree. The gate delays the SRAM clock, so
+# it is fed as far up the tree above the nearest ungated leaf as brings
+# each SRAM's arrival at SS and FF closest to the arrival that the
+# ungated hook-up gives on this tree, where the SRAM buffer is fed from
+# the leaf's input net.
+if {[dict size $sram_gates] > 0} {
+    set gate_buffers [dict create]
+    foreach {sram buffer} $sram_buffers {
+        dict for {name gated_srams} $sram_gates {
+            if {$sram in $gated_srams} {
+                dict lappend gate_buffers $name $sram $buffer
+            }
+        }
+    }
+    dict for {name pairs} $gate_buffers {
+        set gate [$block findInst $name]
+        set xs {}
+        set ys {}
+        foreach {sram buffer} $pairs {
+            lassign [$buffer getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $gate setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+        $gate setPlacementStatus PLACED
+    }
+    detailed_placement
+
+    # The nets from each gate to its SRAMs are clock nets.
+    dict for {name pairs} $gate_buffers {
+        foreach {sram buffer} $pairs {
+            set net [[$sram findITerm clk] getNet]
+            while {$net ne "NULL"} {
+                $net setSigType CLOCK
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || [[$driver getInst] getName] eq $name} {
+                    break
+                }
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+    }
+
+    # the ungated hook-up, for the target arrivals
+    set gclk_nets [dict create]
+    dict for {name pairs} $gate_buffers {
+        foreach {sram buffer} $pairs {
+            dict set gclk_nets [$buffer getName] [[$buffer findITerm A] getNet]
+            feed_from_leaf $sram $buffer
+        }
+    }
+    estimate_parasitics -placement
+    set target [dict create]
+    dict for {name pairs} $gate_buffers {
+        foreach {sram buffer} $pairs {
+            set pin [sta::db_to_sta_pin [$sram findITerm clk]]
+            foreach corner [dict keys $corners] {
+                dict set target [$sram getName] $corner [clock_arrival $pin clk $corner]
+            }
+        }
+    }
+    dict for {name pairs} $gate_buffers {
+        foreach {sram buffer} $pairs {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [dict get $gclk_nets [$buffer getName]]
+        }
+    }
+
+    # A gate gives both macros of a pair one arrival, so their target is
+    # the mean of their own.
+    dict for {name pairs} $gate_buffers {
+        foreach corner [dict keys $corners] {
+            set times {}
+            foreach {sram buffer} $pairs {
+                lappend times [dict get $target [$sram getName] $corner]
+            }
+            foreach {sram buffer} $pairs {
+                dict set target [$sram getName] $corner [mean $times]
+            }
+        }
+    }
+
+    # Feeds above each gate's nearest ungated leaf, from its input net up,
+    # each with the tree buffer that it feeds there
+    set feeds [dict create]
+    dict for {name pairs} $gate_buffers {
+        set inst [lindex [nearest_leaf [$block findInst $name]] 0]
+        set chain {}
+        while {[llength $chain] < 4} {
+            set net [[$inst findITerm A] getNet]
+            lappend chain [list $net $inst]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set inst [$driver getInst]
+        }
+        dict set feeds $name $chain
+        dict set homes $name [[$block findInst $name] getLocation]
+    }
+
+    # Each gate is tried at each feed and in three sizes. At its leaf's
+    # input net it stays beside its SRAMs' buffers. Further up it stays
+    # there, stands beside the tree buffer that the net feeds, so that it
+    # takes that buffer's place in the tree and drives the wire to its
+    # SRAMs' buffers itself, or goes halfway between the two. Slew at the gate or its buffers past the tree's
+    # target counts against a choice, and of equal fits the smaller gate is
+    # kept.
+    set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+    set gate_slew_limit 50.0
+    proc place_gate {gate chain level home beside} {
+        set level [expr {min($level, [llength $chain] - 1)}]
+        lassign [[lindex $chain $level 1] getLocation] x y
+        lassign $home home_x home_y
+        if {$level == 0 || $beside == 0} {
+            $gate setLocation $home_x $home_y
+        } elseif {$beside == 1} {
+            $gate setLocation $x $y
+        } else {
+            $gate setLocation [expr {($x + $home_x) / 2}] [expr {($y + $home_y) / 2}]
+        }
+        set clock_input [$gate findITerm CLK]
+        $clock_input disconnect
+        $clock_input connect [lindex $chain $level 0]
+        return $level
+    }
+    proc worst_slew {pins} {
+        set worst 0.0
+        foreach pin $pins {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        return $worst
+    }
+    set choice [dict create]
+    set trials {}
+    foreach cell $gate_cells {
+        lappend trials [list $cell 0 0]
+        for {set level 1} {$level < 4} {incr level} {
+            lappend trials [list $cell $level 0] [list $cell $level 1] [list $cell $level 2]
+        }
+    }
+    foreach trial $trials {
+        lassign $trial cell level beside
+        dict for {name chain} $feeds {
+            set gate [$block findInst $name]
+            $gate swapMaster [[ord::get_db] findMaster $cell]
+            place_gate $gate $chain $level [dict get $homes $name] $beside
+        }
+        estimate_parasitics -placement
+        dict for {name pairs} $gate_buffers {
+            set pins [list [sta::db_to_sta_pin [[$block findInst $name] findITerm CLK]]]
+            foreach {sram buffer} $pairs {
+                lappend pins [sta::db_to_sta_pin [$buffer findITerm A]]
+            }
+            # Slew past the target counts ten times as much as arrival.
+            set error [expr {10.0 * max(0.0, [worst_slew $pins] - $gate_slew_limit)}]
+            set arrival_error 0.0
+            foreach {sram buffer} $pairs {
+                set pin [sta::db_to_sta_pin [$sram findITerm clk]]
+                foreach corner [dict keys $corners] {
+                    set arrival_error [expr {max($arrival_error, abs([clock_arrival $pin clk $corner] - [dict get $target [$sram getName] $corner]))}]
+                }
+            }
+            set error [expr {$error + $arrival_error}]
+            if {![dict exists $choice $name] || $error < [lindex [dict get $choice $name] 3] - 0.5} {
+                dict set choice $name [list $cell [expr {min($level, [llength [dict get $feeds $name]] - 1)}] $beside $error]
+            }
+        }
+    }
+    dict for {name chain} $feeds {
+        lassign [dict get $choice $name] cell level beside
+        set gate [$block findInst $name]
+        $gate swapMaster [[ord::get_db] findMaster $cell]
+        place_gate $gate $chain $level [dict get $homes $name] $beside
+    }
+    detailed_placement
+
+    estimate_parasitics -placement
+
+    file mkdir $flow_dir/reports
+    set report [open $flow_dir/reports/5_1_cts_sram_gates.rpt w]
+    puts $report "Clock arrival at each gated SRAM, ungated hook-up (for a pair the mean of its two) against gated, in ps"
+    puts $report [format "%-40s %-18s %5s %8s %8s %8s %8s" SRAM "gate cell" level "SS" "SS gate" "FF" "FF gate"]
+    set worst 0.0
+    dict for {name pairs} $gate_buffers {
+        foreach {sram buffer} $pairs {
+            set pin [sta::db_to_sta_pin [$sram findITerm clk]]
+            set row [list [$sram getName] {*}[lrange [dict get $choice $name] 0 1]]
+            foreach corner [dict keys $corners] {
+                set arrival [clock_arrival $pin clk $corner]
+                lappend row [dict get $target [$sram getName] $corner] $arrival
+                set worst [expr {max($worst, abs($arrival - [dict get $target [$sram getName] $corner]))}]
+            }
+            puts $report [format "%-40s %-18s %5d %8.1f %8.1f %8.1f %8.1f" {*}$row]
+        }
+    }
+    puts $report [format "largest change of an SRAM clock arrival: %.1f ps" $worst]
+    close $report
+    puts [format "%d SRAM clock gates on the tree, largest change of an SRAM clock arrival %.1f ps" [dict size $gate_buffers] $worst]
+
+    # One level of the tree is 30 to 40 ps at SS, so a gate further off
+    # than 25 ps is fed from the wrong level.
+    if {$worst > 25.0} {
+        error [format "an SRAM clock arrives %.1f ps from where the ungated hook-up puts it" $worst]
+    }
+}
 
 # One insertion target at the crossing registers. The axil_clk tree has
 # 99 registers to the 14,000 of clk and comes out about 190 ps earlier,

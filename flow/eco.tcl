@@ -176,7 +176,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_timing -hold -hold_margin -0.01
     read_coupling_bound $flow_dir/5_5_eco.spef
     repair_timing -hold -hold_margin -0.01
-    repair_design -slew_margin 20 -cap_margin 10
+    if {$eco_hold_wire_repair} {
+        repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
+    } else {
+        repair_design -slew_margin 20 -cap_margin 10
+    }
     detailed_placement
     foreach name $placed {
         set inst [$block findInst $name]

@@ -82,3 +82,16 @@ set max_wire_length 120
 # times the kit's capacitance. Release 1.0 keeps the kit's, and each
 # revision its grade's.
 set wire_capacitance_scale [dict get {tce 1.0 tce_1200 1.5 tce_rev2 1.0 tce_1200_rev2 1.5} $::env(TCE_CONFIG)]
+
+# The tree builder prices clock trunks by the layers' RC and not by the
+# clock wire setting, so the grade's scaled layers reached its trees: three
+# more levels and about 100 ps more insertion at SS than release 1.0. The
+# revisions build their trees on the kit's layer RC, and the releases keep
+# the trees that they were signed off with.
+set kit_rc_trees [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(TCE_CONFIG)]
+
+# The routed layout's hold repair puts the cells for the SRAM inputs at the
+# mouth of their pin channel, which left two of the grade's bank write data
+# nets at 170 um. In the revisions the repair after it also bounds wire
+# length.
+set eco_hold_wire_repair [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(TCE_CONFIG)]
