@@ -156,7 +156,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[dict size $macro_pins] == 0} {
     lappend failures "no macro clock pin on the trees"
 }
-say [format "\n%-6s %8s %10s %10s  %-40s %10s  %s" corner pins "worst ps" "limit ps" "worst pin" "SRAM ps" "worst SRAM pin"]
+
+# Clock gates in front of the SRAMs, found back from each SRAM clock pin
+# through buffers
+set gate_pins {}
+set gate_srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock] || [set pin [$inst findITerm clk]] eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        foreach name {CLK GCLK} {
+            dict set gate_pins [get_full_name [sta::db_to_sta_pin [$gate findITerm $name]]] 1
+        }
+        dict lappend gate_srams [$gate getName] [sta::db_to_sta_pin $pin]
+    }
+}
+if {[dict size $gate_srams] > 0} {
+    say [format "\nSRAM clock gates: %d; clk arrival at each gate's clock input and at its SRAMs (ps)" [dict size $gate_srams]]
+    say [format "%-6s %-48s %8s %8s" corner gate "gate" "SRAMs"]
+    foreach corner {ss ff} {
+        dict for {name pins} $gate_srams {
+            set gate_pin [sta::db_to_sta_pin [[[ord::get_db_block] findInst $name] findITerm CLK]]
+            set times [arrivals $pins clk $corner]
+            say [format "%-6s %-48s %8.1f %8.1f" $corner $name [clock_arrival $gate_pin clk $corner] [mean $times]]
+        }
+    }
+}
+say [format "\n%-6s %8s %10s %10s  %-40s %10s  %-40s %10s  %s" corner pins "worst ps" "limit ps" "worst pin" "SRAM ps" "worst SRAM pin" \
+    "gate ps" "worst SRAM gate pin"]
 set over 0
 foreach corner [dict keys $corners] {
     set limit $sdc_limit
@@ -176,6 +209,8 @@ foreach corner [dict keys $corners] {
     set worst_pin {}
     set worst_macro 0.0
     set worst_macro_pin {}
+    set worst_gate 0.0
+    set worst_gate_pin {}
     foreach line $lines name $names {
         if {![regexp {^(\S+) \^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)$} [string trim $line] -> pin rise fall]
             || $pin ne $name} {
@@ -190,6 +225,10 @@ foreach corner [dict keys $corners] {
             set worst_macro $slew
             set worst_macro_pin $name
         }
+        if {[dict exists $gate_pins $name] && $slew > $worst_gate} {
+            set worst_gate $slew
+            set worst_gate_pin $name
+        }
         if {$limit ne "" && $slew > $limit} {
             incr over
             if {$over <= 20} {
@@ -197,8 +236,9 @@ foreach corner [dict keys $corners] {
             }
         }
     }
-    say [format "%-6s %8d %10.1f %10s  %-40s %10.1f  %s" $corner [llength $names] $worst [expr {$limit eq "" ? "none" : $limit}] \
-        $worst_pin $worst_macro $worst_macro_pin]
+    say [format "%-6s %8d %10.1f %10s  %-40s %10.1f  %-40s %10.1f  %s" $corner [llength $names] $worst \
+        [expr {$limit eq "" ? "none" : $limit}] $worst_pin $worst_macro $worst_macro_pin $worst_gate \
+        [expr {$worst_gate_pin eq "" ? "none" : $worst_gate_pin}]]
 }
 if {$over > 20} {
     lappend failures "... [expr {$over - 20}] more pins over their slew limit"
