@@ -110,22 +110,28 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-scan check-xprop check-writeback check-reset-start check-tracks check-clocks check-slvt check-coupling check-feed-points
-# A grade must also drop into release 1.0's place, whose abstract make
-# handoff builds without a grade.
-PROJECT_CHECKS += $(if $(GRADE),check-dropin)
+# A grade or a revision must also drop into release 1.0's place, whose
+# abstract make handoff builds without a grade.
+PROJECT_CHECKS += $(if $(GRADE)$(REVISION),check-dropin)
+# A revision's own checks: its SRAM clock gates in simulation and in the
+# final netlist, ECO 1's point timing check on its sources and its bus
+# report
+REVISION_CHECKS := check-sram-clock check-sram-gates rev2-point-timing rev2-bus-report
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory
-# The release must rebuild to release 1.1's netlist and final DEF, and its
-# ECO follows, with its own sign-off and checks.
-signoff: $(SYNTH_NETLIST) $(FLOW)/6_final.gds $(if $(GRADE),$(DROPIN_BASE_LEF))
+# A release must rebuild to its signed-off netlist and final DEF, and its
+# ECO follows, with its own sign-off and checks. A revision first holds the
+# releases and ECO layouts to their signed-off netlists.
+signoff: $(if $(REVISION),check-release-netlists) $(SYNTH_NETLIST) $(FLOW)/6_final.gds \
+  $(if $(GRADE)$(REVISION),$(DROPIN_BASE_LEF))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) $(if $(REVISION),$(REVISION_CHECKS)); do \
 	  $(CHECK_MAKE) $$check || status=1; \
 	done; \
-	$(CHECK_MAKE) check-release-hashes || status=1; \
-	$(CHECK_MAKE) eco-signoff || status=1; \
+	$(if $(REVISION),,$(CHECK_MAKE) check-release-hashes || status=1; \
+	$(CHECK_MAKE) eco-signoff || status=1;) \
 	exit $$status
 
 # Release 1.0's abstract, which the grade and both ECO layouts must match.

@@ -16,9 +16,9 @@ DROPIN_DIR ?= $(BUILD)/checks/dropin
 # $(call check_dropin,BASE_LEF,GRADE_LEF,BASE_CONFIG,GRADE_CONFIG) is one shell command.
 check_dropin = $(PYTHON_EXE) flow/check_dropin.py --base-lef $(1) --grade-lef $(2) --base-config $(3) --grade-config $(4)
 
-# Run with GRADE=1200, this builds the grade's abstract first. Release 1.0's
+# Run with GRADE=1200 or a revision, this builds its abstract first. Release 1.0's
 # comes from make handoff without a grade.
-check-dropin: flow/check_dropin.py $(if $(GRADE),$(DROPIN_GRADE_LEF))
+check-dropin: flow/check_dropin.py $(if $(GRADE)$(REVISION),$(DROPIN_GRADE_LEF))
 	$(call check_dropin,$(DROPIN_BASE_LEF),$(DROPIN_GRADE_LEF),$(DROPIN_BASE_CONFIG),$(DROPIN_GRADE_CONFIG))
 
 # The grade's own abstract and configuration are compared with broken copies

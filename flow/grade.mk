@@ -19,6 +19,12 @@ ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error GRADE=$(GRADE) REVISION=$(REVISION) has no sign-off configuration $(SIGNOFF_CONFIG))
 endif
 
+# A revision drops into the place of release 1.0, as the grade does.
+ifneq ($(REVISION),)
+DROPIN_GRADE_LEF := $(BUILD)/handoff/tce.lef
+DROPIN_GRADE_CONFIG := $(SIGNOFF_CONFIG)
+endif
+
 # A revision's design file names files in its source copy, which must be
 # up to date before the design lists are read, so a make without the
 # revision brings it up to date first.

@@ -18,8 +18,8 @@ rev2-src: $(REV2_SRC)/patched.txt
 # Both grades' makes may compare the copy at once.
 $(REV2_SRC).sum: $(REV2_PATCHES) $(ECO_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(REV2_SRC)/patched.txt: $(REV2_SRC).sum
 	$(call apply_patches,$(REV2_SRC),$(REV2_PATCHES))
@@ -43,11 +43,54 @@ endif
 .PHONY: rev2-function
 rev2-function: $(REV2_SRC)/patched.txt
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) --no-print-directory formal check-xprop check-writeback check-reset-start
+	$(MAKE) --no-print-directory formal check-xprop check-writeback check-reset-start rev2-point-timing
+
+.PHONY: rev2-point-timing rev2-bus-report
+rev2-point-timing: $(REV2_SRC)/patched.txt
 	$(MAKE) --no-print-directory check-point-timing POINT_TIMING_DESIGN=$(DESIGN_FILE) POINT_TIMING_SRC=$(REV2_SRC) \
 	  POINT_TIMING_DIR=$(BUILD)/point_timing
 
+# The bus report of the revision's layout, written into a copy of the bus
+# plan under the parts of its grade's release, so that a difference from
+# the committed plan is a figure that the revision changed. It reads the
+# slack of the revision's sign-off run.
+rev2-bus-report: $(FLOW)/6_final.odb
+	@mkdir -p $(BUILD)/buses
+	cp doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst
+	$(MAKE) --no-print-directory CONFIG=tce$(if $(GRADE),_$(GRADE)) BUS_DOC=$(BUILD)/buses/bus_plan.rst \
+	  BUS_SIGNOFF=$(SIGNOFF_OUT)/$(CONFIG) bus-report
+	@if cmp -s doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst; then \
+	  echo "rev2-bus-report: no figure of doc/bus_plan.rst changes"; \
+	else \
+	  echo "rev2-bus-report: doc/bus_plan.rst would change:"; \
+	  diff doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst | grep '^[<>]' | head -40; \
+	fi
+
 include rev2/sram_clock.mk
+
+# The releases and their ECO layouts must still synthesize to their
+# signed-off netlists (eco/release-1.1.sha256), which a release's make
+# signoff compares with its final DEFs too. A revision's sign-off and CI
+# compare the netlists before any revision stage.
+RELEASE_NETLISTS := build/synth/tce.v build/tce_1200/synth/tce.v build/tce_eco1/synth/tce.v build/tce_1200_eco1/synth/tce.v
+RELEASE_MAKE = env MAKEFLAGS= MAKELEVEL= $(MAKE) --no-print-directory REVISION=
+.PHONY: check-release-netlists
+check-release-netlists:
+	$(RELEASE_MAKE) GRADE= build/synth/tce.v eco-synth
+	$(RELEASE_MAKE) GRADE=1200 build/tce_1200/synth/tce.v eco-synth
+	@test $$(grep -cE " ($(subst $(space),|,$(RELEASE_NETLISTS)))$$" $(RELEASE_HASHES)) -eq 4 \
+	  || { echo "$(RELEASE_HASHES) gives no hash for some of $(RELEASE_NETLISTS)"; exit 1; }
+	grep -E " ($(subst $(space),|,$(RELEASE_NETLISTS)))$$" $(RELEASE_HASHES) | sha256sum --strict -c -
+
+# The grade's ECO netlist with the last digit of its hash changed must fail.
+.PHONY: check-release-netlists-test
+check-release-netlists-test: check-release-netlists
+	@mkdir -p build/rev2/test
+	grep -E " ($(subst $(space),|,$(RELEASE_NETLISTS)))$$" $(RELEASE_HASHES) \
+	  | awk '/tce_1200_eco1/ { digit = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (digit == "0" ? "1" : "0") } \
+	  { print $$1 "  " $$2 }' > build/rev2/test/broken.sha256
+	! sha256sum --strict -c build/rev2/test/broken.sha256 > build/rev2/test/broken_netlists.log 2>&1
+	grep "^build/tce_1200_eco1/synth/tce.v: FAILED$$" build/rev2/test/broken_netlists.log
 
 # Power by group and by macro of the ECO 1 layout of the revision's grade,
 # from its sign-off run, and the revision's power predicted from it, with
