@@ -4,7 +4,7 @@
 Every macro's clk pin must be driven, through clock buffers alone, by a
 clock gate whose enable (ENA) comes from the same net as the macro's ce_in,
 where either may pass through non-inverting buffer and delay cells on the
-way. The gate's test enable (SE) is reported and must not be tied high.
+way, or both through inverters, as many on each side modulo two. The gate's test enable (SE) is reported and must not be tied high.
 
 The netlist is a flat structural Verilog netlist, as synthesis and the
 layout write it; the cells' pin directions come from the kit's LEF files.
@@ -28,6 +28,11 @@ FLAVOUR = r"_ASAP7_75t_(R|L|SL)"
 CLOCK_BUFFER = re.compile(r"BUFx[0-9]+f?" + FLAVOUR)
 ENABLE_BUFFER = re.compile(r"(BUFx[0-9]+f?|HB[1-4]xp67)" + FLAVOUR)
 CLOCK_GATE = re.compile(r"ICGx[0-9]+(p[0-9]+)?(DC)?" + FLAVOUR)
+# Repair may copy the inverter that drives both ENA and ce_in, so the two
+# may also meet behind inverters, as long as each side passes the same
+# number of them modulo two.
+INVERTER = re.compile(r"INV(x[0-9]+|xp[0-9]+)" + FLAVOUR)
+ENABLE_OR_INVERTER = re.compile(ENABLE_BUFFER.pattern + "|" + INVERTER.pattern)
 TIE_HIGH = re.compile(r"TIEHIx1" + FLAVOUR)
 TIE_LOW = re.compile(r"TIELOx1" + FLAVOUR)
 
@@ -433,6 +438,41 @@ def describe(driver):
     return f"the net {driver[1]}"
 
 
+def parity_trace(design, cells, bit):
+    """Each net from bit back through buffers and inverters, with the
+    number of inverters passed modulo two and the cells passed."""
+    seen = {}
+    passed = []
+    inverted = 0
+    while True:
+        seen.setdefault((bit, inverted), list(passed))
+        if bit.startswith("1'b"):
+            return seen
+        driver = design.driver(bit)
+        if driver[0] == "assign":
+            bit = driver[1]
+        elif driver[0] == "cell" and ENABLE_OR_INVERTER.fullmatch(driver[2]):
+            passed.append(f"{driver[1]} ({driver[2]})")
+            if INVERTER.fullmatch(driver[2]):
+                inverted ^= 1
+            bit = design.input_of(driver[1], driver[2], design.cells[driver[1]][1], cells)
+        else:
+            return seen
+        if (bit, inverted) in seen or len(passed) > 64:
+            raise NetlistError(f"net {bit} is in a loop of buffers and inverters")
+
+
+def meet_behind_inverters(design, cells, enable, ce_in):
+    """The first net that both traces reach with the same parity, and the
+    cells that each passed to reach it."""
+    enable_trace = parity_trace(design, cells, enable)
+    ce_trace = parity_trace(design, cells, ce_in)
+    for key, enable_passed in enable_trace.items():
+        if key in ce_trace:
+            return key[0], enable_passed, ce_trace[key]
+    return None, [], []
+
+
 def buffers(passed):
     return f"{len(passed)} ({', '.join(passed)})" if passed else "0"
 
@@ -469,13 +509,16 @@ def check_macro_paths(design, cells, name, cell, pins):
     enable_nets, enable_passed, enable_source = design.trace(gate_pins["ENA"][0], ENABLE_BUFFER, cells)
     ce_nets, ce_passed, ce_source = design.trace(ce_in, ENABLE_BUFFER, cells)
     common = next((net for net in enable_nets if net in ce_nets), None)
+    if common is not None:
+        enable_passed = enable_passed[:enable_nets.index(common)]
+        ce_passed = ce_passed[:ce_nets.index(common)]
+    else:
+        common, enable_passed, ce_passed = meet_behind_inverters(design, cells, gate_pins["ENA"][0], ce_in)
     if common is None:
         problems.append(f"ENA {gate_pins['ENA'][0]} comes from {enable_nets[-1]} ({describe(enable_source)}), "
                         f"ce_in {ce_in} from {ce_nets[-1]} ({describe(ce_source)}), no common net")
         common_text = "none"
     else:
-        enable_passed = enable_passed[:enable_nets.index(common)]
-        ce_passed = ce_passed[:ce_nets.index(common)]
         driver = design.drivers.get(common, [None])[0] if not common.startswith("1'b") else ("const", common)
         common_text = f"{common} ({describe(driver)})"
         if common.startswith("1'b") or (driver is not None and driver[0] == "const"):

@@ -100,8 +100,9 @@ check-sram-gates:
 
 # The check must fail on copies of the revision's synthesized netlist: one
 # in which the first grid gate's ENA is moved to the second grid gate's
-# enable, one with a statement that the parser doesn't read, and one whose
-# plane table macros take ce_in from a net with no driver. It must also
+# enable, one with a statement that the parser doesn't read, one whose
+# plane table macros take ce_in from a net with no driver, and one in which
+# the first grid gate's ENA passes one more inverter than its ce_in. It must also
 # fail on the final netlist of the grade's release, whose macros take the
 # ungated clock.
 SRAM_GATES_TEST_NETLIST ?= $(SYNTH_NETLIST)
@@ -138,6 +139,16 @@ check-sram-gates-test:
 	  END { if (changed != 2) exit 1 }' $(SRAM_GATES_TEST_NETLIST) > $(SRAM_GATES_DIR)/test/undriven.v
 	! $(check_sram_gates) $(SRAM_GATES_DIR)/test/undriven.v > $(SRAM_GATES_DIR)/test/undriven.log
 	grep "u_tri.u_plane.u_ram_hi: net no_driver has no driver" $(SRAM_GATES_DIR)/test/undriven.log
+	awk -v gate='$(SRAM_GATES_GRID_GATE)' \
+	  '/^ *ICGx[0-9a-zA-Z_]* / { name = $$2; sub(/^\\/, "", name); cell = (name ~ "^" gate "$$") } \
+	  cell && match($$0, /\.ENA\([^)]*\)/) { enable = substr($$0, RSTART + 5, RLENGTH - 6); \
+	    $$0 = substr($$0, 1, RSTART - 1) ".ENA(parity_test)" substr($$0, RSTART + RLENGTH); moved++ } \
+	  /;/ { cell = 0 } \
+	  /^endmodule/ && enable != "" { print "  wire parity_test;"; \
+	    print "  INVx1_ASAP7_75t_R parity_test_inverter (.A(" enable "), .Y(parity_test));" } \
+	  { print } END { if (moved != 1) exit 1 }' $(SRAM_GATES_TEST_NETLIST) > $(SRAM_GATES_DIR)/test/inverted.v
+	! $(check_sram_gates) $(SRAM_GATES_DIR)/test/inverted.v > $(SRAM_GATES_DIR)/test/inverted.log
+	grep "^FAIL u_tri\.gen_grid\[0\]\.u_grid\.u_ram: .*no common net" $(SRAM_GATES_DIR)/test/inverted.log
 	! $(check_sram_gates) $(SRAM_GATES_RELEASE_NETLIST) > $(SRAM_GATES_DIR)/test/release.log
 	test $$(grep -c "^FAIL .*not by a clock gate" $(SRAM_GATES_DIR)/test/release.log) -eq 18
 	grep "^sram gates failed: 0 of 18 macros" $(SRAM_GATES_DIR)/test/release.log

@@ -66,6 +66,18 @@ Netlist check
        and on the grade's release final netlist
 
 The cells on the releases' ``ce_in`` paths are BUFx2 to BUFx5 and the
-HB1xp67 and HB2xp67 delay cells. The check stops at an inverter, so a
-repair that copied the inverter driving both ``ENA`` and ``ce_in`` would
-fail it although the function is the same.
+HB1xp67 and HB2xp67 delay cells.
+
+On the final netlists of the first revision layouts (``runs/rev2-layout-first.rst``),
+``tce_rev2`` passed with 18 of 18 macros, and ``tce_1200_rev2`` failed 3
+of 18: banks 5 and 6 and the plane table's low half. There the repair had
+copied the inverter behind the enable register's QN, so ``ENA`` and
+``ce_in`` each came from an inverter of its own, with no common net. The
+check now also follows inverters and accepts a common net that both sides
+reach through as many inverters modulo two, which is the same signal.
+Both final netlists then pass with 18 of 18 (the grade's bank 5: ``ENA``
+through one INVxp33 and ``ce_in`` through four hold buffers and an
+inverter, both from the QN of ``u_accum.bank_enable_q[5]``), and
+``check-sram-gates-test`` gained a copy in which one gate's ``ENA``
+passes one more inverter than its ``ce_in``, which fails with "no common
+net".
