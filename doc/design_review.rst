@@ -8,7 +8,8 @@ The first twelve come from the first review, the next five from the second.
 The SG rows come from a review of the 1.2 GHz grade's plan against its
 budgets, and SG-5 from the grade's first drop-in check. EC-0 is the
 functional change of ECO 1, and EC-1 to EC-5 come from a review of the
-ECO's plan.
+ECO's plan. R2-0 is the change of revision 2, and RV-1 to RV-5 come from a
+review of its plan.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +304,70 @@ ECO's plan.
        repeat the same work on identical RTL.
      - the CI timing on an idle machine (``runs/ci-eco1.rst``, 12.3
        minutes; ``runs/ci-release-1.2.rst``, 11.7 minutes)
+   * - R2-0
+     - Every SRAM's ``clk`` pin is driven in every cycle, and the kit's
+       SRAM views charge 2.690 pJ on every cycle whether ``ce_in`` is high
+       or not: 51.35 mW at 943 ps and 58.13 mW at 833 ps, while each macro
+       is enabled in 4.4 to 6.9% of the workload's cycles.
+     - medium
+     - Revision 2 puts a clock gate wrapper (``tce_clock_gate``, the
+       kit's ICG cell) in front of every SRAM, enabled by the registered
+       signal that drives its ``ce_in``, as a patch over ECO 1's RTL
+       (``rev2/``).
+     - ``make check-sram-clock`` and ``make check-sram-gates``
+       (``runs/rev2-sram-clock-checks.rst``); the prediction in
+       ``runs/rev2-power-prediction.rst`` and the ``power_mw`` goal
+   * - RV-1
+     - The clock tree stage disconnects every macro's ``clk`` pin and hooks
+       it back onto the tree through its own buffer, so on the revision's
+       netlist it would take the gates out of the SRAM clock paths while
+       the RTL-level check passes.
+     - high
+     - The stage takes a gated SRAM's gate off the clock instead, and
+       hooks the gate's clock input onto the tree, with the gate driving
+       the SRAM's buffer.
+     - ``make check-sram-gates`` on the final netlist, which fails on both
+       releases' final netlists (``runs/rev2-sram-clock-checks.rst``)
+   * - RV-2
+     - ICGx1 gives about 200 ps of slew into a macro pin, and a gate in
+       front of the SRAM adds 15 to 30 ps to its clock, which the SRAM
+       input paths can't take without hold cells on hundreds of pins.
+     - high
+     - The gate drives the SRAM's channel-mouth buffer. It is fed as far
+       up the tree as brings each SRAM's arrival at SS and FF closest to
+       that of the ungated hook-up, in one of three sizes, with its slew
+       held to the tree's target.
+     - ``build/CONFIG/flow/reports/5_1_cts_sram_gates.rpt`` at the clock
+       tree stage (``runs/rev2-layout-first.rst``)
+   * - RV-3
+     - Half of the macro power is the locked ``macro_mw`` adder, which
+       gating can't move, so a prediction that scales each macro's whole
+       figure by its duty comes out about 24 mW too low.
+     - medium
+     - Each macro's figure is split into clk pin energy, other pins,
+       leakage and the adder, and only the clk pin energy is scaled.
+     - ``rev2/power_breakdown.py``, whose parts must add up to the
+       reported figures (``runs/rev2-power-prediction.rst``)
+   * - RV-4
+     - The hash list held only the two releases, so a change to a shared
+       script could alter the shipped ECO 1 layouts while every check
+       passes.
+     - medium
+     - ``eco/release-1.1.sha256`` also holds the ECO 1 layouts'
+       netlists and final DEFs, and ``check-release-hashes`` compares the
+       ECO layout of its grade.
+     - ``make check-release-hashes`` for both grades
+       (``runs/rev2-layout-first.rst``)
+   * - RV-5
+     - CI never synthesized or placed the revision, and adding its steps
+       beside the releases' would take CI past 20 minutes.
+     - medium
+     - CI runs synthesis, the flow through scan stitching with its checks,
+       the scan shift, equivalence, the SRAM gate check and the early
+       sign-off on the two revision configurations in place of the
+       releases', and holds the releases and ECO layouts by their
+       synthesized netlists (``make check-release-netlists``).
+     - the CI timing on an idle machine (``runs/ci-rev2.rst``)
 
 Reset rules
 -----------

@@ -861,16 +861,41 @@ These are known and left as they are. Each names the case that shows it.
      - A change of the grade's routes can bring misses back. Its repairs
        before routing estimate signal wires at 1.5 times the kit's
        capacitance, a factor taken from one routed layout.
-   * - Two bank write-data nets of the 1.2 GHz grade run over 150 um
+   * - Two bank write-data nets of the 1.2 GHz grade's releases run over
+       150 um
      - ``make GRADE=1200 bus-report``: nets into banks 5 and 6 of 173.4
-       and 169.8 um, with 186 and 168 ps of slew at SS
-     - Their paths meet timing, but the grade misses the 150 um that
-       release 1.0 keeps on every bus net.
-   * - The 1.2 GHz grade's clock trees are larger than release 1.0's
+       and 169.8 um, with 186 and 168 ps of slew at SS. The routed
+       layout's hold repair put their hold cells at the pin channel's
+       mouth, and the repair behind it did not bound wire length. Revision
+       2 bounds it and has none (``runs/rev2-layout-first.rst``).
+     - Their paths meet timing, but the grade's releases miss the 150 um
+       that release 1.0 keeps on every bus net.
+   * - The 1.2 GHz grade's release clock trees are larger than release
+       1.0's
      - 752 tree buffers against 578, and 365.7 ps of mean ``clk``
-       insertion at SS against 306.0 ps, on both of the grade's layouts
-     - More clock power and more on-chip variation on the clock paths.
-       The cause has not been traced.
+       insertion at SS against 306.0 ps, on both of the grade's release
+       layouts. The tree builder prices trunks by the layers' RC, which the
+       grade scales by 1.5 for its repairs. Revision 2 builds the trees on
+       the kit's RC: 647 buffers and 309.8 ps by sign-off.
+     - More clock power and more on-chip variation on the clock paths of
+       the released grade. The revision's grade has 52.2 ps of register
+       skew against 39.7 ps.
+   * - Revision 2 of the grade clocks five banks later than the ungated
+       hook-up would
+     - ``build/tce_1200_rev2/flow/reports/5_1_cts_sram_gates.rpt``: the
+       gates of banks 5 to 9 stay at the leaf net, since feeds further up
+       left more than 50 ps of slew at the gate, and their clocks arrive
+       21 ps late at SS and 13 ps at FF. The pairs take the mean of their
+       two macros' targets.
+     - The grade's tree stage puts in 5,117 hold buffers against the
+       release's 4,439.
+   * - ``tce_rev2`` misses the coupling bound's hold by 0.2 ps
+     - ``make REVISION=rev2 check-coupling``: -0.2 ps at FF with the
+       reserved tracks empty, on ``scan_in[10]`` into its chain's first SI
+       pin, in both modes. The routed layout's repair saw +2.3 ps before
+       fill.
+     - The revision is not signed off until an ECO on the routed layout
+       mends the path.
    * - The layout stages do not compare the period they build with
      - The flow's stages read the grade's SDC but, unlike the checks, do
        not print or compare the ``clk`` period.

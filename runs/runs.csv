@@ -49,3 +49,7 @@ release-1.2-tce_1200,2026-12-26,d6bd720,6_final,43.7,0.0,5.9,,0,69791,11039,seco
 release-1.2-tce_1200_eco1,2026-12-26,d6bd720,6_final,40.6,0.0,5.9,,0,69824,11043,same make GRADE=1200 signoff: SIGNOFF PASS tce_1200_eco1 (frozen 13/13; goals 6/6); every project check and check-point-timing pass; final DEF ca5d006f25cd; then signoff run --release: SIGNOFF PASS; record 17 of 17; eco-handoff at d6bd720 stopped at the grade's integration tables (fixed by make eco-tables in 4a952ca)
 ci-release-1.2-loaded,2026-12-26,4a952ca,ci,,,,,,,,.ci/run on a fresh clone beside two signoff --release runs: 26 passed, 1 failed (formal: tce_accum_sva reached its 100 s timeout, 101 s clock for 25 s process time)
 ci-release-1.2,2026-12-26,23e6d5b,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and the machine idle: 27 passed, 0 failed in 700 s (11.7 min)
+rev2-power-prediction,2026-12-26,ea531ff,power,,,,,,,,power of the four release 1.2 layouts by group and macro (rev2/power_breakdown.py); clk pin energy 51.35 / 58.13 mW; prediction for the revisions 64.64 / 73.31 mW; goals 71.10 / 80.64 mW
+rev2-rtl,2026-12-26,c2d585d,rtl,,,,,,,,make REVISION=rev2 rev2-function: lock design bench coverage mutants PASS (survivors 19 28 91 107 as in release 1.2); formal 11/11; xprop writeback reset-start point-timing pass
+rev2-layout-first-tce_rev2,2026-12-27,d8d73a1,6_final,55.5,0.0,7.7,,0,66088,10754,signoff: 28 passed, record fails (no rows yet); power 64.39 mW (goal 71.10); SRAM clock arrivals within 11.2 ps of the ungated hook-up; check-coupling hold -0.2 ps with tracks empty (scan_in[10] to its chain's first SI); other project checks pass; final DEF 2592bb775ebf
+rev2-layout-first-tce_1200_rev2,2026-12-27,d8d73a1,6_final,42.0,0.0,5.7,,0,71829,11310,signoff: 28 passed, record fails (no rows yet); power 73.25 mW (goal 80.64); tree 647 buffers and 309.8 ps clk arrival at SS (release 752 and 364.3); no bank bus net over 150 um; SRAM clock arrivals within 21.7 ps; project checks pass (sram gates after the inverter fix); final DEF 06a466a381c5

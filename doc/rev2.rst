@@ -1,0 +1,252 @@
+Revision 2: a clock gate in front of every SRAM
+===============================================
+
+Revision 2 is ECO 1's function with a clock gate in front of each of the
+18 SRAM macros, laid out anew from synthesis on release 1.0's die, pins,
+macro places, power grid and feed points. It comes in both grades:
+``tce_rev2`` at 943 ps and ``tce_1200_rev2`` at 833 ps, each with its own
+design file and sign-off configuration on the release's locked limits.
+
+The finding
+-----------
+
+The SRAMs take most of the block's power: 102.7 of 113.3 mW on release
+1.0's clock and 116.1 of 128.4 mW on the grade's. Every SRAM's ``clk`` pin
+was driven in every cycle, and the kit's SRAM views charge 1.345 pJ on each
+rise and each fall of ``clk`` whether ``ce_in`` is high or not. That is
+51.35 mW at 943 ps and 58.13 mW at 833 ps, while in the workload each state
+bank is enabled in 4.4% of the cycles and the other macros in 5.5 to 6.9%.
+About half of the macro power is the fixed power per macro that the limits
+add (``macro_mw``), which no design change moves
+(``runs/rev2-power-prediction.rst``).
+
+The change
+----------
+
+A clock gate wrapper, ``tce_clock_gate``, holds the kit's latch-based
+clock gate (ICGx1_ASAP7_75t_R) and is the one module that names it. Each
+of the three SRAM wrappers puts one in front of its macros, enabled by the
+same registered signal that drives ``ce_in``, so the macro sees a clock
+edge in exactly the cycles in which it is enabled. The pair wrappers (plane
+table and peak queue) share one gate between their two macros, so there
+are 16 gates. The test enable is tied low in the RTL, like the gates that
+synthesis infers, and the scan stage puts it on ``scan_en`` or
+``test_mode``, so the SRAMs see every edge while the chains shift.
+
+The change is a patch, ``rev2/rtl-1-sram-clock-gate.patch``, applied by
+make after ECO 1's patches to a copy of the released sources in
+``build/rev2/src``. The released RTL and every script that a release runs
+stay as they are, and both releases and both ECO 1 layouts rebuild to
+their signed-off netlists and final DEFs (``make check-release-hashes``
+for each grade).
+
+Two checks hold the gates. ``make check-sram-clock`` runs the locked bench
+with a monitor in the SRAM wrappers and holds every macro's clock edges to
+its accesses in every cycle, across resets too. ``make check-sram-gates``
+reads the final netlist and holds every macro's ``clk`` pin to a gate,
+through clock buffers only, whose enable is the signal on that macro's
+``ce_in``. Both fail on the ungated releases
+(``runs/rev2-sram-clock-checks.rst``).
+
+The gates in the clock tree
+---------------------------
+
+The clock tree stage used to take every SRAM's ``clk`` pin off the clock
+while the trees were built and hook it back through a BUFx12 of its own at
+the mouth of its pin channel, fed from the input net of the nearest
+ungated leaf buffer. On the revision that would have left the gates
+driving nothing. The stage now takes the gate's clock input off instead.
+After the trees are built, the gate drives the channel-mouth buffers of
+its macros, and its clock input joins the tree.
+
+A gate adds 15 to 30 ps to the SRAM clock, and the SRAM input paths hold
+with only a few ps at FF. The stage therefore measures, for each gated
+macro, the arrival that the old hook-up would give on the same tree, and
+then tries each gate at the leaf's input net and at the one, two and three
+levels above it, beside its buffers, beside the tree buffer that the net
+feeds or halfway between, in three sizes (ICGx1 R, ICGx2 L, ICGx4 L). It
+keeps the choice that lands the macro clocks nearest their target at SS
+and FF, with slew at the gate or its buffers past the tree's 50 ps target
+counted against a choice. A pair's target is the mean of its two macros'.
+The stage stops if a macro ends more than 25 ps off, which is less than one
+tree level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Gates one level up
+     - Gates at the leaf net
+     - Largest change of an SRAM clock arrival
+   * - ``tce_rev2``
+     - 14 (and both pairs two levels up)
+     - none
+     - 11.2 ps
+   * - ``tce_1200_rev2``
+     - 9 (the peak queue's gate two levels up, the plane table's three)
+     - banks 5 to 9
+     - 21.7 ps
+
+On the grade, the feeds above banks 5 to 9 would have left more than 50 ps
+of slew at the gate, so those gates sit at the leaf net and their macros
+are clocked about 21 ps later at SS and 13 ps at FF than the old hook-up
+would clock them. The check of the clock trees reports each gate's arrival
+beside its macros' and the worst slew at a gate pin.
+
+The grade's clock tree
+----------------------
+
+The grade's release trees held 752 buffers against release 1.0's 578, with
+365.7 ps of mean ``clk`` insertion at SS against 306.0 ps. The tree builder
+prices clock trunks by the layers' own RC, not by the clock wire setting,
+and the grade scales the signal layers' capacitance by 1.5 for its
+repairs, so the trees were built for wire 1.5 times heavier and fanned out
+more slowly, three levels deeper. The revisions build their trees on the
+kit's layer RC and scale the layers again afterwards. The grade's revision
+has 647 tree buffers and 309.8 ps of ``clk`` arrival at SS by sign-off
+(release 1.0: 302.8 ps). Its register skew rose from 39.7 to 52.2 ps.
+
+The grade's two long bank write-data nets came from the routed layout's
+hold repair, which put the cells for the bank inputs at the mouth of the
+pin channel, and from the repair behind it, which did not bound wire
+length. In the revisions that repair bounds it at 120 um, and no bank bus
+net of either revision runs over 150 um.
+
+Power, predicted and measured
+-----------------------------
+
+The prediction scaled only each macro's clk pin energy by its duty in the
+workload, before any layout was built. Sign-off's power of the revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW, SS)
+     - ``tce_eco1``
+     - ``tce_rev2`` predicted
+     - ``tce_rev2``
+     - ``tce_1200_eco1``
+     - ``tce_1200_rev2`` predicted
+     - ``tce_1200_rev2``
+   * - ``power_mw``
+     - 113.33
+     - 64.64
+     - 64.39
+     - 128.41
+     - 73.31
+     - 73.25
+   * - ``macro_power_mw``
+     - 102.71
+     - 53.96
+     - 53.96
+     - 116.14
+     - 60.95
+     - 60.95
+   * - ``clock_power_mw``
+     - 7.69
+     -
+     - 7.43
+     - 8.85
+     -
+     - 8.43
+   * - ``sequential_power_mw``
+     - 1.76
+     -
+     - 1.77
+     - 2.01
+     -
+     - 2.05
+   * - ``combinational_power_mw``
+     - 1.17
+     -
+     - 1.23
+     - 1.42
+     -
+     - 1.83
+   * - ``internal_power_mw``
+     - 56.91
+     -
+     - 8.14
+     - 64.64
+     -
+     - 9.32
+   * - ``switching_power_mw``
+     - 3.80
+     -
+     - 3.57
+     - 4.43
+     -
+     - 4.12
+   * - ``leakage_power_mw``
+     - 3.62
+     -
+     - 3.68
+     - 3.70
+     -
+     - 4.17
+
+The macro power came out as predicted to the reported digit. The goals in
+the revision configurations are the predictions plus 10% (71.10 and 80.64
+mW). The macro power rests on the kit's typical SRAM views, which charge
+every clock edge. A memory with a view that charges a deselected edge
+less would show a smaller saving.
+
+Figures against release 1.2
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tce_eco1``
+     - ``tce_rev2``
+     - ``tce_1200_eco1``
+     - ``tce_1200_rev2``
+   * - setup at SS / hold at FF (ps)
+     - +39.8 / +7.0
+     - +55.5 / +7.7
+     - +40.6 / +5.9
+     - +42.0 / +5.7
+   * - power at SS (mW)
+     - 113.3
+     - 64.4
+     - 128.4
+     - 73.3
+   * - IR drop, worst rail
+     - 0.90%
+     - 0.46%
+     - 1.02%
+     - 0.53%
+   * - clk arrival at SS, register skew (ps)
+     - 302.8, 43.0
+     - 310.0, 42.9
+     - 364.3, 39.7
+     - 309.8, 52.2
+   * - worst clock slew by sign-off (ps, TT)
+     - 45.3
+     - 25.8
+     - 55.2
+     - 26.2
+   * - placed cells, utilization
+     - 66,931, 56.1%
+     - 66,088, 56.0%
+     - 69,824, 56.3%
+     - 71,829, 56.7%
+
+The figures come from the sign-off runs of run rev2-layout-first
+(``runs/rev2-layout-first.rst``). The grade's revision gives up 0.2 ps of
+hold at FF against its release, and its register skew is 12.5 ps larger.
+The skew comes with the tree built on the kit's RC: the same change on the
+release grade's placement raised it from 32.0 to 48.1 ps at the tree stage
+in a trial.
+
+Status
+------
+
+Both revision layouts pass every sign-off check but ``record``, which
+fails because ``runs/signoff.csv`` has no rows for them yet, and every
+project check but one: ``make REVISION=rev2 check-coupling`` misses hold
+by 0.2 ps at FF with the reserved tracks empty, on the path from
+``scan_in[10]`` into its chain's first flop. The routed layout's repair
+saw +2.3 ps there. The release 2.0 run, with ``--record``, follows once
+that path is mended.

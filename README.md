@@ -40,6 +40,15 @@ signoff/tce_1200_eco1.toml --release` then ended in SIGNOFF PASS (run
 release-1.2, `runs/release-1.2.rst`). Later commits add the ECO layouts'
 integration figures and documents and change no netlist or layout.
 
+Revision 2 (`tce_rev2` and `tce_1200_rev2`) is in progress: ECO 1's
+function with a clock gate in front of every SRAM, laid out anew from
+synthesis on release 1.0's floorplan (`doc/rev2.rst`). Its first layouts
+pass every sign-off check but `record`, which waits for the release run,
+at 64.4 and 73.3 mW against the ECO layouts' 113.3 and 128.4 mW (run
+rev2-layout-first, `runs/rev2-layout-first.rst`). `make REVISION=rev2
+check-coupling` still misses hold by 0.2 ps on one path of `tce_rev2`, so
+no revision layout ships yet.
+
 Releases 1.0 and 1.1 stay buildable and are signed again from the 1.2
 commit in the same run, since their own commits (60b7a73 and e31ca65)
 are older than the ECO's locked limits; their layouts keep the gap. The
@@ -118,7 +127,9 @@ the grade's own tables where its figures differ.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
 | `signoff/` | the sign-off configuration of each grade (`tce.toml`, `tce_1200.toml`), of each ECO layout (`tce_eco1.toml`, `tce_1200_eco1.toml`) and the locked limits |
 | `eco/` | ECO 1: its RTL and test patches and patch reports (`eco/eco1/`), the netlist patch script (`patch.py`), the layout stage (`layout.tcl`), the point timing check and the make rules (`eco.mk`) |
-| `designs/` | the design files of the 1.2 GHz grade and of both ECO layouts, beside `design.json` of release 1.0 |
+| `rev2/` | revision 2: its RTL patch, the make rules of its sources, checks and power prediction, and the power breakdown script |
+| `tests/` | the bench cases, the scan chain tracer, the reserved-track test shapes and the monitor of the SRAM clock check (`tests/sram_clock/`) |
+| `designs/` | the design files of the 1.2 GHz grade, of both ECO layouts and of both revision configurations, beside `design.json` of release 1.0 |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Use
@@ -130,8 +141,9 @@ required: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance, the resets from random starts, synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, and the early sign-off, for release 1.0 and then for the 1.2 GHz grade (its lock and design file in place of the bench, which its RTL shares), then the ECO's patched sources with its lock and design file for both ECO configurations, the locked bench on them once and the point timing check |
+| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance and the resets from random starts for release 1.0 and the grade (its lock and design file in place of the bench, which its RTL shares); the synthesized netlists of both releases and both ECO layouts against their signed-off hashes; the ECO's patched sources with its lock and design file for both ECO configurations, the locked bench on them once and the point timing check; then revision 2's sources, its lock for both configurations, the locked bench and the SRAM clock check once, and for each revision configuration synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, the SRAM gate check and the early sign-off |
 | `GRADE=1200` | on any `make` command below, builds or checks the 1.2 GHz grade in `build/tce_1200/` |
+| `REVISION=rev2` | on any `make` command below but the ECO's, builds or checks revision 2 from synthesis in `build/tce_rev2/`, or with `GRADE=1200` in `build/tce_1200_rev2/` |
 | `make place` | synthesis through detailed placement and the slow-corner timing report |
 | `make final gds` | clock trees, routing, fill and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
@@ -146,6 +158,12 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make eco-signoff` | sign-off of the ECO layout, every project check on it and its bus report; `make signoff` runs it after the release's own, and after `check-release-hashes`, which holds the release to release 1.1's netlist and final DEF |
 | `make eco-handoff` | the ECO layout's hand-off views and their checks, then `make eco-tables` |
 | `make eco-tables` | regenerates the integration notes and bus plan from the ECO layout into copies, and writes every figure that differs from the release's into `doc/eco1_integration.rst` (needs `make eco-signoff` first); `make eco-tables-test` shows it stopping on bad input |
+| `make rev2-src` | applies ECO 1's patches and those of `rev2/` to a copy of the sources in `build/rev2/src/` |
+| `make REVISION=rev2 rev2-function` | the revision's RTL checks before layout: lock, design, bench, coverage and mutants, the proof, the four-state, write-back and reset runs, and the point timing check |
+| `make REVISION=rev2 check-sram-clock` | the locked bench with every macro's clock edges held to its accesses, and each macro's duty; `check-sram-clock-test` shows it failing on a gate with its enable tied high |
+| `make REVISION=rev2 check-sram-gates` | every macro clock in the final netlist comes from a gate on the macro's own enable; `check-sram-gates-test` shows it failing on broken netlists and on a release's |
+| `make REVISION=rev2 rev2-power-prediction` | the power of the grade's ECO layout by group and by macro, and the revision's predicted power |
+| `make check-release-netlists` | synthesizes both releases and both ECO layouts and compares their netlists with `eco/release-1.1.sha256`; a revision's `make signoff` runs it first |
 | `make feed-points` | writes the chip's feed points from the final DEF into the grade's sign-off configuration after a change of the grid |
 | `make ir-strap-ends` | the IR check with the block fed at the ends of its M9 straps alone |
 | `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout; with `GRADE=1200` only the 1.2 GHz grade's own parts |
