@@ -134,12 +134,14 @@ signoff: $(if $(REVISION),check-release-netlists) $(SYNTH_NETLIST) $(FLOW)/6_fin
 	$(CHECK_MAKE) eco-signoff || status=1;) \
 	exit $$status
 
-# Release 1.0's abstract, which the grade and both ECO layouts must match.
-# Only a build without a grade makes it, so it is built in a make of its
-# own, which takes none of this one's variables.
+# Release 1.0's abstract, which the grade, both ECO layouts and both
+# revisions must match. Only a build without a grade or revision makes it,
+# so it is built in a make of its own, which takes none of this one's
+# variables. Those given on the command line reach it through the
+# environment, so the grade and revision are cleared by name.
 ifneq ($(DROPIN_BASE_LEF),$(HANDOFF)/tce.lef)
 $(DROPIN_BASE_LEF): FORCE
-	env MAKEFLAGS= MAKELEVEL= $(MAKE) --no-print-directory GRADE= $@
+	env MAKEFLAGS= MAKELEVEL= $(MAKE) --no-print-directory GRADE= REVISION= $@
 endif
 check-dropin: $(DROPIN_BASE_LEF)
 

@@ -54,10 +54,15 @@ rev2-point-timing: $(REV2_SRC)/patched.txt
 # plan under the parts of its grade's release, so that a difference from
 # the committed plan is a figure that the revision changed. It reads the
 # slack of the revision's sign-off run.
+# The sign-off run's slack is taken as it is: a run of its own would empty
+# the sign-off folder.
+REV2_BUS_SLACK := $(SIGNOFF_OUT)/$(CONFIG)/timing/func/SS/sta.tsv
 rev2-bus-report: $(FLOW)/6_final.odb
+	$(call require,$(REV2_BUS_SLACK),REV2_BUS_SLACK)
 	@mkdir -p $(BUILD)/buses
 	cp doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst
-	$(MAKE) --no-print-directory CONFIG=tce$(if $(GRADE),_$(GRADE)) BUS_DOC=$(BUILD)/buses/bus_plan.rst \
+	$(MAKE) --no-print-directory -o $(FLOW)/6_final.odb -o $(REV2_BUS_SLACK) CONFIG=tce$(if $(GRADE),_$(GRADE)) \
+	  DESIGN_FILE=$(DESIGN_FILE) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) BUS_DOC=$(BUILD)/buses/bus_plan.rst \
 	  BUS_SIGNOFF=$(SIGNOFF_OUT)/$(CONFIG) bus-report
 	@if cmp -s doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst; then \
 	  echo "rev2-bus-report: no figure of doc/bus_plan.rst changes"; \
