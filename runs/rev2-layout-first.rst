@@ -151,8 +151,21 @@ chain, at -0.15 ps with the couplings dropped on the early side. The
 routed layout's repair saw +2.3 ps of bound hold, on its own extraction
 before fill. It is left for an ECO on the routed layout.
 
-Not run yet: ``check-dropin`` and ``rev2-bus-report`` of both revisions,
-the hand-off views, and ``make REVISION=rev2 signoff`` as one command.
+``make REVISION=rev2 check-dropin`` and ``make GRADE=1200 REVISION=rev2
+check-dropin`` then passed against release 1.0's abstract ("drop-in:
+pass", 359 pins, the same feed points), after two faults of the make rules
+were mended. The sub-make of release 1.0's abstract recursed, because the
+revision given on the command line reached it through the environment.
+The grade's bus report then ran a slack-only sign-off of its own into the
+revision's sign-off folder, which emptied it, with the release grade's
+configuration, before it was stopped. ``rev2-bus-report`` now requires
+the sign-off run's slack and never makes it, and ``make REVISION=rev2
+rev2-bus-report`` wrote the revision's bus plan into its copy. The
+grade's figures above were read from that run's report before it was
+lost, and the grade's sign-off runs again after this record.
+
+Not run yet: the grade's bus report, the hand-off views, and ``make
+REVISION=rev2 signoff`` as one command.
 
 Repeat
 ------
