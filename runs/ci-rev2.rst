@@ -24,4 +24,4 @@ about 230 and 200 s per configuration in release 1.2's CI
 ``make check-release-netlists``, which synthesized both releases and both
 ECO layouts and found the four netlists equal to their signed-off
 SHA-256. Adding the revisions' steps beside the releases' would have
-taken CI to about 21 minutes.
+taken CI to about 24 minutes (1,054 s, less the 48 s of netlists, plus about 430 s).

@@ -164,8 +164,13 @@ rev2-bus-report`` wrote the revision's bus plan into its copy. The
 grade's figures above were read from that run's report before it was
 lost, and the grade's sign-off runs again after this record.
 
-Not run yet: the grade's bus report, the hand-off views, and ``make
-REVISION=rev2 signoff`` as one command.
+``make REVISION=rev2 handoff check-abstract trial-route check-handoff-sdc
+check-liberty``, and the same with ``GRADE=1200``, wrote both revisions'
+hand-off views and passed every check of them ("abstract M7: pass", "trial
+route: pass", "func SDC: pass", "shift SDC: pass", "liberty check: pass").
+
+Not run yet: the grade's bus report, the integration tables of the
+revisions, and ``make REVISION=rev2 signoff`` as one command.
 
 Repeat
 ------
