@@ -892,8 +892,9 @@ These are known and left as they are. Each names the case that shows it.
    * - ``tce_rev2`` misses the coupling bound's hold by 0.2 ps
      - ``make REVISION=rev2 check-coupling``: -0.2 ps at FF with the
        reserved tracks empty, on ``scan_in[10]`` into its chain's first SI
-       pin, in both modes. The routed layout's repair saw +2.3 ps before
-       fill.
+       pin, in both modes. The routed layout's repair reported +2.3 ps,
+       but the same database timed as the check times it gives -0.15 ps,
+       so the two load the port budgets differently.
      - The revision is not signed off until an ECO on the routed layout
        mends the path.
    * - The layout stages do not compare the period they build with

@@ -148,8 +148,14 @@ Run with ``make`` on each revision, one after another:
 The coupling miss on ``tce_rev2`` is one path, ``scan_in[10]`` through its
 input buffer and two hold cells into the SI pin of the first flop of its
 chain, at -0.15 ps with the couplings dropped on the early side. The
-routed layout's repair saw +2.3 ps of bound hold, on its own extraction
-before fill. It is left for an ECO on the routed layout.
+routed layout's repair reported +2.3 ps of bound hold. Timed as the check
+times it, the routed database before fill (``5_5_eco.odb`` with the
+repair's own ``5_5_eco.spef``) gives the same -0.15 ps, so the difference
+lies in the constraints, whose port budgets follow the trees' arrival,
+and not in the fill. ``flow/eco.tcl`` loads them once, from the detailed
+route's database, before its rounds change the trees, and the check loads
+them from the final one. It is left for the repair stage and
+an ECO on the routed layout.
 
 ``make REVISION=rev2 check-dropin`` and ``make GRADE=1200 REVISION=rev2
 check-dropin`` then passed against release 1.0's abstract ("drop-in:
