@@ -168,15 +168,20 @@ configuration, before it was stopped. ``rev2-bus-report`` now requires
 the sign-off run's slack and never makes it, and ``make REVISION=rev2
 rev2-bus-report`` wrote the revision's bus plan into its copy. The
 grade's figures above were read from that run's report before it was
-lost, and the grade's sign-off runs again after this record.
+lost. The grade's sign-off then ran again on the same layout and ended as
+before, 28 passed and ``record`` failed, with the same figures
+(``power_mw=73.252``, ``setup_slack_ns=0.041976``,
+``hold_slack_ns=0.005676``), and ``make GRADE=1200 REVISION=rev2
+rev2-bus-report`` wrote the grade's bus plan into its copy (56 hops, no
+bank bus net over 150 um).
 
 ``make REVISION=rev2 handoff check-abstract trial-route check-handoff-sdc
 check-liberty``, and the same with ``GRADE=1200``, wrote both revisions'
 hand-off views and passed every check of them ("abstract M7: pass", "trial
 route: pass", "func SDC: pass", "shift SDC: pass", "liberty check: pass").
 
-Not run yet: the grade's bus report, the integration tables of the
-revisions, and ``make REVISION=rev2 signoff`` as one command.
+Not run yet: the integration tables of the revisions, and ``make
+REVISION=rev2 signoff`` as one command.
 
 Repeat
 ------
