@@ -83,6 +83,28 @@ if {[llength $clock_nets] > 0} {
 }
 puts "[llength $clock_nets] clock nets routed again, [llength [clock_nets_on_layer $reserved_layer]] left with wire on $reserved_layer"
 
+# The repair of the scan enable and test mode nets, with their case
+# analysis put back as the SDC sets it rather than by reading the SDC again,
+# so that the port budgets stay those loaded at the start
+proc repair_constant_nets_keeping_budgets {} {
+    set channel [open $::env(SDC)]
+    set text [read $channel]
+    close $channel
+    set values {}
+    foreach port {scan_en test_mode} {
+        set pattern [format {\nset_case_analysis ([01]) \[get_ports %s\]} $port]
+        if {![regexp $pattern $text -> value]} {
+            error "no case analysis of $port in $::env(SDC)"
+        }
+        dict set values $port $value
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $::max_wire_length
+    dict for {port value} $values {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 # Cell, place and pins of each net, to find the nets that a repair touched
 proc net_pins {} {
     set pins {}
@@ -163,7 +185,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
     repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
-    repair_constant_nets
+    if {$eco_start_budgets} {
+        repair_constant_nets_keeping_budgets
+    } else {
+        repair_constant_nets
+    }
     set_routing_layers -signal $signal_layers -clock $clock_range
     repair_timing -setup -setup_margin 2
 

@@ -95,3 +95,13 @@ set kit_rc_trees [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(
 # nets at 170 um. In the revisions the repair after it also bounds wire
 # length.
 set eco_hold_wire_repair [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(TCE_CONFIG)]
+
+# The port budgets count from a register that the SDC picks nearest the
+# mean clock arrival, and the pick depends on the parasitics loaded when the
+# SDC is read. The checks read the SDC before any parasitics; the routed
+# layout's repair read it again after each extraction, so it repaired hold
+# against another register's budget than the coupling check times, and
+# tce_rev2 missed that check by 0.15 ps. In the revisions the repair keeps
+# the budgets that it loads at its start, before any parasitics, as the
+# checks do.
+set eco_start_budgets [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(TCE_CONFIG)]
