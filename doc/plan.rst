@@ -889,14 +889,17 @@ These are known and left as they are. Each names the case that shows it.
        two macros' targets.
      - The grade's tree stage puts in 5,117 hold buffers against the
        release's 4,439.
-   * - ``tce_rev2`` misses the coupling bound's hold by 0.2 ps
-     - ``make REVISION=rev2 check-coupling``: -0.2 ps at FF with the
-       reserved tracks empty, on ``scan_in[10]`` into its chain's first SI
-       pin, in both modes. The routed layout's repair reported +2.3 ps,
-       but the same database timed as the check times it gives -0.15 ps,
-       so the two load the port budgets differently.
-     - The revision is not signed off until an ECO on the routed layout
-       mends the path.
+   * - The coupling check picks the port budgets' register otherwise than
+       the sign-off and the hand-off SDC
+     - The checks read the SDC before any parasitics, the sign-off and
+       ``flow/write_sdc.tcl`` after them, and ``at_mean_arrival`` picks its
+       register with what is loaded. Timed with the sign-off's pick, the
+       grade's release layouts miss the bound's setup at SS with the tracks
+       empty, ``tce_1200`` by 1.5 ps and ``tce_1200_eco1`` by 1.2 ps; the
+       other layouts pass (``runs/rev2-coupling-budgets.rst``).
+     - The bound's setup margin of the released grade depends on the
+       register that the chip's SDC names. The revisions pass with either
+       pick, and their routed repair keeps the checks' budgets.
    * - The layout stages do not compare the period they build with
      - The flow's stages read the grade's SDC but, unlike the checks, do
        not print or compare the ``clk`` period.

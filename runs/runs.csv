@@ -54,3 +54,5 @@ rev2-rtl,2026-12-26,c2d585d,rtl,,,,,,,,make REVISION=rev2 rev2-function: lock de
 rev2-layout-first-tce_rev2,2026-12-27,d8d73a1,6_final,55.5,0.0,7.7,,0,66088,10754,signoff: 28 passed, record fails (no rows yet); power 64.39 mW (goal 71.10); SRAM clock arrivals within 11.2 ps of the ungated hook-up; check-coupling hold -0.2 ps with tracks empty (scan_in[10] to its chain's first SI); other project checks pass; final DEF 2592bb775ebf
 rev2-layout-first-tce_1200_rev2,2026-12-27,d8d73a1,6_final,42.0,0.0,5.7,,0,71829,11310,signoff: 28 passed, record fails (no rows yet); power 73.25 mW (goal 80.64); tree 647 buffers and 309.8 ps clk arrival at SS (release 752 and 364.3); no bank bus net over 150 um; SRAM clock arrivals within 21.7 ps; project checks pass (sram gates after the inverter fix); final DEF 06a466a381c5
 ci-rev2,2026-12-27,62d245d,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and the machine idle: 33 passed, 0 failed in 1054 s (17.6 min); the revisions' flow steps in place of the releases'
+rev2-coupling-budgets-tce_rev2,2026-12-27,4f5e713,6_final,55.5,0.0,7.7,,,,,signoff slack/electrical/clocks only: pass; check-coupling pass (bound hold +1.4 ps, was -0.2 on d8d73a1); routed repair keeps its start budgets
+rev2-coupling-budgets-tce_1200_rev2,2026-12-27,4f5e713,6_final,41.4,0.0,5.7,,,,,signoff slack/electrical/clocks only: pass; check-coupling pass (bound hold +0.5 ps, was +2.1); the trial with the sign-off's pick: tce_1200 and tce_1200_eco1 miss the bound's setup by 1.5 and 1.2 ps
