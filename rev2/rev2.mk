@@ -72,6 +72,7 @@ rev2-bus-report: $(FLOW)/6_final.odb
 	fi
 
 include rev2/sram_clock.mk
+include rev2/tables.mk
 
 # The releases and their ECO layouts must still synthesize to their
 # signed-off netlists (eco/release-1.1.sha256), which a release's make
