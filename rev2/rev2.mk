@@ -55,13 +55,16 @@ rev2-point-timing: $(REV2_SRC)/patched.txt
 # the committed plan is a figure that the revision changed. It reads the
 # slack of the revision's sign-off run.
 # The sign-off run's slack is taken as it is: a run of its own would empty
-# the sign-off folder.
+# the sign-off folder. The release's name would also move the build and
+# layout folders to the release's, where the make would lay out the
+# revision's sources anew, so both are passed.
 REV2_BUS_SLACK := $(SIGNOFF_OUT)/$(CONFIG)/timing/func/SS/sta.tsv
 rev2-bus-report: $(FLOW)/6_final.odb
 	$(call require,$(REV2_BUS_SLACK),REV2_BUS_SLACK)
 	@mkdir -p $(BUILD)/buses
 	cp doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst
-	$(MAKE) --no-print-directory -o $(FLOW)/6_final.odb -o $(REV2_BUS_SLACK) CONFIG=tce$(if $(GRADE),_$(GRADE)) \
+	$(MAKE) --no-print-directory -o $(FLOW)/6_final.odb -o $(REV2_BUS_SLACK) BUILD=$(BUILD) FLOW=$(FLOW) \
+	  CONFIG=tce$(if $(GRADE),_$(GRADE)) \
 	  DESIGN_FILE=$(DESIGN_FILE) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) BUS_DOC=$(BUILD)/buses/bus_plan.rst \
 	  BUS_SIGNOFF=$(SIGNOFF_OUT)/$(CONFIG) bus-report
 	@if cmp -s doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst; then \
