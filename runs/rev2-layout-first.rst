@@ -173,7 +173,10 @@ before, 28 passed and ``record`` failed, with the same figures
 (``power_mw=73.252``, ``setup_slack_ns=0.041976``,
 ``hold_slack_ns=0.005676``), and ``make GRADE=1200 REVISION=rev2
 rev2-bus-report`` wrote the grade's bus plan into its copy (56 hops, no
-bank bus net over 150 um).
+bank bus net over 150 um). Run release-2.0 found that both bus plans of
+this run read a layout that the rule built under the release's name, not
+the revision's, so they do not stand; the rule was mended and the bus
+plans written again there.
 
 ``make REVISION=rev2 handoff check-abstract trial-route check-handoff-sdc
 check-liberty``, and the same with ``GRADE=1200``, wrote both revisions'
