@@ -889,6 +889,13 @@ These are known and left as they are. Each names the case that shows it.
        two macros' targets.
      - The grade's tree stage puts in 5,117 hold buffers against the
        release's 4,439.
+   * - The grade's revision keeps 0.5 ps of hold under the coupling bound
+     - ``make GRADE=1200 REVISION=rev2 check-coupling``: +0.5 ps at FF
+       with the tracks empty, against +1.8 ps on ``tce_1200_eco1``
+       (run release-2.0). The routed repair buffers only the ends that
+       miss the bound, so it stops just above zero.
+     - A later change of the routes can bring misses back. The repair
+       stage repairs them and the check shows them.
    * - The coupling check picks the port budgets' register otherwise than
        the sign-off and the hand-off SDC
      - The checks read the SDC before any parasitics, the sign-off and

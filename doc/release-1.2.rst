@@ -146,6 +146,134 @@ are in ``doc/eco1_integration.rst``: ``clk`` sinks and insertion, the
 reference register of the hand-off SDC, port and bus slack by a few ps,
 and one scan chain in each ECO layout, five flops longer.
 
+Targets and results at release 1.2
+----------------------------------
+
+This table opened the README while release 1.2 shipped. Every figure
+comes from run release-1.2 on commit d6bd720 (``runs/release-1.2.rst``)
+unless another run is named. For releases 1.0 and 1.1 that run gave every
+figure of run release-1.1 on e31ca65 again, from the same netlists and
+final DEFs. The two ECO columns gave the figures of run eco1-signoff on
+commit 43d72b4 (``runs/eco1-signoff.rst``) again from the same final
+DEFs. Figures that pass through the SRAMs rest on the kit's typical-only
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0 (``tce``)
+     - 1.2 GHz grade (``tce_1200``)
+     - Run
+     - ECO 1 on 1.0 (``tce_eco1``)
+     - ECO 1 on the grade (``tce_1200_eco1``)
+   * - Core clock
+     - 943 ps (1.0) or 833 ps (grade) at SS, 0.63 V, 100 C, 5% OCV
+     - setup +39.8 ps at SS, hold +7.0 ps at FF, both modes
+     - setup +43.7 ps at SS, hold +5.9 ps at FF, both modes
+     - release-1.2, d6bd720
+     - setup +39.8 ps at SS, hold +7.0 ps at FF
+     - setup +40.6 ps at SS, hold +5.9 ps at FF
+   * - AXI4-Lite clock
+     - ``clk`` divided by two, 1,886 or 1,666 ps
+     - met
+     - met
+     - release-1.2, d6bd720
+     - met
+     - met
+   * - Pixels in
+     - at least 4.0 per cycle
+     - 4.0
+     - 4.0
+     - bench ``workload``, release-1.2
+     - 4.0
+     - 4.0
+   * - Points out
+     - at least 1.0 per cycle
+     - 1.0
+     - 1.0
+     - bench ``workload``, release-1.2
+     - 1.0, and no point later than a stall accounts for (``check-point-timing``)
+     - the same
+   * - Cells
+     - about 50,000, at most 100,000
+     - 55,077 synthesized, 66,898 placed
+     - 56,768 synthesized, 69,791 placed
+     - release-1.2, d6bd720
+     - 54,898 synthesized; 47 added, 14 removed, 0 moved
+     - 57,760 synthesized; 49 added, 16 removed, 0 moved
+   * - Outline
+     - 4:3 at 53% starting utilization, die at most 76,300 um2, the grade on 1.0's
+     - 318.22 x 239.76 um, 76,297 um2; 56.0% final
+     - the same die, pins, macros and feed points (``check-dropin``); 56.3% final
+     - release-1.2, d6bd720
+     - the release's die, pins and macros (``frozen``, ``check-dropin``)
+     - the same
+   * - SLVT share
+     - at most 32% of cells
+     - 14.7% of the final cells
+     - 16.7% of the final cells
+     - ``check-slvt`` in release-1.2
+     - 14.7%
+     - 16.7%
+   * - Static IR drop
+     - at most 3% per rail, with the chip's feed points
+     - 0.69% VDD, 0.90% VSS
+     - 0.78% VDD, 1.02% VSS, at the grade's macro powers
+     - release-1.2, d6bd720
+     - 0.90% worst rail
+     - 1.02% worst rail
+   * - Write-back
+     - each bank word within 8 cycles of its read
+     - 5 cycles, proved for every bank; 25,600 write-backs at full rate, at most 5 cycles
+     - the same, proved and measured on the grade's design file
+     - ``make formal`` for both grades in CI on f176ee3; ``check-writeback`` in release-1.2
+     - 5 cycles, proved and measured on the patched RTL
+     - the same
+   * - Clock slew
+     - at most 60 ps at TT
+     - 27.8 ps at the register pins, 20.6 ps at any SRAM clock pin
+     - 23.9 ps at the register pins, 20.9 ps at any SRAM clock pin
+     - release-1.2, d6bd720; ``check-clocks`` in it
+     - 45.3 ps at a new register's pin (45.8 ps by ``check-clocks``), 20.6 ps at any SRAM clock pin
+     - 55.2 ps at a new register's pin (54.8 ps by ``check-clocks``), 20.9 ps at any SRAM clock pin
+   * - Reserved M7 tracks
+     - no block shape on a reserved track
+     - none on the DEF, GDS or LEF; coupling bound +30.1 ps setup, +2.2 ps hold
+     - none on the DEF, GDS or LEF; coupling bound +2.5 ps setup, +1.0 ps hold
+     - ``check-tracks``, ``check-coupling``, ``check-abstract`` in release-1.2
+     - none; coupling bound +10.9 ps setup, +2.2 ps hold
+     - none; coupling bound +2.5 ps setup, +0.6 ps hold
+   * - Routing layers
+     - signals up to M7, power M8 and M9
+     - signals on M2 to M6, 0 router violations, DRC and LVS pass
+     - the same
+     - release-1.2, d6bd720
+     - 0 router violations, DRC and LVS pass, 135 nets routed again
+     - 0 router violations, DRC and LVS pass, 123 nets routed again
+   * - Scan
+     - 16 chains, full scan
+     - 16 chains, 14,172 flops, every chain shifts
+     - the same
+     - ``check-scan`` in release-1.2
+     - 16 chains, 14,177 flops, every chain shifts
+     - the same
+   * - Power
+     - (reported)
+     - 113.3 mW at SS, 102.7 mW in the macros (estimate)
+     - 128.4 mW at SS, 116.1 mW in the macros (estimate)
+     - release-1.2, d6bd720
+     - 113.3 mW at SS (estimate)
+     - 128.4 mW at SS (estimate)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, every project check passed
+     - SIGNOFF PASS and the release bars, every project check passed
+     - release-1.2, d6bd720
+     - SIGNOFF PASS, every project check passed
+     - SIGNOFF PASS, every project check passed
+
 Changes since release 1.1
 -------------------------
 

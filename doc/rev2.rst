@@ -206,7 +206,12 @@ Figures against release 1.2
      - +39.8 / +7.0
      - +55.5 / +7.7
      - +40.6 / +5.9
-     - +42.0 / +5.7
+     - +41.4 / +5.7
+   * - coupling bound, tracks empty, setup / hold (ps)
+     - +12.6 / +2.2
+     - +39.2 / +1.4
+     - +2.5 / +1.8
+     - +23.1 / +0.5
    * - power at SS (mW)
      - 113.3
      - 64.4
@@ -219,34 +224,35 @@ Figures against release 1.2
      - 0.53%
    * - clk arrival at SS, register skew (ps)
      - 302.8, 43.0
-     - 310.0, 42.9
+     - 310.0, 42.6
      - 364.3, 39.7
      - 309.8, 52.2
    * - worst clock slew by sign-off (ps, TT)
      - 45.3
-     - 25.8
+     - 25.2
      - 55.2
      - 26.2
    * - placed cells, utilization
      - 66,931, 56.1%
-     - 66,088, 56.0%
+     - 66,096, 56.0%
      - 69,824, 56.3%
-     - 71,829, 56.7%
+     - 71,828, 56.7%
 
-The figures come from the sign-off runs of run rev2-layout-first
-(``runs/rev2-layout-first.rst``). The grade's revision gives up 0.2 ps of
-hold at FF against its release, and its register skew is 12.5 ps larger.
-The skew comes with the tree built on the kit's RC: the same change on the
-release grade's placement raised it from 32.0 to 48.1 ps at the tree stage
-in a trial.
+The revisions' figures come from the sign-off runs of run release-2.0
+(``runs/release-2.0.rst``), the ECO layouts' from run release-1.2. The
+grade's revision gives up 0.2 ps of hold at FF against its release, and
+its register skew is 12.5 ps larger. The skew comes with the tree built on
+the kit's RC: the same change on the release grade's placement raised it
+from 32.0 to 48.1 ps at the tree stage in a trial. Under the coupling
+bound with the tracks empty, the revisions give up 0.8 and 1.3 ps of
+hold. The routed layout's repair buffers only the ends that miss the
+bound, just under zero, so the margin left is what its last round leaves
+(``runs/rev2-coupling-budgets.rst``). Their setup under the bound is 27
+and 21 ps better than the ECO layouts'.
 
 Status
 ------
 
-Both revision layouts pass every sign-off check but ``record``, which
-fails because ``runs/signoff.csv`` has no rows for them yet, and every
-project check but one: ``make REVISION=rev2 check-coupling`` misses hold
-by 0.2 ps at FF with the reserved tracks empty, on the path from
-``scan_in[10]`` into its chain's first flop. The routed layout's repair
-saw +2.3 ps there. The release 2.0 run, with ``--record``, follows once
-that path is mended.
+Both revision layouts are signed off (SIGNOFF PASS with ``--record`` and
+with ``--release``, run release-2.0) and pass every project check. They
+ship in release 2.0 (``doc/release-2.0.rst``).

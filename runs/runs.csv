@@ -56,3 +56,8 @@ rev2-layout-first-tce_1200_rev2,2026-12-27,d8d73a1,6_final,42.0,0.0,5.7,,0,71829
 ci-rev2,2026-12-27,62d245d,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and the machine idle: 33 passed, 0 failed in 1054 s (17.6 min); the revisions' flow steps in place of the releases'
 rev2-coupling-budgets-tce_rev2,2026-12-27,4f5e713,6_final,55.5,0.0,7.7,,,,,signoff slack/electrical/clocks only: pass; check-coupling pass (bound hold +1.4 ps, was -0.2 on d8d73a1); routed repair keeps its start budgets
 rev2-coupling-budgets-tce_1200_rev2,2026-12-27,4f5e713,6_final,41.4,0.0,5.7,,,,,signoff slack/electrical/clocks only: pass; check-coupling pass (bound hold +0.5 ps, was +2.1); the trial with the sign-off's pick: tce_1200 and tce_1200_eco1 miss the bound's setup by 1.5 and 1.2 ps
+release-2.0-tce_rev2,2026-12-27,4f5e713,6_final,55.5,0.0,7.7,,0,66096,10755,fresh clone beside the lock: make REVISION=rev2 signoff --record SIGNOFF PASS (28 passed) and every project check; bus report after its rule was mended (fe61050); power 64.39 mW; final DEF 44e6e806476b
+release-2.0-tce_1200_rev2,2026-12-27,4f5e713,6_final,41.4,0.0,5.7,,0,71828,11310,fresh clone beside the lock: make GRADE=1200 REVISION=rev2 signoff --record SIGNOFF PASS (28 passed) and every project check; bus report after its rule was mended (fe61050); power 73.25 mW; final DEF 2d6884426c67
+release-2.0-hashes,2026-12-27,6cb6d63,6_final,,,,,,,,make check-release-hashes for both grades in the working build: the netlists and final DEFs of tce tce_eco1 tce_1200 tce_1200_eco1 all OK
+release-2.0-release-tce_rev2,2026-12-27,4f5e713,6_final,55.5,0.0,7.7,,0,66096,10755,signoff run --release in the clean clone: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)
+release-2.0-release-tce_1200_rev2,2026-12-27,4f5e713,6_final,41.4,0.0,5.7,,0,71828,11310,signoff run --release in the clean clone: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)

@@ -6,103 +6,106 @@ camera stripe on a 64-bit AXI4-Stream, four pixels per cycle, decodes the
 Gray code of every pixel, finds the projected lines in the four line frames
 and turns each line crossing into an x, y, z point on a 128-bit AXI4-Stream,
 one point per cycle. Software loads the ray grid, the plane table and the
-stripe geometry over AXI4-Lite. The block is built in ASAP7,
-flat, with about 55,000 cells and 18 SRAM macros, in two speed grades from
-the same RTL: release 1.0 (`tce`) at 1.06 GHz and the 1.2 GHz grade
-(`tce_1200`), which drops into the place of a 1.0 instance. The chip
-carries two copies, one per camera.
+stripe geometry over AXI4-Lite. The block is built in ASAP7, flat, with
+about 55,000 cells and 18 SRAM macros, in two speed grades: 1.06 GHz
+(`tce_rev2`, in the place of release 1.0) and 1.2 GHz (`tce_1200_rev2`,
+in the place of the 1.2 GHz grade). Both grades have the same outline,
+pins, macros and feed points, so one drops into the place of the other. The
+chip carries two copies, one per camera.
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is drawn by `make doc/layout.png` from the final layout of
-release 1.0 (run signoff-fifth, the same placement and routing as in run
-release-1.1): state banks on the west, the peak queue and
-plane table upright on the south edge, the ray grid on the east edge, with
-the M4 and M5 wires shown. The 1.2 GHz grade has the same outline, macros
-and pins.
+The picture is drawn by `make REVISION=rev2 doc/layout.png` from the final
+layout of `tce_rev2` (run release-2.0): state banks on the west, the peak
+queue and plane table upright on the south edge, the ray grid on the east
+edge, with the M4 and M5 wires shown.
 
-**Release 1.2 is signed off: the ECO 1 layouts `tce_eco1` (in the place
-of release 1.0) and `tce_1200_eco1` (in the place of the 1.2 GHz grade)
-ship.** ECO 1 removes a gap in the point output after a consumer that
-drops `m_pt_tready` while `m_pt_tvalid` is low (`doc/eco1.rst`). Its RTL
-and test changes are patches in `eco/eco1/`, applied by make to a copy of
-the sources, and the ECO is a layout stage on each release's final layout
-that keeps its die, pins, placement and clock tree. From fresh clones of
-commit d6bd720 placed beside the locked limits and bench, one per grade,
-with an empty build folder and `HOME`, `make signoff
-SIGNOFF_FLAGS=--record` and `make GRADE=1200 signoff
-SIGNOFF_FLAGS=--record` each signed off the release (SIGNOFF PASS, every
-project check passing), held its netlist and final DEF to release 1.1's
-SHA-256, and then built and signed off its ECO layout (SIGNOFF PASS with
-the `frozen` check, every project check passing). `signoff run
-signoff/tce_eco1.toml --release` and `signoff run
-signoff/tce_1200_eco1.toml --release` then ended in SIGNOFF PASS (run
-release-1.2, `runs/release-1.2.rst`). Later commits add the ECO layouts'
-integration figures and documents and change no netlist or layout.
+**Release 2.0 ships revision 2, `tce_rev2` and `tce_1200_rev2`.**
+Revision 2 is ECO 1's function (`doc/eco1.rst`) with a clock gate in front
+of every SRAM, laid out anew from synthesis on release 1.0's floorplan
+(`doc/rev2.rst`). The SRAMs' clock pins now see an edge only in the cycles
+that access them, which takes the sign-off power from 113.3 to 64.4 mW on
+the 1.06 GHz clock and from 128.4 to 73.3 mW on the grade's. Its sources
+are the released RTL with ECO 1's patch and the revision's own patch
+(`rev2/`), applied by make to a copy. From fresh clones of commit
+4f5e713 placed beside the locked limits and bench, one per
+configuration, `make REVISION=rev2 signoff SIGNOFF_FLAGS=--record` and
+`make GRADE=1200 REVISION=rev2 signoff SIGNOFF_FLAGS=--record` each held
+the releases' synthesized netlists to their signed-off hashes, built the
+layout and signed it off (SIGNOFF PASS), and every project check passed
+but the bus report, whose rule had to be mended first (commit fe61050,
+which changes no layout input). The bus reports then ran in the same
+clones, and `signoff run signoff/tce_rev2.toml --release` and `signoff run
+signoff/tce_1200_rev2.toml --release` ended in SIGNOFF PASS (run
+release-2.0, `runs/release-2.0.rst`).
 
-Revision 2 (`tce_rev2` and `tce_1200_rev2`) is in progress: ECO 1's
-function with a clock gate in front of every SRAM, laid out anew from
-synthesis on release 1.0's floorplan (`doc/rev2.rst`). Its first layouts
-pass every sign-off check but `record`, which waits for the release run,
-at 64.4 and 73.3 mW against the ECO layouts' 113.3 and 128.4 mW (run
-rev2-layout-first, `runs/rev2-layout-first.rst`). `make REVISION=rev2
-check-coupling` still misses hold by 0.2 ps on one path of `tce_rev2`, so
-no revision layout ships yet.
+Releases 1.0, 1.1 and 1.2 stay buildable and signed off: in run
+release-2.0 all four of their layouts rebuilt from the release commit's
+scripts to their signed-off netlists and final DEFs (`make
+check-release-hashes` for each grade), and their last clean-checkout
+sign-off is run release-1.2. Their `make signoff` from clean clones of the
+release 2.0 commit was started and not finished, when four sign-offs at
+once outgrew the machine's memory, and is still open. Their layouts don't gate the SRAM clocks,
+and those of releases 1.0 and 1.1 keep the point output gap that ECO 1
+removes.
 
-Releases 1.0 and 1.1 stay buildable and are signed again from the 1.2
-commit in the same run, since their own commits (60b7a73 and e31ca65)
-are older than the ECO's locked limits; their layouts keep the gap. The
-RTL under `rtl/` is frozen as of commit 764fe50. `tb/pending`, the one
-list of open items, is empty. The release notes are
-`doc/release-1.0.rst`, `doc/release-1.1.rst` and `doc/release-1.2.rst`.
+The RTL under `rtl/` is frozen as of commit 764fe50. `tb/pending`, the one
+list of open items, holds one row: the earlier releases' sign-off from
+the release 2.0 commit. The release notes are `doc/release-1.0.rst`
+to `doc/release-2.0.rst`. The figures of the earlier layouts (releases 1.0
+and 1.1, and ECO 1's layouts of release 1.2) are in `doc/release-1.2.rst`
+(Targets and results at release 1.2).
 
 ## Targets and results
 
-Every figure comes from run release-1.2 on commit d6bd720
-(`runs/release-1.2.rst`) unless another run is named. For releases 1.0
-and 1.1 that run gave every figure of run release-1.1 on e31ca65 again,
-from the same netlists and final DEFs. `runs/signoff.csv`
-holds the figures that the `record` check compares later runs with, under
-`tce` and `tce_1200`, and `runs/runs.csv` lists every run.
+Every figure comes from run release-2.0 on commit 4f5e713
+(`runs/release-2.0.rst`) unless another run is named. `runs/signoff.csv`
+holds the figures that the `record` check compares later runs with, and
+`runs/runs.csv` lists every run.
 
-| Target | Specification | Release 1.0 (`tce`) | 1.2 GHz grade (`tce_1200`) | Run | ECO 1 on 1.0 (`tce_eco1`) | ECO 1 on the grade (`tce_1200_eco1`) |
-|---|---|---|---|---|---|---|
-| Core clock | 943 ps (1.0) or 833 ps (grade) at SS, 0.63 V, 100 C, 5% OCV | setup +39.8 ps at SS, hold +7.0 ps at FF, both modes | setup +43.7 ps at SS, hold +5.9 ps at FF, both modes | release-1.2, d6bd720 | setup +39.8 ps at SS, hold +7.0 ps at FF | setup +40.6 ps at SS, hold +5.9 ps at FF |
-| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-1.2, d6bd720 | met | met |
-| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-1.2 | 4.0 | 4.0 |
-| Points out | at least 1.0 per cycle | 1.0 | 1.0 | bench `workload`, release-1.2 | 1.0, and no point later than a stall accounts for (`check-point-timing`) | the same |
-| Cells | about 50,000, at most 100,000 | 55,077 synthesized, 66,898 placed | 56,768 synthesized, 69,791 placed | release-1.2, d6bd720 | 54,898 synthesized; 47 added, 14 removed, 0 moved | 57,760 synthesized; 49 added, 16 removed, 0 moved |
-| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, the grade on 1.0's | 318.22 x 239.76 um, 76,297 um2; 56.0% final | the same die, pins, macros and feed points (`check-dropin`); 56.3% final | release-1.2, d6bd720 | the release's die, pins and macros (`frozen`, `check-dropin`) | the same |
-| SLVT share | at most 32% of cells | 14.7% of the final cells | 16.7% of the final cells | `check-slvt` in release-1.2 | 14.7% | 16.7% |
-| Static IR drop | at most 3% per rail, with the chip's feed points | 0.69% VDD, 0.90% VSS | 0.78% VDD, 1.02% VSS, at the grade's macro powers | release-1.2, d6bd720 | 0.90% worst rail | 1.02% worst rail |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank; 25,600 write-backs at full rate, at most 5 cycles | the same, proved and measured on the grade's design file | `make formal` for both grades in CI on f176ee3; `check-writeback` in release-1.2 | 5 cycles, proved and measured on the patched RTL | the same |
-| Clock slew | at most 60 ps at TT | 27.8 ps at the register pins, 20.6 ps at any SRAM clock pin | 23.9 ps at the register pins, 20.9 ps at any SRAM clock pin | release-1.2, d6bd720; `check-clocks` in it | 45.3 ps at a new register's pin (45.8 ps by `check-clocks`), 20.6 ps at any SRAM clock pin | 55.2 ps at a new register's pin (54.8 ps by `check-clocks`), 20.9 ps at any SRAM clock pin |
-| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +30.1 ps setup, +2.2 ps hold | none on the DEF, GDS or LEF; coupling bound +2.5 ps setup, +1.0 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-1.2 | none; coupling bound +10.9 ps setup, +2.2 ps hold | none; coupling bound +2.5 ps setup, +0.6 ps hold |
-| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-1.2, d6bd720 | 0 router violations, DRC and LVS pass, 135 nets routed again | 0 router violations, DRC and LVS pass, 123 nets routed again |
-| Scan | 16 chains, full scan | 16 chains, 14,172 flops, every chain shifts | the same | `check-scan` in release-1.2 | 16 chains, 14,177 flops, every chain shifts | the same |
-| Power | (reported) | 113.3 mW at SS, 102.7 mW in the macros (estimate) | 128.4 mW at SS, 116.1 mW in the macros (estimate) | release-1.2, d6bd720 | 113.3 mW at SS (estimate) | 128.4 mW at SS (estimate) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every project check passed | SIGNOFF PASS and the release bars, every project check passed | release-1.2, d6bd720 | SIGNOFF PASS, every project check passed | SIGNOFF PASS, every project check passed |
+| Target | Specification | 1.06 GHz (`tce_rev2`) | 1.2 GHz (`tce_1200_rev2`) | Run |
+|---|---|---|---|---|
+| Core clock | 943 ps (1.06 GHz) or 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +55.5 ps at SS, hold +7.7 ps at FF, both modes | setup +41.4 ps at SS, hold +5.7 ps at FF, both modes | release-2.0, 4f5e713 |
+| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-2.0, 4f5e713 |
+| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-2.0 |
+| Points out | at least 1.0 per cycle | 1.0, and no point later than a stall accounts for (`rev2-point-timing`) | the same | bench `workload`, release-2.0 |
+| Cells | about 50,000, at most 100,000 | 54,927 synthesized, 66,096 placed | 57,508 synthesized, 71,828 placed | release-2.0, 4f5e713 |
+| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, in release 1.0's place | 318.22 x 239.76 um, 76,297 um2, release 1.0's pins, macros and feed points (`check-dropin`); 56.0% final | the same die, pins, macros and feed points; 56.7% final | release-2.0, 4f5e713 |
+| SLVT share | at most 32% of cells | 15.8% of the final cells | 21.8% of the final cells | `check-slvt` in release-2.0 |
+| Static IR drop | at most 3% per rail, with the chip's feed points | 0.35% VDD, 0.46% VSS | 0.40% VDD, 0.53% VSS | release-2.0, 4f5e713 |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank on the revision's RTL; 25,600 write-backs at full rate, at most 5 cycles | the same | `make formal` on the revision's RTL (`runs/rev2-rtl.rst`); `check-writeback` in release-2.0 |
+| Clock slew | at most 60 ps at TT | 25.2 ps at the register pins by sign-off, 37.6 ps at any clock pin (an SRAM gate's) by `check-clocks` | 26.2 ps and 41.6 ps | release-2.0, 4f5e713 |
+| SRAM clocks | clock gating throughout | 18 of 18 macros clocked by a gate on their own enable (16 gates); every edge an access in the workload | the same | `check-sram-gates`, `check-sram-clock` in release-2.0 |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +39.2 ps setup, +1.4 ps hold | none; coupling bound +23.1 ps setup, +0.5 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-2.0 |
+| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-2.0, 4f5e713 |
+| Scan | 16 chains, full scan | 16 chains, 14,177 flops, every chain shifts | the same | `check-scan` in release-2.0 |
+| Power | (reported) | 64.4 mW at SS, 54.0 mW in the macros (estimate); goal at most 71.10 mW, the prediction plus 10% | 73.3 mW at SS, 60.9 mW in the macros (estimate); goal at most 80.64 mW | release-2.0, 4f5e713 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` and with `--release`, every project check passed | the same | release-2.0, 4f5e713 |
 
-The two ECO columns come from run release-1.2 on commit d6bd720,
-`check-point-timing` and the other project checks in it, which gave the
-figures of run eco1-signoff on commit 43d72b4 (`runs/eco1-signoff.rst`)
-again from the same final DEFs. The ECO layouts' integration figures
-that differ from the releases' are in `doc/eco1_integration.rst`. Figures that pass through the SRAMs rest on the kit's
-typical-only views and are estimates. The known weaknesses, each with the case that shows it,
-are listed in `doc/plan.rst` (Known weaknesses).
+Figures that pass through the SRAMs rest on the kit's typical-only views
+and are estimates. Those views charge the same energy on every clock edge,
+so the power with gated SRAM clocks follows each macro's duty in the
+workload; a memory whose view charges a deselected edge less would show a
+smaller saving. The revision's integration figures that differ from the
+releases' are in `doc/rev2_integration.rst`. The known weaknesses, each
+with the case that shows it, are listed in `doc/plan.rst` (Known
+weaknesses).
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.0's final layout into
-`build/handoff/`, and `make GRADE=1200 handoff` those of the 1.2 GHz grade
-into `build/tce_1200/handoff/`, under the same file names, so that the chip
-can swap one set for the other. `make check-abstract trial-route
-check-handoff-sdc check-liberty` checks them, with `GRADE=1200` for the
-grade (`runs/handoff.rst`, `runs/release-1.1.rst`), and `make check-dropin`
-holds the grade's abstract and feed points to release 1.0's. The
-integration notes (`doc/integration.rst`) give the pins, orientations,
-clocks, resets, port timing, scan, feed points and reserved tracks, with
-the grade's own tables where its figures differ.
+`make REVISION=rev2 handoff` writes the views of the shipping 1.06 GHz
+layout into `build/tce_rev2/handoff/`, and `make GRADE=1200 REVISION=rev2
+handoff` those of the 1.2 GHz layout into `build/tce_1200_rev2/handoff/`,
+under the same file names, so that the chip can swap one set for the
+other. `make check-abstract trial-route check-handoff-sdc check-liberty`
+with the same variables checks them (run release-2.0), and `make
+check-dropin` holds each abstract and its feed points to release 1.0's.
+Without `REVISION`, the same targets write and check the views of the
+releases. The integration notes (`doc/integration.rst`) give the pins,
+orientations, clocks, resets, port timing, scan, feed points and reserved
+tracks, with the grade's own tables where its figures differ, and
+`doc/rev2_integration.rst` gives every figure of them that the revision
+changes.
 
 | View | Files |
 |---|---|
@@ -117,7 +120,7 @@ the grade's own tables where its figures differ.
 
 | Path | Contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes with the pin list, the bus plan, the release notes, the ECO note and the ECO layouts' integration figures (`eco1_integration.rst`) |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes with the pin list, the bus plan, the release notes, the ECO note and the ECO layouts' integration figures (`eco1_integration.rst`), the revision note (`rev2.rst`) and the revision layouts' integration figures (`rev2_integration.rst`) |
 | `rtl/` | the SystemVerilog RTL, one module per file, and the SRAM simulation models in `rtl/sram/` |
 | `model/` | the bit-exact reference model, the synthetic scene and the generator of `tests/cases/` |
 | `tb/` | the locked self-checking top-level bench (twelve runs), the write-back monitor, the benches of the scan and four-state checks, and `tb/pending`, the one list of open items |
@@ -127,7 +130,7 @@ the grade's own tables where its figures differ.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
 | `signoff/` | the sign-off configuration of each grade (`tce.toml`, `tce_1200.toml`), of each ECO layout (`tce_eco1.toml`, `tce_1200_eco1.toml`) and the locked limits |
 | `eco/` | ECO 1: its RTL and test patches and patch reports (`eco/eco1/`), the netlist patch script (`patch.py`), the layout stage (`layout.tcl`), the point timing check and the make rules (`eco.mk`) |
-| `rev2/` | revision 2: its RTL patch, the make rules of its sources, checks and power prediction, and the power breakdown script |
+| `rev2/` | revision 2: its RTL patch, the make rules of its sources, checks, power prediction and integration figures, and the power breakdown script |
 | `tests/` | the bench cases, the scan chain tracer, the reserved-track test shapes and the monitor of the SRAM clock check (`tests/sram_clock/`) |
 | `designs/` | the design files of the 1.2 GHz grade, of both ECO layouts and of both revision configurations, beside `design.json` of release 1.0 |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -148,7 +151,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make final gds` | clock trees, routing, fill and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make check-abstract trial-route check-handoff-sdc check-liberty` | the checks of the hand-off views |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` (or `tce_1200.toml`) and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points, and for the grade the drop-in check); each timing check prints the `clk` period it timed and fails unless it is the configuration's |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` (or `tce_1200.toml`) and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points, for a grade or revision the drop-in check, and for a revision the SRAM clock checks, the point timing check and its bus report); each timing check prints the `clk` period it timed and fails unless it is the configuration's |
 | `make check-dropin` | compares the grade's LEF abstract and feed points with release 1.0's; needs both `make handoff` runs |
 | `make check-coupling` | timing of the final layout with a wire on every reserved M7 track, under the bound for switching buses |
 | `make eco-src` | applies the patches of `eco/eco1/` to copies of the sources in `build/eco1/` |
@@ -162,6 +165,8 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make REVISION=rev2 rev2-function` | the revision's RTL checks before layout: lock, design, bench, coverage and mutants, the proof, the four-state, write-back and reset runs, and the point timing check |
 | `make REVISION=rev2 check-sram-clock` | the locked bench with every macro's clock edges held to its accesses, and each macro's duty; `check-sram-clock-test` shows it failing on a gate with its enable tied high |
 | `make REVISION=rev2 check-sram-gates` | every macro clock in the final netlist comes from a gate on the macro's own enable; `check-sram-gates-test` shows it failing on broken netlists and on a release's |
+| `make REVISION=rev2 rev2-bus-report` | the bus plan's tables from the revision's layout, written into a copy under its build folder; needs its sign-off run |
+| `make REVISION=rev2 rev2-tables` | regenerates the integration notes and bus plan from the revision's layout into copies, and writes every figure that differs from its release's into `doc/rev2_integration.rst` (needs `make REVISION=rev2 signoff` first); `make REVISION=rev2 rev2-tables-test` shows it stopping on stale inputs |
 | `make REVISION=rev2 rev2-power-prediction` | the power of the grade's ECO layout by group and by macro, and the revision's predicted power |
 | `make check-release-netlists` | synthesizes both releases and both ECO layouts and compares their netlists with `eco/release-1.1.sha256`; a revision's `make signoff` runs it first |
 | `make feed-points` | writes the chip's feed points from the final DEF into the grade's sign-off configuration after a change of the grid |
