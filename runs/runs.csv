@@ -61,3 +61,4 @@ release-2.0-tce_1200_rev2,2026-12-27,4f5e713,6_final,41.4,0.0,5.7,,0,71828,11310
 release-2.0-hashes,2026-12-27,6cb6d63,6_final,,,,,,,,make check-release-hashes for both grades in the working build: the netlists and final DEFs of tce tce_eco1 tce_1200 tce_1200_eco1 all OK
 release-2.0-release-tce_rev2,2026-12-27,4f5e713,6_final,55.5,0.0,7.7,,0,66096,10755,signoff run --release in the clean clone: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)
 release-2.0-release-tce_1200_rev2,2026-12-27,4f5e713,6_final,41.4,0.0,5.7,,0,71828,11310,signoff run --release in the clean clone: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)
+ci-release-2.0,2026-12-27,2e3b1b1,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME and the machine idle: 33 passed, 0 failed in 915 s (15.3 min)
