@@ -103,15 +103,16 @@ check-point-timing-released: $(ECO_SRC)/patched.txt $(ECO_CHECK_ONLY)/patched.tx
 	  echo "check-point-timing-released failed on $(ECO_CHECK_ONLY)"; exit 1; \
 	fi
 
-# A copy of the ECO's sources whose flush runs only while m_pt_tready is
-# high must fail the presentation rule with the waiting consumer.
+# A copy of the checked sources (the ECO's, or a revision's) whose flush
+# runs only while m_pt_tready is high must fail the presentation rule with
+# the waiting consumer.
 POINT_TIMING_TEST := $(POINT_TIMING_DIR)/test
-check-point-timing-test: $(ECO_SRC)/patched.txt
+check-point-timing-test: $(POINT_TIMING_SRC)/patched.txt
 	rm -rf $(POINT_TIMING_TEST)/src
 	mkdir -p $(POINT_TIMING_TEST)/src
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tests $(POINT_TIMING_TEST)/src/
+	cp -r $(POINT_TIMING_SRC)/rtl $(POINT_TIMING_SRC)/tests $(POINT_TIMING_TEST)/src/
 	sed -i 's/output_moving <= m_tready | ~m_tvalid;/output_moving <= m_tready;/' $(POINT_TIMING_TEST)/src/rtl/tce_tri.sv
-	! cmp -s $(ECO_SRC)/rtl/tce_tri.sv $(POINT_TIMING_TEST)/src/rtl/tce_tri.sv
+	! cmp -s $(POINT_TIMING_SRC)/rtl/tce_tri.sv $(POINT_TIMING_TEST)/src/rtl/tce_tri.sv
 	@$(call point_timing_patterns,$(POINT_TIMING_TEST)/src,$(POINT_TIMING_TEST),waiting); \
 	test "$$failed" = " waiting" || { echo "the waiting pattern did not fail"; exit 1; }
 	grep -m 1 "^ERROR: .*: presentation rule: engine under test" $(POINT_TIMING_TEST)/waiting.log
@@ -121,12 +122,12 @@ check-point-timing-test: $(ECO_SRC)/patched.txt
 # locked bench does not catch.
 check-point-timing-test: check-point-timing-mutant
 .PHONY: check-point-timing-mutant
-check-point-timing-mutant: $(ECO_SRC)/patched.txt
+check-point-timing-mutant: $(POINT_TIMING_SRC)/patched.txt
 	rm -rf $(POINT_TIMING_TEST)/mutant
 	mkdir -p $(POINT_TIMING_TEST)/mutant
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tests $(POINT_TIMING_TEST)/mutant/
+	cp -r $(POINT_TIMING_SRC)/rtl $(POINT_TIMING_SRC)/tests $(POINT_TIMING_TEST)/mutant/
 	sed -i 's/end else if (flush_start) begin/end else if (1'"'"'b0) begin/' $(POINT_TIMING_TEST)/mutant/rtl/tce_tri.sv
-	! cmp -s $(ECO_SRC)/rtl/tce_tri.sv $(POINT_TIMING_TEST)/mutant/rtl/tce_tri.sv
+	! cmp -s $(POINT_TIMING_SRC)/rtl/tce_tri.sv $(POINT_TIMING_TEST)/mutant/rtl/tce_tri.sv
 	@$(call point_timing_patterns,$(POINT_TIMING_TEST)/mutant,$(POINT_TIMING_TEST)/mutant_logs,drop); \
 	test "$$failed" = " drop" || { echo "the drop pattern did not fail"; exit 1; }
 	grep -m 1 "^ERROR: .*: stall rule: beat " $(POINT_TIMING_TEST)/mutant_logs/drop.log

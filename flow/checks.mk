@@ -109,12 +109,16 @@ check-xprop:
 	@grep -q "^xprop passed" $(XPROP_DIR)/xprop.log || { tail -20 $(XPROP_DIR)/xprop.log; exit 1; }
 	@grep "^xprop passed" $(XPROP_DIR)/xprop.log
 
-# A copy of the AXI4-Lite slave whose bvalid flop lost its reset
+# A copy of the AXI4-Lite slave whose bvalid flop lost its reset, taken
+# from the source list that the check reads (a revision's is a patched
+# copy of rtl/) and put in its place there
+XPROP_TEST_AXIL = $(filter %/tce_axil.sv,$(XPROP_RTL))
 check-xprop-test:
 	@mkdir -p $(XPROP_DIR)/test
-	sed '/if (!rst_n) begin/,/end else begin/{/bvalid <= 1.b0;/d}' rtl/tce_axil.sv > $(XPROP_DIR)/test/tce_axil.sv
-	! cmp -s rtl/tce_axil.sv $(XPROP_DIR)/test/tce_axil.sv
-	! $(call xprop,$(patsubst rtl/tce_axil.sv,$(XPROP_DIR)/test/tce_axil.sv,$(XPROP_RTL)),$(XPROP_DIR)/test/xprop.log)
+	$(call require,$(XPROP_TEST_AXIL),tce_axil.sv in XPROP_RTL)
+	sed '/if (!rst_n) begin/,/end else begin/{/bvalid <= 1.b0;/d}' $(XPROP_TEST_AXIL) > $(XPROP_DIR)/test/tce_axil.sv
+	! cmp -s $(XPROP_TEST_AXIL) $(XPROP_DIR)/test/tce_axil.sv
+	! $(call xprop,$(patsubst %/tce_axil.sv,$(XPROP_DIR)/test/tce_axil.sv,$(XPROP_RTL)),$(XPROP_DIR)/test/xprop.log)
 	grep "^s_axil_bvalid unknown" $(XPROP_DIR)/test/xprop.log
 
 # Write-back distance
@@ -173,12 +177,14 @@ check-reset-start:
 	exit $$status
 
 # A copy of the accumulate unit whose stage valid bits lost their reset,
-# from all ones
+# from all ones, taken from the check's source list as above
+RESET_TEST_ACCUM = $(filter %/tce_accum.sv,$(XPROP_RTL))
 check-reset-start-test:
 	@mkdir -p $(RESET_DIR)/test
-	sed '/if (!rst_n) begin/,/end else begin/{/valid_q <= .0;/d}' rtl/tce_accum.sv > $(RESET_DIR)/test/tce_accum.sv
-	! cmp -s rtl/tce_accum.sv $(RESET_DIR)/test/tce_accum.sv
-	! $(call reset_start,$(patsubst rtl/tce_accum.sv,$(RESET_DIR)/test/tce_accum.sv,$(XPROP_RTL)),1,$(RESET_DIR)/test/ones.log)
+	$(call require,$(RESET_TEST_ACCUM),tce_accum.sv in XPROP_RTL)
+	sed '/if (!rst_n) begin/,/end else begin/{/valid_q <= .0;/d}' $(RESET_TEST_ACCUM) > $(RESET_DIR)/test/tce_accum.sv
+	! cmp -s $(RESET_TEST_ACCUM) $(RESET_DIR)/test/tce_accum.sv
+	! $(call reset_start,$(patsubst %/tce_accum.sv,$(RESET_DIR)/test/tce_accum.sv,$(XPROP_RTL)),1,$(RESET_DIR)/test/ones.log)
 	grep -q "^BENCH FAIL" $(RESET_DIR)/test/ones.log
 	@grep -E "rror|^BENCH FAIL" $(RESET_DIR)/test/ones.log | head -3
 

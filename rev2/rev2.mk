@@ -46,9 +46,16 @@ rev2-function: $(REV2_SRC)/patched.txt
 	$(MAKE) --no-print-directory formal check-xprop check-writeback check-reset-start rev2-point-timing
 
 .PHONY: rev2-point-timing rev2-bus-report
+REV2_POINT_TIMING = $(MAKE) --no-print-directory POINT_TIMING_DESIGN=$(DESIGN_FILE) POINT_TIMING_SRC=$(REV2_SRC) \
+  POINT_TIMING_DIR=$(BUILD)/point_timing
 rev2-point-timing: $(REV2_SRC)/patched.txt
-	$(MAKE) --no-print-directory check-point-timing POINT_TIMING_DESIGN=$(DESIGN_FILE) POINT_TIMING_SRC=$(REV2_SRC) \
-	  POINT_TIMING_DIR=$(BUILD)/point_timing
+	$(REV2_POINT_TIMING) check-point-timing
+
+# The point timing check's two planted faults, in copies of the revision's
+# sources
+.PHONY: rev2-point-timing-test
+rev2-point-timing-test: $(REV2_SRC)/patched.txt
+	$(REV2_POINT_TIMING) check-point-timing-test
 
 # The bus report of the revision's layout, written into a copy of the bus
 # plan under the parts of its grade's release, so that a difference from
@@ -73,6 +80,7 @@ rev2-bus-report: $(FLOW)/6_final.odb
 	  echo "rev2-bus-report: doc/bus_plan.rst would change:"; \
 	  diff doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst | grep '^[<>]' | head -40; \
 	fi
+
 
 include rev2/sram_clock.mk
 include rev2/tables.mk
