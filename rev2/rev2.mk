@@ -81,6 +81,15 @@ rev2-bus-report: $(FLOW)/6_final.odb
 	  diff doc/bus_plan.rst $(BUILD)/buses/bus_plan.rst | grep '^[<>]' | head -40; \
 	fi
 
+# The bus report's own test on the revision's layout, its bus plan copy and
+# the slack of its sign-off run, as rev2-bus-report left them
+.PHONY: rev2-bus-report-test
+rev2-bus-report-test:
+	$(call require,$(BUILD)/buses/bus_plan.rst,rev2-bus-report's bus plan copy)
+	$(MAKE) --no-print-directory -o $(FLOW)/6_final.odb BUILD=$(BUILD) FLOW=$(FLOW) \
+	  CONFIG=tce$(if $(GRADE),_$(GRADE)) \
+	  DESIGN_FILE=$(DESIGN_FILE) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) BUS_DOC=$(BUILD)/buses/bus_plan.rst \
+	  BUS_SIGNOFF=$(SIGNOFF_OUT)/$(CONFIG) bus-report-test
 
 include rev2/sram_clock.mk
 include rev2/tables.mk
