@@ -675,8 +675,8 @@ bound (``runs/coupling-third.rst``). The M8 and M9 pitches were halved and
 the IR run is fed where the chip's straps cross ours
 (``runs/ir-feed-points.rst``). Every net over 120 um gets repeaters. The
 fifth whole run, from a clean checkout beside the locked limits, ended in
-SIGNOFF PASS with every project check passing and nothing in
-``signoff/pending``. Flat timing across levels is not needed, because the
+SIGNOFF PASS with every project check passing and nothing in the list of
+open items (then ``signoff/pending``, now ``tb/pending``). Flat timing across levels is not needed, because the
 block has one level.
 
 Speed grades

@@ -49,15 +49,15 @@ Earlier releases
 ----------------
 
 Releases 1.0, 1.1 and 1.2 stay buildable and signed off. In run
-release-2.0 both releases and both ECO 1 layouts rebuilt from this
-release's scripts to their signed-off netlists and final DEFs (``make
-check-release-hashes`` for each grade). Their last sign-off from clean
-checkouts is run release-1.2, on the same files. The release 2.0 run of
-their ``make signoff`` from clean clones was started and ended early when
-four sign-offs at once outgrew the machine's memory, and it was not run
-again (``runs/release-2.0.rst``). ``tb/pending`` holds it as its one open
-row, so a ``--release`` run from this commit fails until it is closed.
-Their figures are in ``doc/release-1.2.rst``.
+release-2.0-releases (``runs/release-2.0-releases.rst``), fresh clones of
+commit 72f9cc6 beside the locked limits and bench ran ``make signoff``
+and ``make GRADE=1200 signoff`` from empty build folders: each rebuilt
+its release and ECO 1 layout to their signed-off netlists and final DEFs
+(``make check-release-hashes``), and signed both off with SIGNOFF PASS,
+``record`` passing 17 of 17 against their committed rows, and every
+project check passing. The first try, in run release-2.0, had ended
+early when four sign-offs at once outgrew the machine's memory.
+``tb/pending`` is empty. Their figures are in ``doc/release-1.2.rst``.
 
 Signed-off figures
 ------------------

@@ -196,3 +196,9 @@ Not run
   final DEFs.
 - The project's ``-test`` targets, which show each check failing on a
   broken input, were not run in the clones.
+
+Both were run later: the releases' ``make signoff`` from clean clones of
+72f9cc6, and the ``-test`` targets on the revision layouts in the working
+build, where four of them first failed to reach the revision's inputs
+and were mended (run release-2.0-releases,
+``runs/release-2.0-releases.rst``).

@@ -39,19 +39,18 @@ clones, and `signoff run signoff/tce_rev2.toml --release` and `signoff run
 signoff/tce_1200_rev2.toml --release` ended in SIGNOFF PASS (run
 release-2.0, `runs/release-2.0.rst`).
 
-Releases 1.0, 1.1 and 1.2 stay buildable and signed off: in run
-release-2.0 all four of their layouts rebuilt from the release commit's
-scripts to their signed-off netlists and final DEFs (`make
-check-release-hashes` for each grade), and their last clean-checkout
-sign-off is run release-1.2. Their `make signoff` from clean clones of the
-release 2.0 commit was started and not finished, when four sign-offs at
-once outgrew the machine's memory, and is still open. Their layouts don't gate the SRAM clocks,
-and those of releases 1.0 and 1.1 keep the point output gap that ECO 1
-removes.
+Releases 1.0, 1.1 and 1.2 stay buildable and signed off: from fresh
+clones of commit 72f9cc6 beside the locked limits and bench, `make
+signoff` and `make GRADE=1200 signoff` each rebuilt its release and ECO 1
+layout to their signed-off netlists and final DEFs (`make
+check-release-hashes`), and signed both off (SIGNOFF PASS, `record` 17 of
+17 against their committed rows) with every project check passing (run
+release-2.0-releases, `runs/release-2.0-releases.rst`). Their layouts
+don't gate the SRAM clocks, and those of releases 1.0 and 1.1 keep the
+point output gap that ECO 1 removes.
 
 The RTL under `rtl/` is frozen as of commit 764fe50. `tb/pending`, the one
-list of open items, holds one row: the earlier releases' sign-off from
-the release 2.0 commit. The release notes are `doc/release-1.0.rst`
+list of open items, is empty. The release notes are `doc/release-1.0.rst`
 to `doc/release-2.0.rst`. The figures of the earlier layouts (releases 1.0
 and 1.1, and ECO 1's layouts of release 1.2) are in `doc/release-1.2.rst`
 (Targets and results at release 1.2).
@@ -162,10 +161,10 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make eco-handoff` | the ECO layout's hand-off views and their checks, then `make eco-tables` |
 | `make eco-tables` | regenerates the integration notes and bus plan from the ECO layout into copies, and writes every figure that differs from the release's into `doc/eco1_integration.rst` (needs `make eco-signoff` first); `make eco-tables-test` shows it stopping on bad input |
 | `make rev2-src` | applies ECO 1's patches and those of `rev2/` to a copy of the sources in `build/rev2/src/` |
-| `make REVISION=rev2 rev2-function` | the revision's RTL checks before layout: lock, design, bench, coverage and mutants, the proof, the four-state, write-back and reset runs, and the point timing check |
+| `make REVISION=rev2 rev2-function` | the revision's RTL checks before layout: lock, design, bench, coverage and mutants, the proof, the four-state, write-back and reset runs, and the point timing check; `make REVISION=rev2 rev2-point-timing-test` runs the point timing check's two broken copies of the revision's sources |
 | `make REVISION=rev2 check-sram-clock` | the locked bench with every macro's clock edges held to its accesses, and each macro's duty; `check-sram-clock-test` shows it failing on a gate with its enable tied high |
 | `make REVISION=rev2 check-sram-gates` | every macro clock in the final netlist comes from a gate on the macro's own enable; `check-sram-gates-test` shows it failing on broken netlists and on a release's |
-| `make REVISION=rev2 rev2-bus-report` | the bus plan's tables from the revision's layout, written into a copy under its build folder; needs its sign-off run |
+| `make REVISION=rev2 rev2-bus-report` | the bus plan's tables from the revision's layout, written into a copy under its build folder; needs its sign-off run; `make REVISION=rev2 rev2-bus-report-test` shows the report stopping on broken inputs |
 | `make REVISION=rev2 rev2-tables` | regenerates the integration notes and bus plan from the revision's layout into copies, and writes every figure that differs from its release's into `doc/rev2_integration.rst` (needs `make REVISION=rev2 signoff` first); `make REVISION=rev2 rev2-tables-test` shows it stopping on stale inputs |
 | `make REVISION=rev2 rev2-power-prediction` | the power of the grade's ECO layout by group and by macro, and the revision's predicted power |
 | `make check-release-netlists` | synthesizes both releases and both ECO layouts and compares their netlists with `eco/release-1.1.sha256`; a revision's `make signoff` runs it first |
