@@ -130,3 +130,32 @@ traced 56 hops on each. ``check-xprop-test``, ``check-reset-start-test``
 and ``check-point-timing-test`` were run again on release 1.0 and
 ``tce_eco1`` after the mend and pass there too; on the grade's ECO layout
 the mended point timing test was not run.
+
+Sign-off with --release at the closing commit
+---------------------------------------------
+
+With ``tb/pending`` empty (commit 090aa28), two more fresh clones of that
+commit beside the locked limits and bench, with empty build folders and
+``HOME``, built each revision layout (``make REVISION=rev2 gds`` and
+``make GRADE=1200 REVISION=rev2 gds``, 473 s and 405 s) to the final DEFs
+that run release-2.0 signed off (44e6e806476b... and 2d6884426c67...).
+``signoff run signoff/tce_rev2.toml --release -j 7`` and ``signoff run
+signoff/tce_1200_rev2.toml --release -j 7`` then ran side by side, each
+into a folder of its own, and both ended in SIGNOFF PASS after about 66
+minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tce_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tce_1200_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup, hold and power equal run release-2.0's: +55.5 / +7.7 ps and
+64.39 mW on ``tce_rev2``, +41.4 / +5.7 ps and 73.25 mW on
+``tce_1200_rev2``. ``.ci/run`` on a third fresh clone of 090aa28, with an
+empty ``HOME``, passed 33 steps with 0 failed; its steps took 1,042 s in
+all, with these two runs beside it, so that time is not an idle-machine
+figure (run ci-release-2.0 is).

@@ -67,3 +67,6 @@ release-2.0-releases-tce_eco1,2026-12-27,72f9cc6,6_final,39.8,0.0,7.0,,0,66931,,
 release-2.0-releases-tce_1200,2026-12-27,72f9cc6,6_final,43.7,0.0,5.9,,0,69791,,fresh clone beside the lock: make GRADE=1200 signoff -j 7 SIGNOFF PASS (29 passed, record 17 of 17) and every project check; check-release-hashes OK; 8921 s with the ECO below
 release-2.0-releases-tce_1200_eco1,2026-12-27,72f9cc6,6_final,40.6,0.0,5.9,,0,69824,,same make: eco-signoff SIGNOFF PASS (30 passed, record 17 of 17, frozen 13 of 13) and every project check with point timing; final DEF ca5d006f25cd
 release-2.0-check-tests,2026-12-27,59c2f2e,6_final,,,,,,,,-test targets on tce_rev2 and tce_1200_rev2 in the working build: 19 pass; xprop/reset-start/point-timing/bus-report tests first failed to reach the revision's inputs and pass after 0544ace and 59c2f2e
+release-2.0-final-tce_rev2,2026-12-27,090aa28,6_final,55.5,0.0,7.7,,0,66096,10755,fresh clone with tb/pending empty: make REVISION=rev2 gds (final DEF 44e6e806476b) then signoff run --release: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)
+release-2.0-final-tce_1200_rev2,2026-12-27,090aa28,6_final,41.4,0.0,5.7,,0,71828,11310,fresh clone with tb/pending empty: make GRADE=1200 REVISION=rev2 gds (final DEF 2d6884426c67) then signoff run --release: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)
+ci-release-2.0-final,2026-12-27,090aa28,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 33 passed, 0 failed; 1042 s of steps with two sign-offs beside it (not an idle figure)

@@ -37,7 +37,9 @@ but the bus report, whose rule had to be mended first (commit fe61050,
 which changes no layout input). The bus reports then ran in the same
 clones, and `signoff run signoff/tce_rev2.toml --release` and `signoff run
 signoff/tce_1200_rev2.toml --release` ended in SIGNOFF PASS (run
-release-2.0, `runs/release-2.0.rst`).
+release-2.0, `runs/release-2.0.rst`). With the list of open items empty,
+both `--release` runs passed again from fresh clones of commit 090aa28
+(`runs/release-2.0-releases.rst`).
 
 Releases 1.0, 1.1 and 1.2 stay buildable and signed off: from fresh
 clones of commit 72f9cc6 beside the locked limits and bench, `make
