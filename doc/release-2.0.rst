@@ -56,11 +56,13 @@ its release and ECO 1 layout to their signed-off netlists and final DEFs
 (``make check-release-hashes``), and signed both off with SIGNOFF PASS,
 ``record`` passing 17 of 17 against their committed rows, and every
 project check passing. The first try, in run release-2.0, had ended
-early when four sign-offs at once outgrew the machine's memory.
-``tb/pending`` is empty, and with it empty both revision layouts passed
-``signoff run ... --release`` again from fresh clones of commit 090aa28
-(SIGNOFF PASS, record 17 of 17, goals 4 of 4; the same run record).
-Their figures are in ``doc/release-1.2.rst``.
+early when four sign-offs at once outgrew the machine's memory. The
+earlier layouts' figures are in ``doc/release-1.2.rst``.
+
+``tb/pending`` is now empty, and with it empty both revision layouts
+passed ``signoff run ... --release`` again from fresh clones of commit
+090aa28 (SIGNOFF PASS, record 17 of 17, goals 4 of 4; the same run
+record).
 
 Signed-off figures
 ------------------
