@@ -40,8 +40,12 @@ script_2_4_scan_swap := flow/scan_swap.tcl
 input_2_4_scan_swap := $(FLOW)/2_3_taps.odb
 script_3_1_place_global := flow/place_global.tcl
 input_3_1_place_global := $(FLOW)/2_4_scan_swap.odb $(FLOW_SDC)
+# Revision 3 puts its spare cells in after global placement, ahead of
+# scan stitching (SPARE_STAGE, from flow/grade.mk).
+script_3_1b_spares := flow/spares.tcl
+input_3_1b_spares := $(FLOW)/3_1_place_global.odb $(FLOW_SDC)
 script_3_2_scan_stitch := flow/scan_stitch.tcl
-input_3_2_scan_stitch := $(FLOW)/3_1_place_global.odb $(FLOW_SDC)
+input_3_2_scan_stitch := $(FLOW)/$(or $(SPARE_STAGE),3_1_place_global).odb $(FLOW_SDC)
 script_4_place_detail := flow/place_detail.tcl
 input_4_place_detail := $(FLOW)/3_2_scan_stitch.odb $(FLOW_SDC)
 script_5_timing := flow/timing.tcl
@@ -65,7 +69,7 @@ $(FLOW)/$(1).sum: $(input_$(1)) $(script_$(1)) $(FLOW_COMMON) FORCE
 $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
 	$$(call run_layout,$(script_$(1)),$(1))
 endef
-STAGES := 1_floorplan 2_1_pdn 2_2_reserve 2_3_taps 2_4_scan_swap 3_1_place_global 3_2_scan_stitch 4_place_detail
+STAGES := 1_floorplan 2_1_pdn 2_2_reserve 2_3_taps 2_4_scan_swap 3_1_place_global $(SPARE_STAGE) 3_2_scan_stitch 4_place_detail
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
 # Clock trees, routing and the final layout, timed at the slow and fast
@@ -259,3 +263,6 @@ include eco/eco.mk
 
 # Revision 2 of both grades
 include rev2/rev2.mk
+
+# Revision 3 of both grades
+include rev3/rev3.mk

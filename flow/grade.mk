@@ -5,7 +5,8 @@
 # from the same RTL, constraints and scripts with its own clock period.
 # REVISION=rev2 builds revision 2 of either grade (tce_rev2 or
 # tce_1200_rev2) from synthesis, on the patched copy of the RTL that
-# rev2/rev2.mk makes.
+# rev2/rev2.mk makes. REVISION=rev3 lays out revision 2's sources again
+# with early SRAM clocks and spare cells (rev3/rev3.mk).
 
 GRADE ?=
 REVISION ?=
@@ -18,6 +19,10 @@ DESIGN_FILE := $(if $(GRADE)$(REVISION),designs/$(CONFIG).json,design.json)
 ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
 $(error GRADE=$(GRADE) REVISION=$(REVISION) has no sign-off configuration $(SIGNOFF_CONFIG))
 endif
+
+# Revision 3 has a layout stage of its own for its spare cells, after
+# global placement.
+SPARE_STAGE := $(if $(filter rev3,$(REVISION)),3_1b_spares)
 
 # A revision drops into the place of release 1.0, as the grade does.
 ifneq ($(REVISION),)

@@ -1,7 +1,7 @@
 # Scan chains stitched by placement
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 3_1_place_global
+load_stage [expr {$spare_cells ? "3_1b_spares" : "3_1_place_global"}]
 load_constraints
 set block [ord::get_db_block]
 

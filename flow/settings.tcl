@@ -81,20 +81,20 @@ set max_wire_length 120
 # grade has no such slack left, so its repairs see signal wires at 1.5
 # times the kit's capacitance. Release 1.0 keeps the kit's, and each
 # revision its grade's.
-set wire_capacitance_scale [dict get {tce 1.0 tce_1200 1.5 tce_rev2 1.0 tce_1200_rev2 1.5} $::env(TCE_CONFIG)]
+set wire_capacitance_scale [dict get {tce 1.0 tce_1200 1.5 tce_rev2 1.0 tce_1200_rev2 1.5 tce_rev3 1.0 tce_1200_rev3 1.5} $::env(TCE_CONFIG)]
 
 # The tree builder prices clock trunks by the layers' RC and not by the
 # clock wire setting, so the grade's scaled layers reached its trees: three
 # more levels and about 100 ps more insertion at SS than release 1.0. The
 # revisions build their trees on the kit's layer RC, and the releases keep
 # the trees that they were signed off with.
-set kit_rc_trees [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(TCE_CONFIG)]
+set kit_rc_trees [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]
 
 # The routed layout's hold repair puts the cells for the SRAM inputs at the
 # mouth of their pin channel, which left two of the grade's bank write data
 # nets at 170 um. In the revisions the repair after it also bounds wire
 # length.
-set eco_hold_wire_repair [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(TCE_CONFIG)]
+set eco_hold_wire_repair [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]
 
 # The port budgets count from a register that the SDC picks nearest the
 # mean clock arrival, and the pick depends on the parasitics loaded when the
@@ -104,4 +104,12 @@ set eco_hold_wire_repair [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1}
 # tce_rev2 missed that check by 0.15 ps. In the revisions the repair keeps
 # the budgets that it loads at its start, before any parasitics, as the
 # checks do.
-set eco_start_budgets [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1} $::env(TCE_CONFIG)]
+set eco_start_budgets [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]
+
+# Revision 3 clocks the SRAMs early by design, from a branch of the clock
+# tree of its own, so that their inputs need no hold cells, and puts spare
+# cells on a grid over the standard-cell rows for metal-only changes. The
+# releases and revision 2 keep the trees and cells that they were signed
+# off with.
+set sram_clock_branch [dict get {tce 0 tce_1200 0 tce_rev2 0 tce_1200_rev2 0 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]
+set spare_cells [dict get {tce 0 tce_1200 0 tce_rev2 0 tce_1200_rev2 0 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]
