@@ -1,0 +1,35 @@
+# Analysis of a finished layout, included by rev3/rev3.mk
+
+.PHONY: layout-cells layout-cells-test
+
+LAYOUT_CELLS_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_CELLS_TEST := $(BUILD)/test/layout_cells
+layout_cells = $(PYTHON_EXE) rev3/layout_cells.py --synth $(BUILD)/synth/tce.v --flow $(FLOW) \
+  --lef $(LAYOUT_CELLS_LEFS) --name $(CONFIG)
+
+# Cells added by the layout and the endpoints of its hold buffers, as
+# tables for a run record. The targets take no prerequisites, so that they
+# never start a layout: they read what the build folder holds.
+layout-cells:
+	@rm -f $(BUILD)/layout_cells.rst
+	$(layout_cells) --out $(BUILD)/layout_cells.rst
+
+# The tool must fail on two copies of the final netlist: one with a line
+# that can't be read (the first hold buffer's input pin opened twice), and
+# one in which the first hold buffer drives a net of its own with no load.
+layout-cells-test:
+	@mkdir -p $(LAYOUT_CELLS_TEST)
+	sed '0,/^ [A-Za-z0-9_]* hold[0-9]* (\.A(/s//&(/' $(FLOW)/6_final.v > $(LAYOUT_CELLS_TEST)/unread.v
+	! cmp -s $(FLOW)/6_final.v $(LAYOUT_CELLS_TEST)/unread.v
+	! $(layout_cells) --final $(LAYOUT_CELLS_TEST)/unread.v > $(LAYOUT_CELLS_TEST)/unread.log 2>&1
+	line=$$(grep -n -m 1 '^ [A-Za-z0-9_]* hold[0-9]* (\.A((' $(LAYOUT_CELLS_TEST)/unread.v | cut -d: -f1); \
+	grep "^layout cells failed: $(LAYOUT_CELLS_TEST)/unread.v, line $$line cannot be read (hold[0-9]*)" \
+	  $(LAYOUT_CELLS_TEST)/unread.log
+	awk '!name && /^ [A-Za-z0-9_]+ hold[0-9]+ \(/ { name = $$2 } \
+	  name && !done && sub(/\.Y\([^)]*\)/, ".Y(hold_output_open)") { \
+	    done = 1; print name > "$(LAYOUT_CELLS_TEST)/open.name" } \
+	  { print } END { if (!done) exit 1 }' $(FLOW)/6_final.v > $(LAYOUT_CELLS_TEST)/open.v
+	! $(layout_cells) --final $(LAYOUT_CELLS_TEST)/open.v > $(LAYOUT_CELLS_TEST)/open.log 2>&1
+	grep "^layout cells failed: [0-9]* hold buffers whose trace reaches nothing: " $(LAYOUT_CELLS_TEST)/open.log \
+	  | grep -F "$$(cat $(LAYOUT_CELLS_TEST)/open.name) (output net hold_output_open)"
