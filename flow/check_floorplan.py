@@ -31,6 +31,19 @@ def read_settings(path):
     return values
 
 
+def config_value(value):
+    """A setting that differs by configuration, '[dict get {CONFIG VALUE ...} CONFIG]'
+    once read_settings has put the configuration in, as the value for it."""
+    match = re.fullmatch(r"\[dict get \{([^{}]*)\} (\S+)\]", value)
+    if not match:
+        return value
+    words = match.group(1).split()
+    table = dict(zip(words[0::2], words[1::2]))
+    if len(words) % 2 or match.group(2) not in table:
+        raise ValueError("no value for %s in %s" % (match.group(2), value))
+    return table[match.group(2)]
+
+
 def read_lef(path, masters, vias):
     """Masters: size, class, pin directions and the layers they draw on.
     Vias: the rectangles of each fixed via, by layer, in microns."""
@@ -212,6 +225,7 @@ def main():
             read_lef(lef, masters, vias)
         placed = read_def(args.placed)
         floorplan = read_def(args.floorplan)
+        spare_prefix = settings["spare_prefix"] if config_value(settings["spare_cells"]) == "1" else None
     except (OSError, KeyError, ValueError) as error:
         print("check_floorplan: cannot run: %s" % error)
         return 1
@@ -314,6 +328,8 @@ def main():
             continue
         box = footprint(name, component)
         if any(box[0] >= r[0] and box[2] <= r[2] and box[1] >= r[1] and box[3] <= r[3] for r in channel_rows.values()):
+            if spare_prefix and name.startswith(spare_prefix):
+                problems.append("spare cell %s lies in a channel row" % name)
             continue
         if any(overlap(box, k) for k in keepouts):
             problems.append("%s lies within a macro halo" % name)
@@ -531,6 +547,8 @@ def main():
         return None
 
     scan_flops = {n for n, c in placed["components"].items() if c[0].startswith("SDFH")}
+    spare_flops = {n for n in scan_flops if spare_prefix and n.startswith(spare_prefix)}
+    scan_flops -= spare_flops
     synchronizer = re.compile(settings["synchronizer_stages"])
     chains = int(settings["scan_chains"])
     wanted = {"clk": int(settings["scan_chains_clk"]), "axil_clk": int(settings["scan_chains_axil_clk"])}
@@ -610,9 +628,14 @@ def main():
     left = scan_flops - seen
     if left:
         problems.append("%d scan flops on no chain, such as %s" % (len(left), sorted(left)[0]))
-    checks.record("scan chains", problems, "%d chains (%s), %d flops, %d to %d per chain" % (
+    for flop in sorted(spare_flops & seen):
+        problems.append("spare flop %s is on a chain" % flop)
+    summary = "%d chains (%s), %d flops, %d to %d per chain" % (
         len(lengths), ", ".join("%d on %s" % (found[c], c) for c in wanted), len(seen),
-        min(lengths or [0]), max(lengths or [0])))
+        min(lengths or [0]), max(lengths or [0]))
+    if spare_prefix:
+        summary += ", %d spare flops apart" % len(spare_flops)
+    checks.record("scan chains", problems, summary)
 
     return 1 if checks.report() else 0
 

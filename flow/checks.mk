@@ -75,13 +75,14 @@ check-scan: $(SCAN_DIR)/cell_flavours.v
 	@grep -q "^scan shift passed" $(SCAN_DIR)/shift.log || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
 	@grep "^scan shift passed" $(SCAN_DIR)/shift.log
 
-# The SI of the netlist's first scan flop is moved to its D net. The trace
-# must fail, and so must the shift run of that netlist with the chains of
-# the intact one.
+# The SI of the netlist's first scan flop on a chain is moved to its D
+# net. The trace must fail, and so must the shift run of that netlist with
+# the chains of the intact one. Spare flops, named first, have both pins
+# on a tie net.
 check-scan-test: $(SCAN_DIR)/cell_flavours.v
 	$(call require,$(SCAN_NETLIST),SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)/test
-	awk '/^ *SDFH/ && !done { flop = 1 } \
+	awk '/^ *SDFH/ && !/^ *SDFH[^ ]* spare_/ && !done { flop = 1 } \
 	  flop && match($$0, /\.D\([^)]*\)/) { data = substr($$0, RSTART + 3, RLENGTH - 4) } \
 	  flop && data != "" && sub(/\.SI\([^)]*\)/, ".SI(" data ")") { done = 1 } \
 	  /;/ { flop = 0 } { print }' $(SCAN_NETLIST) > $(SCAN_DIR)/test/broken.v

@@ -6,12 +6,17 @@ load_constraints
 set block [ord::get_db_block]
 
 # Scan flops by clock domain. A flop behind a clock gate belongs to the
-# clock at the gate's input.
+# clock at the gate's input. Spare flops stay off the chains, with their
+# scan pins tied.
+proc spare {inst} {
+    expr {$::spare_cells && [string match ${::spare_prefix}* [$inst getName]]}
+}
+
 proc domain_flops {clock} {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+        if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![spare $inst]} {
             set box [$inst getBBox]
             lappend flops [list [$box xCenter] [$box yCenter] $inst]
         }
@@ -21,13 +26,21 @@ proc domain_flops {clock} {
 set core_flops [domain_flops clk]
 set axil_flops [domain_flops axil_clk]
 set scan_flops 0
+set spare_count 0
 foreach inst [$block getInsts] {
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[spare $inst]} {
+            incr spare_count
+        } else {
+            incr scan_flops
+        }
     }
 }
 if {[llength $core_flops] + [llength $axil_flops] != $scan_flops} {
     error "[llength $core_flops] clk and [llength $axil_flops] axil_clk flops of $scan_flops scan flops"
+}
+if {$spare_cells} {
+    puts "$spare_count spare flops left off the chains"
 }
 
 # A chain runs south through the west half of its slice and back north

@@ -78,3 +78,4 @@ sram-window-test:
 	! $(call window_test,5_5_eco,SRAM_WINDOW=$(WINDOW_TEST)/moved.tsv)
 	grep -F '$(WINDOW_TEST_SRAM) ff' $(WINDOW_TEST)/5_5_eco.rpt | grep -q outside
 	@echo "sram-window-test: the check stops on a delayed SRAM clock and on a moved window"
+include rev3/spares.mk

@@ -2,9 +2,14 @@
 """Traces each scan chain of a flat netlist from scan_in through SI and QN to scan_out."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow")
+sys.path.insert(0, FLOW)
+from check_floorplan import config_value, read_settings  # noqa: E402
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
@@ -102,11 +107,15 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--plusargs", required=True, help="bench arguments to write")
     parser.add_argument("--order", help="file to write each chain's flops to, in shift order")
+    parser.add_argument("--settings", default=os.path.join(FLOW, "settings.tcl"),
+                        help="layout settings, which name the spare cells")
     args = parser.parse_args()
 
     try:
         masters, pins, alias = read_netlist(args.netlist, args.top)
-    except (OSError, NetlistError) as error:
+        settings = read_settings(args.settings)
+        spare_prefix = settings["spare_prefix"] if config_value(settings["spare_cells"]) == "1" else None
+    except (OSError, NetlistError, KeyError, ValueError) as error:
         print("trace_chains: cannot run: %s" % error)
         return 1
 
@@ -187,10 +196,15 @@ def main():
         inversions.append(inverted % 2)
         orders.append(flops)
 
+    # Spare flops stay off the chains, with their scan pins tied.
     scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    spare_flops = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    scan_flops -= spare_flops
     unstitched = sorted(scan_flops - set(stitched))
     if unstitched:
         problems.append("%d scan flops on no chain, such as %s" % (len(unstitched), unstitched[0]))
+    for flop in sorted(spare_flops & set(stitched)):
+        problems.append("spare flop %s is on chain %d" % (flop, stitched[flop]))
     if not scan_flops:
         problems.append("no scan flops in %s" % args.netlist)
 
@@ -198,7 +212,8 @@ def main():
     for chain, flops in enumerate(orders):
         if flops:
             print("%-6d %6d %-9s %s ... %s" % (chain, len(flops), "yes" if inversions[chain] else "no", flops[0], flops[-1]))
-    print("%d scan flops, %d on chains" % (len(scan_flops), len(stitched)))
+    print("%d scan flops, %d on chains%s" % (len(scan_flops), len(stitched),
+                                              ", %d spare flops apart" % len(spare_flops) if spare_prefix else ""))
     if problems:
         for problem in problems[:20]:
             print("FAIL " + problem)
