@@ -113,3 +113,22 @@ set eco_start_budgets [dict get {tce 0 tce_1200 0 tce_rev2 1 tce_1200_rev2 1 tce
 # off with.
 set sram_clock_branch [dict get {tce 0 tce_1200 0 tce_rev2 0 tce_1200_rev2 0 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]
 set spare_cells [dict get {tce 0 tce_1200 0 tce_rev2 0 tce_1200_rev2 0 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]
+
+# Spare cells for metal-only changes (flow/spares.tcl). The core is cut into
+# squares of the pitch from its south-west corner, and a group stands at the
+# centre of every square where that centre falls on an ordinary row, each
+# of its cells within the reach of the point. Each kind is a label, an RVT
+# master and a count. At a pitch of 20 um both grades get 98 groups, 1.6% of
+# revision 2's standard-cell area, and no placed cell lies more than 22 um
+# from a grid point.
+set spare_prefix spare_
+set spare_pitch 20.0
+set spare_reach 5.0
+set spare_gates {inv INVx2_ASAP7_75t_R 2 buf BUFx4_ASAP7_75t_R 1 nand2 NAND2xp33_ASAP7_75t_R 2 nor2 NOR2xp33_ASAP7_75t_R 2 and2 AND2x2_ASAP7_75t_R 1 or2 OR2x2_ASAP7_75t_R 1 ao21 AO21x1_ASAP7_75t_R 1 oa21 OA21x2_ASAP7_75t_R 1 xor2 XOR2xp5_ASAP7_75t_R 1}
+set spare_flops {flop SDFHx1_ASAP7_75t_R 2}
+set spare_tie TIELOx1_ASAP7_75t_R
+
+# Hold margin at FF that the routed layout's repair leaves at every end,
+# with the tracks empty and with the chip's wires, in ps. The releases and
+# revision 2 repair to just under zero.
+set eco_hold_margin [dict get {tce 0 tce_1200 0 tce_rev2 0 tce_1200_rev2 0 tce_rev3 3.0 tce_1200_rev3 3.0} $::env(TCE_CONFIG)]
