@@ -78,7 +78,7 @@ $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 # violation left.
 FLOW_CORNERS := flow/corners.tcl flow/clock_report.tcl
 script_5_1_cts := flow/cts.tcl
-input_5_1_cts := $(FLOW)/4_place_detail.odb $(FLOW_SDC) $(FLOW_CORNERS)
+input_5_1_cts := $(FLOW)/4_place_detail.odb $(FLOW_SDC) $(FLOW_CORNERS) $(SRAM_BRANCH_INPUTS)
 script_5_2_scan_hold := flow/scan_hold.tcl
 input_5_2_scan_hold := $(FLOW)/5_1_cts.odb $(FLOW_SHIFT_SDC) flow/corners.tcl
 script_5_3_route_global := flow/route_global.tcl
@@ -86,7 +86,7 @@ input_5_3_route_global := $(FLOW)/5_2_scan_hold.odb $(FLOW_SDC) $(FLOW_CORNERS)
 script_5_4_route_detail := flow/route_detail.tcl
 input_5_4_route_detail := $(FLOW)/5_3_route_global.odb $(FLOW_SDC) $(FLOW_CORNERS)
 script_5_5_eco := flow/eco.tcl
-input_5_5_eco := $(FLOW)/5_4_route_detail.odb $(FLOW_SDC) $(FLOW_CORNERS)
+input_5_5_eco := $(FLOW)/5_4_route_detail.odb $(FLOW_SDC) $(FLOW_CORNERS) $(SRAM_WINDOW_INPUTS)
 script_6_1_fill := flow/fill.tcl
 input_6_1_fill := $(FLOW)/5_5_eco.odb
 script_6_final := flow/final.tcl

@@ -35,6 +35,21 @@ foreach name [dict keys $sram_gates] {
 }
 puts "[llength $srams] SRAMs, [dict size $sram_gates] of their clock gates"
 
+# Spare flops come off the clock too. Left on as sinks, 196 of them spread
+# over the die took 109 more leaf buffers and changed the whole tree; they
+# go back on the nearest ungated leaf once it is built.
+set spare_clocks {}
+if {$spare_cells} {
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            set pin [$inst findITerm CLK]
+            lappend spare_clocks $pin [$pin getNet]
+            $pin disconnect
+        }
+    }
+    puts "[expr {[llength $spare_clocks] / 2}] spare flops off the clock"
+}
+
 # Trees
 # The platform prices clock wires at about 2.7 times M5's resistance,
 # which would size the tree for wire that it will never route. The tree
@@ -93,6 +108,24 @@ foreach net [$block getNets] {
     }
 }
 puts "[llength $leaves] ungated leaf buffers of clk"
+
+# Spare flops onto the nearest ungated leaf net
+proc nearest_leaf_net {inst} {
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach leaf $::leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set net [[$leaf findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+foreach {pin net} $spare_clocks {
+    $pin connect [nearest_leaf_net [$pin getInst]]
+}
 
 set sram_buffer BUFx12_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
@@ -243,8 +276,11 @@ estimate_parasitics -placement
 # it is fed as far up the tree above the nearest ungated leaf as brings
 # each SRAM's arrival at SS and FF closest to the arrival that the
 # ungated hook-up gives on this tree, where the SRAM buffer is fed from
-# the leaf's input net.
-if {[dict size $sram_gates] > 0} {
+# the leaf's input net. Revision 3 feeds the gates by branches of their
+# own, which clock the SRAMs early.
+if {$sram_clock_branch} {
+    source [file join [file dirname [info script]] sram_branch.tcl]
+} elseif {[dict size $sram_gates] > 0} {
     set gate_buffers [dict create]
     foreach {sram buffer} $sram_buffers {
         dict for {name gated_srams} $sram_gates {

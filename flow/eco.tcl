@@ -166,7 +166,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     global_route -start_incremental
     set before [net_pins]
-    if {$later} {
+    if {$later && $eco_crossing_at_once} {
+        set count [expr {max(1, min([llength $delays], round(-$gap / 24.0)))}]
+        remove_buffers {*}[lrange $delays end-[expr {$count - 1}] end]
+        puts "$count delay buffers taken out of axil_clk"
+    } elseif {$later} {
         remove_buffers [lindex $delays end]
     } elseif {$earlier} {
         set port_box [[$block findBTerm axil_clk] getBBox]
@@ -235,12 +239,93 @@ for {set round 1} {$round <= $rounds} {incr round} {
     save_stage 5_5_eco
 }
 
+# Hold margin at FF
+# The rounds above repair hold to just under zero. Where a final margin is
+# set, each pass then buffers only the ends still under it, with the tracks
+# empty or with the chip's wires, by one BUFx2 at the end pin. An end
+# whose setup slack at SS can't take the buffer is reported and left.
+proc hold_ends_under {margin} {
+    set ends {}
+    foreach path [find_timing_paths -corner ff -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    return $ends
+}
+set margin_buffers 0
+if {$eco_hold_margin > 0} {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        extract 5_5_eco
+        read_coupling_bound $flow_dir/5_5_eco.spef
+        set ends [hold_ends_under $eco_hold_margin]
+        extract_bound 5_5_eco
+        set ends [lsort -unique [concat $ends [hold_ends_under $eco_hold_margin]]]
+        set fixable {}
+        foreach end $ends {
+            set pin [get_pins -quiet $end]
+            if {$pin eq ""} {
+                puts "hold margin: $end is a port, left"
+            } elseif {[get_property $pin slack_max] < 40.0} {
+                puts [format "hold margin: %s has %.1f ps of setup slack, left" $end [get_property $pin slack_max]]
+            } else {
+                lappend fixable $pin
+            }
+        }
+        puts "hold margin pass $pass: [llength $ends] ends under $eco_hold_margin ps at FF, [llength $fixable] buffered"
+        if {[llength $fixable] == 0} {
+            break
+        }
+        global_route -start_incremental
+        set before [net_pins]
+        set placed {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                lappend placed [$inst getName]
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        foreach pin $fixable {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_margin -net_name hold_margin
+            incr margin_buffers
+        }
+        detailed_placement
+        foreach name $placed {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        set after [net_pins]
+        dict for {name signature} $after {
+            if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+                set wire [[$block findNet $name] getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+        save_stage 5_5_eco
+    }
+    puts "$margin_buffers hold margin buffers"
+}
+
 # Figures with the tracks empty, then with the bound
 extract 5_5_eco
 set summary [corner_summary]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/5_5_eco.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $reports/5_5_eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_5_eco.rpt
+
+# The SRAM clocks against their windows, extracted. The routed trees have
+# come out about 20 ps earlier at SS than estimated.
+if {$sram_clock_branch} {
+    source [file join [file dirname [info script]] sram_window.tcl]
+    set outside [check_sram_windows [read_sram_windows] $reports/5_5_eco_sram_window.rpt "Routed layout, extracted, tracks empty"]
+    if {[llength $outside] > 0} {
+        error "SRAM clock arrivals outside their windows: [join $outside {, }]"
+    }
+}
 
 read_coupling_bound $flow_dir/5_5_eco.spef
 set bound_setup [worst_slack -max -corner ss]

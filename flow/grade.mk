@@ -24,6 +24,11 @@ endif
 # global placement.
 SPARE_STAGE := $(if $(filter rev3,$(REVISION)),3_1b_spares)
 
+# Its clock tree stage builds the SRAM clock branches, which the tree
+# stage and the routed layout's repair hold to the SRAM clock windows.
+SRAM_WINDOW_INPUTS := $(if $(filter rev3,$(REVISION)),flow/sram_window.tcl rev3/sram_window.tsv)
+SRAM_BRANCH_INPUTS := $(if $(filter rev3,$(REVISION)),flow/sram_branch.tcl $(SRAM_WINDOW_INPUTS))
+
 # A revision drops into the place of release 1.0, as the grade does.
 ifneq ($(REVISION),)
 DROPIN_GRADE_LEF := $(BUILD)/handoff/tce.lef

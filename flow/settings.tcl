@@ -132,3 +132,11 @@ set spare_tie TIELOx1_ASAP7_75t_R
 # with the tracks empty and with the chip's wires, in ps. The releases and
 # revision 2 repair to just under zero.
 set eco_hold_margin [dict get {tce 0 tce_1200 0 tce_rev2 0 tce_1200_rev2 0 tce_rev3 3.0 tce_1200_rev3 3.0} $::env(TCE_CONFIG)]
+
+# The grade's trees come out 60 to 90 ps earlier at SS once extracted than
+# the tree stage estimates, so the routed repair takes several of the
+# delay buffers at the root of axil_clk out again. One a round, as the
+# releases do, took four rounds of rerouting on tce_1200_rev3, and the
+# router left shorts in the fourth. Revision 3 takes out as many as the
+# gap asks for in one round.
+set eco_crossing_at_once [dict get {tce 0 tce_1200 0 tce_rev2 0 tce_1200_rev2 0 tce_rev3 1 tce_1200_rev3 1} $::env(TCE_CONFIG)]

@@ -15,15 +15,17 @@ CLOCK_PORTS = ("clk", "axil_clk")
 # Added cells, by name. A prefix ending in "_" takes any name that starts
 # with it, any other prefix only names that go on with a digit.
 NAME_RULES = (
+    ("spare cells", ("spare_",)),
     ("taps", ("PHY_EDGE_ROW_", "TAP_")),
-    ("clock tree buffers and gates", ("clkbuf_", "clkload", "sram_clock_local", "sram_clock", "axil_clk_delay")),
-    ("hold buffers", ("hold",)),
+    ("clock tree buffers and gates", ("clkbuf_", "clkload", "sram_clock_local", "sram_clock_root", "sram_clock",
+                                      "sram_branch_", "clk_tree_delay", "axil_clk_delay")),
+    ("hold buffers", ("hold_margin", "hold")),
     ("repair and repeater buffers", ("rebuffer", "split", "max_length", "max_cap", "fanout", "wire", "load_slew",
                                      "input", "output", "clone", "buffer")),
     ("remapped logic", ("remap",)),
 )
 KINDS = ("taps", "clock tree buffers and gates", "hold buffers", "repair and repeater buffers", "ties",
-         "remapped logic", "others")
+         "remapped logic", "others", "spare cells")
 
 BUFFER = re.compile(r"(BUF|HB)")
 FLOP = re.compile(r"(DFF|SDF|ASYNC_DFF)")
@@ -222,7 +224,8 @@ class Design:
         return self.instances[name][0]
 
     def is_buffer(self, name):
-        return name is not None and (BUFFER.match(self.master(name)) is not None or name.startswith("hold"))
+        return name is not None and (BUFFER.match(self.master(name)) is not None or
+                                     prefix_kind(name)[0] == "hold buffers")
 
     def is_repeater(self, name):
         return self.is_buffer(name) or (name is not None and self.master(name).startswith("INV"))
@@ -279,7 +282,8 @@ class Design:
 def prefix_kind(name):
     for kind, prefixes in NAME_RULES:
         for prefix in prefixes:
-            if name.startswith(prefix) and (prefix.endswith("_") or name[len(prefix):len(prefix) + 1].isdigit()):
+            if name == prefix or (name.startswith(prefix) and
+                                  (prefix.endswith("_") or name[len(prefix):len(prefix) + 1].isdigit())):
                 return kind, prefix
     return None, None
 
@@ -287,6 +291,8 @@ def prefix_kind(name):
 def added_kind(design, name):
     master = design.master(name)
     kind, label = prefix_kind(name)
+    if kind == "spare cells":
+        return kind, f"``{re.sub(r'[0-9]+', 'N', name)}``"
     if master.startswith("TAPCELL") or kind == "taps":
         return "taps", f"``{label or 'TAPCELL'}*``"
     if master.startswith(("TIEHI", "TIELO")):
@@ -335,8 +341,12 @@ def added_cells(design, synth, cells, stages):
         count[kind] += 1
         area[kind] += cells[master]["size"]
         labels[kind][label] += 1
-    rows = [[kind, number(count[kind]), f"{area[kind]:,.1f}", listing(labels[kind])] for kind in KINDS]
-    rows.append(["total", number(sum(count.values())), f"{sum(area.values()):,.1f}", ""])
+    function = [kind for kind in KINDS if kind != "spare cells"]
+    rows = [[kind, number(count[kind]), f"{area[kind]:,.1f}", listing(labels[kind])] for kind in function]
+    rows.append(["total, spare cells apart", number(sum(count[kind] for kind in function)),
+                 f"{sum(area[kind] for kind in function):,.1f}", ""])
+    rows.append(["spare cells", number(count["spare cells"]), f"{area['spare cells']:,.1f}",
+                 listing(labels["spare cells"])])
     out.append(table("Cells added by the layout", ["Kind", "Cells", "Area (um2)", "Names"], rows))
     out.append(f"Fillers (``FILLER*``) are left out of the table: {number(fillers)} cells, {filler_area:,.1f} um2.\n")
 
