@@ -15,12 +15,14 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Clock pins of a clock's registers. Clock gates and macros are no sinks.
+# Clock pins of a clock's registers. Clock gates and macros are no sinks,
+# and spare flops, which no path reaches, are left out.
 proc register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {![regexp {^(ICG|fakeram)} [get_property $cell ref_name]]} {
+        if {![regexp {^(ICG|fakeram)} [get_property $cell ref_name]] &&
+            !($::spare_cells && [string match ${::spare_prefix}* [get_full_name $cell]])} {
             lappend pins $pin
         }
     }

@@ -109,22 +109,63 @@ foreach net [$block getNets] {
 }
 puts "[llength $leaves] ungated leaf buffers of clk"
 
-# Spare flops onto the nearest ungated leaf net
-proc nearest_leaf_net {inst} {
-    lassign [$inst getLocation] x y
-    set best {}
-    foreach leaf $::leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set net [[$leaf findITerm Y] getNet]
+# Spare flops onto the nearest ungated leaf net, by its nearest clock pin,
+# so that they arrive as that leaf's sinks do. Most registers sit behind
+# clock gates, so the nets of ungated leaves can be far from a group: one
+# more than 25 um from the nearest pin gets a clock buffer beside that pin,
+# which drives the wire to the group's flops. Hung on the wire directly, a
+# spare drew up to 115 um and 450 ps of slew across a leaf net and slowed
+# its registers.
+set leaf_pins {}
+foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend leaf_pins [list {*}[[$iterm getInst] getLocation] $net]
         }
     }
-    return $net
 }
+set spare_groups [dict create]
 foreach {pin net} $spare_clocks {
-    $pin connect [nearest_leaf_net [$pin getInst]]
+    if {![regexp "^${spare_prefix}(\\d+_\\d+)_" [[$pin getInst] getName] -> group]} {
+        error "spare flop [[$pin getInst] getName] names no group"
+    }
+    dict lappend spare_groups $group $pin
+}
+set spare_clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set spare_buffers 0
+dict for {group pins} $spare_groups {
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    set best {}
+    foreach item $leaf_pins {
+        lassign $item pin_x pin_y leaf_net
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest [list $pin_x $pin_y $leaf_net]
+        }
+    }
+    lassign $nearest pin_x pin_y feed
+    if {$best > 25.0 * [$block getDbUnitsPerMicron]} {
+        set buffer [odb::dbInst_create $block $spare_clock_master clkbuf_spare_$group]
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_spare_$group]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        set feed $net
+        incr spare_buffers
+    }
+    foreach pin $pins {
+        $pin connect $feed
+    }
+}
+if {$spare_buffers > 0} {
+    detailed_placement
+}
+if {$spare_cells} {
+    puts "[dict size $spare_groups] spare groups on ungated leaves, $spare_buffers of them through a clock buffer"
 }
 
 set sram_buffer BUFx12_ASAP7_75t_L

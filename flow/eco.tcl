@@ -10,6 +10,40 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 
+# Detailed routing of the touched nets. Where the router leaves
+# violations, the nets that it names lose their wires and are routed again,
+# twice at most: on tce_1200_rev3 a round's reroute left 78 shorts in the
+# bank channels, which the extraction refuses.
+proc route_eco {} {
+    set report $::reports/5_5_eco_drc.rpt
+    set options [list -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+        -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 1]
+    file delete -force $report
+    detailed_route -output_drc $report {*}$options
+    for {set again 0} {$again < 2 && [file exists $report]} {incr again} {
+        set channel [open $report]
+        set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+        close $channel
+        if {[llength $names] == 0} {
+            break
+        }
+        global_route -start_incremental
+        foreach name $names {
+            set net [[ord::get_db_block] findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                set iterm [lindex [$net getITerms] 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        global_route -end_incremental
+        puts "[llength $names] nets with violations routed again"
+        file delete -force $report
+        detailed_route -output_drc $report {*}$options
+    }
+}
+
 # The routed layout goes on as it is unless something is repaired. It is
 # saved before each extraction, which drops the router's patches.
 save_stage 5_5_eco
@@ -78,7 +112,7 @@ if {[llength $clock_nets] > 0} {
         $iterm connect $net
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    route_eco
     save_stage 5_5_eco
 }
 puts "[llength $clock_nets] clock nets routed again, [llength [clock_nets_on_layer $reserved_layer]] left with wire on $reserved_layer"
@@ -235,7 +269,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "$count nets touched by the repair"
     incr touched $count
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    route_eco
     save_stage 5_5_eco
 }
 
@@ -304,7 +338,7 @@ if {$eco_hold_margin > 0} {
             }
         }
         global_route -end_incremental
-        detailed_route -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+        route_eco
         save_stage 5_5_eco
     }
     puts "$margin_buffers hold margin buffers"

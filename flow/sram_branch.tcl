@@ -9,6 +9,15 @@
 source [file join [file dirname [info script]] sram_window.tcl]
 
 set windows [read_sram_windows]
+
+# The trees were built on the kit's layer RC, and the grade's layers, scaled
+# for its repairs, put them 74 ps later at SS than extracted, against 31
+# ps at 943 ps. The branches are chosen and checked on the kit's RC too,
+# and the scaling comes back after.
+if {$wire_capacitance_scale != 1.0} {
+    source $rc_script
+    set_clock_wire_rc
+}
 set window_cushion 15.0
 set branch_buffer_cells {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL}
 set branch_gate_cells {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_SL}
@@ -146,25 +155,36 @@ proc worst_slew {pins} {
     return $worst
 }
 
-# A branch is judged by the least distance, in ps, by which any of its
-# SRAMs' clocks stands inside its window at either corner, less twice the
-# slew past the tree's target at the branch's pins.
+# A branch is judged by how close its SRAMs' clocks come to 30 ps ahead of
+# their windows' late edge at FF. The late edge keeps the inputs' hold,
+# every ps earlier comes off the reads' hold, and the routed trees put the
+# north banks 10 to 15 ps later at FF than estimated. Standing less than
+# the cushion inside either edge at either corner, and slew past the
+# tree's target at the branch's pins, count ten times. Returns the score
+# and the least distance inside a window.
+set branch_lead 30.0
 proc branch_score {name pairs means} {
-    set score {}
+    set inside {}
+    set below_late {}
     foreach {sram buffer} $pairs {
         set pin [sta::db_to_sta_pin [$sram findITerm clk]]
         set sram_name [get_full_name [get_cells -of_objects $pin]]
         foreach corner [dict keys $::corners] {
             set arrival [expr {[clock_arrival $pin clk $corner] - [dict get $means $corner]}]
             lassign [dict get $::windows $sram_name $corner] early late
-            set inside [expr {min($arrival - $early, $late - $arrival)}]
-            if {$score eq "" || $inside < $score} {
-                set score $inside
+            set distance [expr {min($arrival - $early, $late - $arrival)}]
+            if {$inside eq "" || $distance < $inside} {
+                set inside $distance
+            }
+            if {$corner eq "ff" && ($below_late eq "" || $late - $arrival < $below_late)} {
+                set below_late [expr {$late - $arrival}]
             }
             lappend ::trial_arrivals [format %.1f $arrival]
         }
     }
-    return [expr {$score - 2.0 * max(0.0, [worst_slew [branch_pins $name]] - $::branch_slew_limit)}]
+    set score [expr {-abs($below_late - $::branch_lead) - 10.0 * max(0.0, $::window_cushion - $inside)
+        - 10.0 * max(0.0, [worst_slew [branch_pins $name]] - $::branch_slew_limit)}]
+    return [list $score $inside]
 }
 
 # Register tree delay
@@ -183,9 +203,11 @@ if {[llength $register_roots] != 1} {
 set register_root [sta::db_to_sta_pin [lindex $register_roots 0]]
 set delay_buffer_cell BUFx4_ASAP7_75t_L
 set tree_delays 0
+set best {}
+set settled 0
 file mkdir $flow_dir/reports
 set trials [open $flow_dir/reports/5_1_cts_sram_trials.tsv w]
-puts $trials [join {delays gate count buffer gate_cell slew score arrivals} \t]
+puts $trials [join {delays gate count buffer gate_cell slew score inside arrivals} \t]
 while 1 {
     estimate_parasitics -placement
     set means [register_means]
@@ -199,20 +221,37 @@ while 1 {
                 estimate_parasitics -placement
                 dict for {name pairs} $gate_buffers {
                     set trial_arrivals {}
-                    set score [branch_score $name $pairs $means]
+                    lassign [branch_score $name $pairs $means] score inside
                     puts $trials [join [list $tree_delays [string map {\\ ""} $name] $count $buffer_cell $gate_cell \
-                        [format %.1f [worst_slew [branch_pins $name]]] [format %.1f $score] $trial_arrivals] \t]
+                        [format %.1f [worst_slew [branch_pins $name]]] [format %.1f $score] [format %.1f $inside] $trial_arrivals] \t]
                     if {![dict exists $choice $name] || $score > [lindex [dict get $choice $name] 3] + 0.5} {
-                        dict set choice $name [list $count $buffer_cell $gate_cell $score]
+                        dict set choice $name [list $count $buffer_cell $gate_cell $score $inside]
                     }
                 }
             }
         }
     }
-    set least [tcl::mathfunc::min {*}[lmap item [dict values $choice] {lindex $item 3}]]
+    set least [tcl::mathfunc::min {*}[lmap item [dict values $choice] {lindex $item 4}]]
     puts [format "%d tree delay buffers: the least SRAM clock distance inside its window is %.1f ps" $tree_delays $least]
-    if {$least >= $window_cushion || $tree_delays == 4} {
+    if {$best eq "" || $least > [lindex $best 0]} {
+        set best [list $least $tree_delays]
+    }
+    if {$settled || $least >= $window_cushion} {
         break
+    }
+
+    # With four and no count yet keeping the cushion, the count that came
+    # nearest is taken again.
+    if {$tree_delays == 4} {
+        set settled 1
+        set keep [lindex $best 1]
+        if {$keep == $tree_delays} {
+            break
+        }
+        set delays [lsort -dictionary [lmap cell [get_cells clk_tree_delay*] {get_full_name $cell}]]
+        remove_buffers {*}[lmap name [lrange $delays $keep end] {get_cells $name}]
+        set tree_delays $keep
+        continue
     }
     insert_buffer -buffer_cell $delay_buffer_cell -load_pins [list $register_root] \
         -buffer_name clk_tree_delay -net_name clk_tree_delay -location $root_location
@@ -252,12 +291,12 @@ estimate_parasitics -placement
 file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/5_1_cts_sram_branch.rpt w]
 puts $report "Register tree delayed by $tree_delays buffers ($delay_buffer_cell)"
-puts $report "SRAM clock branches from the SRAM clock root: buffers, their cell, the gate's cell, slew on the branch (ps) and score"
-puts $report [format "%-48s %5s %-20s %-20s %6s %6s" gate count buffer gate slew score]
+puts $report "SRAM clock branches from the SRAM clock root: buffers, their cell, the gate's cell, slew on the branch (ps), score and least distance inside a window (ps)"
+puts $report [format "%-48s %5s %-20s %-20s %6s %6s %6s" gate count buffer gate slew score inside]
 dict for {name pairs} $gate_buffers {
-    lassign [dict get $choice $name] count buffer_cell gate_cell score
-    puts $report [format "%-48s %5d %-20s %-20s %6.1f %6.1f" [string map {\\ ""} $name] $count $buffer_cell $gate_cell \
-        [worst_slew [branch_pins $name]] $score]
+    lassign [dict get $choice $name] count buffer_cell gate_cell score inside
+    puts $report [format "%-48s %5d %-20s %-20s %6.1f %6.1f %6.1f" [string map {\\ ""} $name] $count $buffer_cell $gate_cell \
+        [worst_slew [branch_pins $name]] $score $inside]
 }
 close $report
 set outside [check_sram_windows $windows $flow_dir/reports/5_1_cts_sram_window.rpt "Clock tree stage, estimated wires"]
@@ -302,3 +341,9 @@ dict for {name pairs} $gate_buffers {
     }
 }
 close $channel
+
+if {$wire_capacitance_scale != 1.0} {
+    scale_signal_capacitance $wire_capacitance_scale
+    set_clock_wire_rc
+}
+estimate_parasitics -placement
