@@ -121,13 +121,16 @@ PROJECT_CHECKS += $(if $(GRADE)$(REVISION),check-dropin)
 # final netlist, ECO 1's point timing check on its sources and its bus
 # report
 REVISION_CHECKS := check-sram-clock check-sram-gates rev2-point-timing rev2-bus-report
+# Revision 3's spare cells and hold buffer targets
+REVISION_CHECKS += $(if $(filter rev3,$(REVISION)),check-rev3-netlist check-spares check-hold-targets)
 # Under make -n a recipe line that names $(MAKE) itself is run, and this
 # one would start the sign-off.
 CHECK_MAKE = $(MAKE) --no-print-directory
 # A release must rebuild to its signed-off netlist and final DEF, and its
 # ECO follows, with its own sign-off and checks. A revision first holds the
 # releases and ECO layouts to their signed-off netlists.
-signoff: $(if $(REVISION),check-release-netlists) $(SYNTH_NETLIST) $(FLOW)/6_final.gds \
+signoff: $(if $(REVISION),$(if $(filter rev3,$(REVISION)),check-release-hashes-all,check-release-netlists)) \
+  $(SYNTH_NETLIST) $(FLOW)/6_final.gds \
   $(if $(GRADE)$(REVISION),$(DROPIN_BASE_LEF))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(CONFIG) || status=1; \

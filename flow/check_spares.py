@@ -286,8 +286,10 @@ def check(args, settings, spares, masters):
             continue
         if driver != ("port", "clk"):
             problems.append("clock of %s comes from %s, not from the clk port through buffers" % (name, describe(driver)))
-        elif not passed:
+        elif not passed and not args.before_trees:
             problems.append("clock of %s is the clk port's own net, not a leaf of its tree" % name)
+        elif passed and args.before_trees:
+            problems.append("clock of %s passes %d buffers before the trees are built" % (name, len(passed)))
         else:
             leaves.add(bits[0])
             depths.append(len(passed))
@@ -346,6 +348,8 @@ def main():
     parser.add_argument("--spares", help="DEF of the spare stage")
     parser.add_argument("--netlist", help="final netlist")
     parser.add_argument("--top", default="tce")
+    parser.add_argument("--before-trees", action="store_true",
+                        help="a layout before the clock trees, whose spare flops sit on the clk port's own net")
     parser.add_argument("--list", help="write the spare cells of the final DEF to this CSV file instead")
     args = parser.parse_args()
 

@@ -33,3 +33,28 @@ layout-cells-test:
 	! $(layout_cells) --final $(LAYOUT_CELLS_TEST)/open.v > $(LAYOUT_CELLS_TEST)/open.log 2>&1
 	grep "^layout cells failed: [0-9]* hold buffers whose trace reaches nothing: " $(LAYOUT_CELLS_TEST)/open.log \
 	  | grep -F "$$(cat $(LAYOUT_CELLS_TEST)/open.name) (output net hold_output_open)"
+
+# Revision 3's hold buffer targets: those serving SRAM inputs at most a
+# tenth of revision 2's, and all of them within the prediction of
+# runs/rev3-analysis.rst plus 10%
+HOLD_TARGETS := $(if $(GRADE),465 3851,357 2347)
+.PHONY: check-hold-targets check-hold-targets-test
+check-hold-targets:
+	@mkdir -p $(BUILD)/checks
+	$(layout_cells) --out $(BUILD)/layout_cells.rst --max-sram-holds $(word 1,$(HOLD_TARGETS)) \
+	  --max-holds $(word 2,$(HOLD_TARGETS)) | tee $(BUILD)/checks/hold_targets.log
+
+# The check must fail with both targets set one below the counts that it
+# passes with.
+check-hold-targets-test:
+	@mkdir -p $(LAYOUT_CELLS_TEST)
+	$(layout_cells) --out $(LAYOUT_CELLS_TEST)/layout_cells.rst --max-sram-holds 1000000 --max-holds 1000000 \
+	  > $(LAYOUT_CELLS_TEST)/counts.log
+	holds=$$(sed -n 's/^PASS .*: \([0-9]*\) hold buffers, at most .*/\1/p' $(LAYOUT_CELLS_TEST)/counts.log); \
+	srams=$$(sed -n 's/^PASS .*: \([0-9]*\) hold buffers serving SRAM inputs, at most .*/\1/p' $(LAYOUT_CELLS_TEST)/counts.log); \
+	test -n "$$holds" -a -n "$$srams" || { echo "no counts in $(LAYOUT_CELLS_TEST)/counts.log"; exit 1; }; \
+	! $(layout_cells) --out $(LAYOUT_CELLS_TEST)/layout_cells.rst --max-sram-holds $$((srams - 1)) \
+	  --max-holds $$((holds - 1)) > $(LAYOUT_CELLS_TEST)/tight.log; \
+	grep -q "^FAIL .*: $$holds hold buffers, at most $$((holds - 1))$$" $(LAYOUT_CELLS_TEST)/tight.log && \
+	grep -q "^FAIL .*: $$srams hold buffers serving SRAM inputs, at most $$((srams - 1))$$" $(LAYOUT_CELLS_TEST)/tight.log
+	@cat $(LAYOUT_CELLS_TEST)/tight.log

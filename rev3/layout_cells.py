@@ -475,7 +475,8 @@ def hold_endpoints(design, holds):
                     + [number(len(set().union(set(), *groups.values())))])
     out.append(table("Hold buffers serving the inputs of each SRAM",
                      ["SRAM", "Macro", "Address", "Write data", "Enables", "Any input"], rows))
-    return out
+    serving_srams = sum(1 for labels in classes.values() if any(label.startswith("SRAM") for label in labels))
+    return out, serving_srams
 
 
 def main():
@@ -486,6 +487,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--name", help="the layout's name, by default that of the folder above --flow")
     parser.add_argument("--out", help="the file to write, instead of standard output")
+    parser.add_argument("--max-holds", type=int, help="fail above this many hold buffers")
+    parser.add_argument("--max-sram-holds", type=int, help="fail above this many hold buffers serving SRAM inputs")
     args = parser.parse_args()
     flow = Path(args.flow)
     name = args.name or flow.resolve().parent.name
@@ -497,7 +500,8 @@ def main():
         stages = [(stage, Netlist(flow / f"{stage}.v").instances) for stage in STAGES]
         design = Design(final, cells)
         parts, holds = added_cells(design, synth, cells, stages)
-        parts += hold_endpoints(design, holds)
+        endpoint_parts, serving_srams = hold_endpoints(design, holds)
+        parts += endpoint_parts
     except (LayoutError, OSError, UnicodeDecodeError) as error:
         print(f"layout cells failed: {error}", file=sys.stderr)
         return 1
@@ -510,7 +514,15 @@ def main():
         print(f"layout cells: {name}, {len(holds)} hold buffers, written to {args.out}")
     else:
         sys.stdout.write(text)
-    return 0
+
+    status = 0
+    for label, found, most in (("hold buffers", len(holds), args.max_holds),
+                               ("hold buffers serving SRAM inputs", serving_srams, args.max_sram_holds)):
+        if most is not None:
+            verdict = "PASS" if found <= most else "FAIL"
+            print(f"{verdict} {name}: {found} {label}, at most {most}")
+            status |= found > most
+    return status
 
 
 if __name__ == "__main__":

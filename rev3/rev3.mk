@@ -79,3 +79,41 @@ sram-window-test:
 	grep -F '$(WINDOW_TEST_SRAM) ff' $(WINDOW_TEST)/5_5_eco.rpt | grep -q outside
 	@echo "sram-window-test: the check stops on a delayed SRAM clock and on a moved window"
 include rev3/spares.mk
+
+# Releases 1.0 to 2.0 rebuilt from their sources and held to the hashes of
+# their signed-off netlists and final DEFs, before any stage of revision 3
+REV2_MAKE = env MAKEFLAGS= MAKELEVEL= $(MAKE) --no-print-directory REVISION=rev2
+.PHONY: check-revision-hashes check-release-hashes-all
+check-revision-hashes: $(SYNTH_NETLIST) $(FLOW)/6_final.odb
+	@test $$($(call release_hashes,$(BUILD)) | wc -l) -eq 2 || { echo "$(RELEASE_HASHES) gives no hashes for $(BUILD)"; exit 1; }
+	$(call release_hashes,$(BUILD)) | sha256sum --strict -c -
+
+check-release-hashes-all:
+	$(RELEASE_MAKE) GRADE= build/flow/6_final.odb check-release-hashes
+	$(RELEASE_MAKE) GRADE=1200 build/tce_1200/flow/6_final.odb check-release-hashes
+	$(REV2_MAKE) GRADE= check-revision-hashes
+	$(REV2_MAKE) GRADE=1200 check-revision-hashes
+
+# The revision's synthesized netlist must equal revision 2's of the same
+# grade byte for byte, by the hash in the release hash list.
+REV3_NETLIST_HASHES ?= $(RELEASE_HASHES)
+.PHONY: check-rev3-netlist check-rev3-netlist-test
+check-rev3-netlist: $(SYNTH_NETLIST)
+	@expected=$$(grep " build/$(REV3_BASE)/synth/tce.v$$" $(REV3_NETLIST_HASHES) | cut -d' ' -f1); \
+	test -n "$$expected" || { echo "FAIL $(REV3_NETLIST_HASHES) gives no hash for build/$(REV3_BASE)/synth/tce.v"; exit 1; }; \
+	actual=$$(sha256sum < $(SYNTH_NETLIST) | cut -d' ' -f1); \
+	if [ "$$actual" = "$$expected" ]; then echo "PASS $(SYNTH_NETLIST) equals $(REV3_BASE)'s synthesized netlist ($$(echo $$actual | cut -c1-12))"; \
+	else echo "FAIL $(SYNTH_NETLIST) ($$actual) differs from $(REV3_BASE)'s ($$expected)"; exit 1; fi
+
+# With the last digit of revision 2's hash changed, the check must fail.
+check-rev3-netlist-test: $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/test
+	awk '$$2 == "build/$(REV3_BASE)/synth/tce.v" { digit = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (digit == "0" ? "1" : "0") } \
+	  { print $$1 "  " $$2 }' $(RELEASE_HASHES) > $(BUILD)/test/netlist.sha256
+	! $(MAKE) --no-print-directory REV3_NETLIST_HASHES=$(BUILD)/test/netlist.sha256 check-rev3-netlist > $(BUILD)/test/netlist.log 2>&1
+	grep "^FAIL $(SYNTH_NETLIST) (.*) differs from $(REV3_BASE)'s" $(BUILD)/test/netlist.log
+
+# The hand-off of revision 3 carries the list of its spare cells.
+ifneq ($(filter rev3,$(REVISION)),)
+handoff: spare-list
+endif

@@ -10,8 +10,11 @@ SPARE_LIST ?= $(BUILD)/handoff/spares.csv
 # Every spare of the spare stage in the final layout, unmoved, unresized,
 # inputs tied, flops on a leaf of the clk tree, outputs open and each group
 # on its grid point
+# SPARES_STAGE=3_2_scan_stitch checks the stitched layout, before the trees.
+SPARES_STAGE ?= 6_final
 check-spares:
-	$(SPARE_CHECK) --spares $(FLOW)/3_1b_spares.def --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v
+	$(SPARE_CHECK) --spares $(FLOW)/3_1b_spares.def --def $(FLOW)/$(SPARES_STAGE).def --netlist $(FLOW)/$(SPARES_STAGE).v \
+	  $(if $(filter 3_%,$(SPARES_STAGE)),--before-trees)
 
 # The check must fail on three copies of the final layout: one without the
 # first spare NAND, one with an input of that NAND left open, and one where
