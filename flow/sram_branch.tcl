@@ -68,14 +68,15 @@ dict for {name pairs} $gate_buffers {
 # SRAM clock root
 # One buffer on the port net beside the register tree's root, so that the
 # branches add a single load there. Tapped from the tree's own nets, they
-# loaded its root and moved every register.
+# loaded its root and moved every register. Nets take names apart from
+# their drivers': a netlist can't hold a cell and a wire of one name.
 set root_box [[$block findBTerm clk] getBBox]
 set root_location [list [expr {[$root_box xCenter] / double($dbu)}] [expr {[$root_box yMin] / double($dbu) - 4.0}]]
 set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_root]
 $sram_root setLocation [$root_box xCenter] [expr {[$root_box yMin] - round(4.0 * $dbu)}]
 $sram_root setPlacementStatus PLACED
 [$sram_root findITerm A] connect [[$block findBTerm clk] getNet]
-set root_net [odb::dbNet_create $block sram_clock_root]
+set root_net [odb::dbNet_create $block clknet_sram_clock_root]
 $root_net setSigType CLOCK
 [$sram_root findITerm Y] connect $root_net
 
@@ -90,7 +91,7 @@ dict for {name pairs} $gate_buffers {
     set buffers {}
     for {set i 0} {$i < $branch_most} {incr i} {
         set buffer [odb::dbInst_create $block $branch_master sram_branch_${index}_$i]
-        set net [odb::dbNet_create $block sram_branch_${index}_$i]
+        set net [odb::dbNet_create $block clknet_sram_branch_${index}_$i]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         $buffer setPlacementStatus PLACED

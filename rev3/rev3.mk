@@ -70,13 +70,15 @@ sram-window-test:
 	@mkdir -p $(WINDOW_TEST)
 	@test -f $(FLOW)/5_1_cts.odb -a -f $(FLOW)/5_5_eco.odb -a -f $(FLOW)/5_5_eco.spef || { echo "no routed layout in $(FLOW)"; exit 1; }
 	! $(call window_test,5_1_cts,)
-	grep -F '$(WINDOW_TEST_SRAM) ff' $(WINDOW_TEST)/5_1_cts.rpt | grep -q outside
+	awk '$$1 == "$(WINDOW_TEST_SRAM)" && $$2 == "ff" && $$NF == "outside" { found = 1 } END { exit !found }' \
+	  $(WINDOW_TEST)/5_1_cts.rpt
 	grep -q "SRAM clock arrivals outside their windows: .*gen_bank\[0\]" $(WINDOW_TEST)/5_1_cts.log
 	awk -F'\t' -v OFS='\t' '$$1 == "$(CONFIG)" && $$2 == "$(WINDOW_TEST_SRAM)" { $$4 -= 200; $$5 -= 200 } { print }' \
 	  $(SRAM_WINDOW) > $(WINDOW_TEST)/moved.tsv
 	! cmp -s $(SRAM_WINDOW) $(WINDOW_TEST)/moved.tsv
 	! $(call window_test,5_5_eco,SRAM_WINDOW=$(WINDOW_TEST)/moved.tsv)
-	grep -F '$(WINDOW_TEST_SRAM) ff' $(WINDOW_TEST)/5_5_eco.rpt | grep -q outside
+	awk '$$1 == "$(WINDOW_TEST_SRAM)" && $$2 == "ff" && $$NF == "outside" { found = 1 } END { exit !found }' \
+	  $(WINDOW_TEST)/5_5_eco.rpt
 	@echo "sram-window-test: the check stops on a delayed SRAM clock and on a moved window"
 include rev3/spares.mk
 
