@@ -42,7 +42,8 @@ HOLD_TARGETS := $(if $(GRADE),465 3851,357 2347)
 check-hold-targets:
 	@mkdir -p $(BUILD)/checks
 	$(layout_cells) --out $(BUILD)/layout_cells.rst --max-sram-holds $(word 1,$(HOLD_TARGETS)) \
-	  --max-holds $(word 2,$(HOLD_TARGETS)) | tee $(BUILD)/checks/hold_targets.log
+	  --max-holds $(word 2,$(HOLD_TARGETS)) > $(BUILD)/checks/hold_targets.log; \
+	  status=$$?; cat $(BUILD)/checks/hold_targets.log; exit $$status
 
 # The check must fail with both targets set one below the counts that it
 # passes with.
