@@ -9,7 +9,8 @@ The SG rows come from a review of the 1.2 GHz grade's plan against its
 budgets, and SG-5 from the grade's first drop-in check. EC-0 is the
 functional change of ECO 1, and EC-1 to EC-5 come from a review of the
 ECO's plan. R2-0 is the change of revision 2, and RV-1 to RV-5 come from a
-review of its plan.
+review of its plan. R3-0 is the change of revision 3, and ES-1 to ES-5 come
+from a review of its plan.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +369,77 @@ review of its plan.
        releases', and holds the releases and ECO layouts by their
        synthesized netlists (``make check-release-netlists``).
      - the CI timing on an idle machine (``runs/ci-rev2.rst``)
+   * - R3-0
+     - The tree delivers the SRAM clocks at about the registers' mean
+       arrival, while every SRAM input asks for 50 ps of hold: 3,570 of
+       ``tce_rev2``'s 5,624 hold buffers and 4,648 of ``tce_1200_rev2``'s
+       8,069 serve SRAM inputs. The layouts also carry no spare cells, so
+       a fault found after the base layers would need every mask again.
+     - medium
+     - Revision 3 lays out revision 2's netlist again with every SRAM
+       clock gate fed by a buffer chain of its own from an SRAM clock root
+       at the port, timed into a window ahead of the registers, and with
+       98 groups of spare cells on a 20 um grid.
+     - ``runs/rev3-analysis.rst``; ``make check-hold-targets`` and ``make
+       check-spares`` in revision 3's sign-off
+   * - ES-1
+     - The shortest launch paths read on revision 2's final layouts already
+       carry their hold buffers, since the tree stage repairs hold before
+       it saves, so the window would ask for no advance and the prediction
+       would be empty.
+     - high
+     - The paths are read on a scratch run of revision 2's tree stage
+       stopped ahead of its setup repair, which on this router also
+       repairs hold, so they carry no hold buffer at all.
+     - ``make REVISION=rev3 rev3-sram-paths`` (``rev3/sram_paths.tcl``,
+       ``runs/rev3-analysis.rst``)
+   * - ES-2
+     - A window whose hold edge holds only the library's 50 ps and 8 ps of
+       uncertainty still gets buffers from the tree stage's 10 ps repair
+       margin, leaves out derate and coupling on the SRAM branch, and is
+       checked only on estimated wires, while routing moves the trees.
+     - high
+     - The late edge also takes the 10 ps repair margin, the 3 ps final
+       margin, 5% derate on the branch and the coupling bound's shift
+       measured on revision 2's routed layout. The routed layout's repair
+       checks every SRAM's arrival again on extracted wires and stops
+       outside the window, as the tree stage does.
+     - ``make REVISION=rev3 sram-window-test``: the tree stage check stops
+       on a bank clock delayed by four buffers, and the extracted check on
+       the same bank's window moved 200 ps
+   * - ES-3
+     - Spare flip-flops with a tied clock are unclocked registers for the
+       timing checks, a dont_touch flop stops the tree builder, and the
+       scan stitcher and both chain checks stop on a scan flop on no
+       chain.
+     - high
+     - Spare flops stay free of dont_touch, are taken off the clock while
+       the trees are built and join the nearest leaf that clocks flops
+       only; only their data and scan pins are tied. The stitcher and both
+       chain checks count the spare prefix apart.
+     - ``make check-spares`` and ``make check-spares-test`` (a removed
+       spare, an open input, a spare put to use); ``make check-scan``
+   * - ES-4
+     - A ``cell_area_um2`` goal at revision 2's figure can't hold 1 to 2%
+       of spare area, and a goal has no escape, so the release would not
+       sign off.
+     - medium
+     - The goals are revision 2's sign-off figures plus the spares' stated
+       count (1,470), area (168.6 um2) and power (0.25 and 0.28 mW).
+     - the goals of ``signoff/tce_rev3.toml`` and
+       ``signoff/tce_1200_rev3.toml``, from ``runs/rev3-analysis.rst``
+   * - ES-5
+     - The hash list typed from the plan named the final DEFs as the
+       synthesized netlists.
+     - medium
+     - ``eco/release-1.1.sha256`` gains revision 2's two netlists and two
+       final DEFs, each by its path, and revision 3's make signoff
+       rebuilds and compares every entry first
+       (``check-release-hashes-all``); ``check-rev3-netlist`` holds
+       revision 3's synthesis to revision 2's hash.
+     - ``make REVISION=rev2 check-release-hashes-test`` and ``make
+       REVISION=rev3 check-rev3-netlist-test``, each failing on a changed
+       hash
 
 Reset rules
 -----------

@@ -756,6 +756,42 @@ Every project check runs for both grades. Each timing check prints the
 configuration's, and the proof and the checks inside the design build the
 RTL, include folders and defines of the grade's design file.
 
+Revision 3
+----------
+
+Revision 3 lays out revision 2's netlist again on the same floorplan, with
+two changes to the layout only. ``make REVISION=rev3`` builds it for
+either grade, and ``doc/rev3.rst`` gives the figures.
+
+The SRAM clocks arrive early by design. Each SRAM clock gate stands at the
+mouth of its macros' pin channel and is fed by a chain of one to eight
+buffers of its own from an SRAM clock root, a BUFx12 on the ``clk`` port
+net beside the register tree's root. The tree stage chooses the length and
+cell of each chain so that every macro's clock arrives inside a window
+ahead of the registers' mean arrival, at SS and at FF
+(``rev3/sram_window.tsv``, derived in ``runs/rev3-analysis.rst``). The
+late edge of the window is where hold into the macro still keeps the
+tree stage's 10 ps repair margin and a final 3 ps, with derate and
+coupling on the branch; the early edge is where the read paths still meet
+hold. Where the farthest banks can't be early enough, one to four tree
+buffers delay the register tree's root. The tree stage and the routed
+layout's repair, on extracted wires, both stop if a macro's clock falls
+outside its window.
+
+Spare cells stand on a square grid of 20 um pitch, counted from the
+core's south-west corner, at every point that falls on an ordinary row
+clear of the macros, their halos, the channel rows and the blockages: 98
+groups, each within 5 um of its point. A group holds two INVx2, a BUFx4,
+two NAND2xp33, two NOR2xp33, an AND2x2, an OR2x2, an AO21x1, an OA21x2, an
+XOR2xp5 and two SDFHx1, all RVT, with a TIELOx1 that ties every input.
+Together they are 1,470 cells and 168.6 um2, 1.6% of the standard-cell
+area, and every logic cell has a group within 22 um. The gates and ties are
+dont_touch and every spare is locked in place. The flops are ordinary
+sinks of the nearest ungated leaf of ``clk``, taken off the clock while
+the trees are built, with their data and scan pins tied, and they stay off
+the scan chains. Their names start with ``spare_`` and give the group's
+column and row, and ``make spare-list`` writes them for the hand-off.
+
 RTL freeze
 ----------
 
@@ -923,3 +959,33 @@ These are known and left as they are. Each names the case that shows it.
        places and orientations.
      - A difference that the abstract doesn't show, such as a GDS shape
        outside the outline, would pass it.
+   * - Revision 3's early SRAM clocks move hold onto the reads
+     - The SRAM branches start at the port, so a read path and a path into
+       an SRAM share no clock path with their registers beyond the port,
+       and the derates and the coupling bound count on the whole of both
+       trees. The reads' hold at SS, which the macros' typical-only view
+       leaves at the same clock-to-output as at FF, is then the early edge
+       of every window, and after routing some reads need hold buffers:
+       674 of ``tce_1200_rev3``'s 1,445 at register data pins follow a
+       macro's read output (``runs/rev3-layout-first.rst``).
+     - ``tce_1200_rev3`` has 4,326 hold buffers against the target of 3,851
+       (the prediction of ``runs/rev3-analysis.rst`` plus 10%), and
+       ``make GRADE=1200 REVISION=rev3 check-hold-targets`` fails. Two
+       choosers were tried (centred in the window, and 30 ps ahead of its
+       late edge). The hold buffers that serve SRAM inputs fell from 4,648
+       to 125.
+   * - Spare flops count in sign-off's register skew
+     - The 196 spare flops hang on the nearest ungated leaf net after the
+       trees are built, 13 groups of them through a BUFx4, so they arrive
+       up to about 70 ps from the registers' mean at SS. The flow's own
+       clock reports leave them out, sign-off's ``clock_skew_ns`` does
+       not.
+     - Sign-off's skew figure of revision 3 is not comparable with
+       revision 2's; the flow's register skew is.
+   * - Revision 3's SRAM clock branches switch in every cycle
+     - Each SRAM clock gate stands at its macros' pin channel, so its
+       branch of four to eight buffers and up to 300 um of wire from the
+       SRAM clock root runs ahead of the gate.
+     - Clock power rises by 0.66 mW (``tce_rev3``) and 0.84 mW
+       (``tce_1200_rev3``) against revision 2, and both miss the
+       ``power_mw`` goal (``runs/rev3-signoff-first.rst``).

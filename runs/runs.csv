@@ -70,3 +70,9 @@ release-2.0-check-tests,2026-12-27,59c2f2e,6_final,,,,,,,,-test targets on tce_r
 release-2.0-final-tce_rev2,2026-12-27,090aa28,6_final,55.5,0.0,7.7,,0,66096,10755,fresh clone with tb/pending empty: make REVISION=rev2 gds (final DEF 44e6e806476b) then signoff run --release: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)
 release-2.0-final-tce_1200_rev2,2026-12-27,090aa28,6_final,41.4,0.0,5.7,,0,71828,11310,fresh clone with tb/pending empty: make GRADE=1200 REVISION=rev2 gds (final DEF 2d6884426c67) then signoff run --release: SIGNOFF PASS (29 passed, record 17 of 17, goals 4 of 4)
 ci-release-2.0-final,2026-12-27,090aa28,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 33 passed, 0 failed; 1042 s of steps with two sign-offs beside it (not an idle figure)
+rev3-analysis,2026-12-27,b6df0ea,5_1_cts,,,,,,,,revision 2's added cells and hold buffers by endpoint (3570 of 5624 and 4648 of 8069 serve SRAM inputs); SRAM paths of its tree stage before the setup repair; SRAM clock windows in rev3/sram_window.tsv; prediction of revision 3
+rev3-layout-first-tce_rev3,2026-12-27,d1600a5,6_final,16.9,0.0,9.6,,0,,,flow figures of the kept layout (SRAM branches 30 ps ahead of the late edge; spare flops on the nearest ungated leaf net): bound +4.9/+3.2 ps; 2310 hold buffers, 44 at SRAM inputs
+rev3-layout-first-tce_1200_rev3,2026-12-27,d1600a5,6_final,50.3,0.0,7.7,,0,,,flow figures of the kept layout: bound +35.7/+3.1 ps; 4326 hold buffers (target 3851 missed), 125 at SRAM inputs
+rev3-signoff-first-tce_rev3,2026-12-27,d1600a5,6_final,24.3,0.0,9.3,,0,64148,10613,working build signoff run: SIGNOFF FAIL on goals (power_mw 64.909 against 64.64) and record (no row yet); 27 passed; every project check passed
+rev3-signoff-first-tce_1200_rev3,2026-12-27,d1600a5,6_final,54.3,0.0,3.6,,0,69547,11176,working build signoff run: SIGNOFF FAIL on goals (power_mw 74.27 against 73.53) and record (no row yet); 27 passed; every project check passed but check-hold-targets (4326 against 3851)
+ci-rev3,2026-12-27,32e2e1a,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 37 passed, 0 failed; 831 s with two sign-offs beside it (not an idle figure)

@@ -41,6 +41,18 @@ release-2.0, `runs/release-2.0.rst`). With the list of open items empty,
 both `--release` runs passed again from fresh clones of commit 090aa28
 (`runs/release-2.0-releases.rst`).
 
+Revision 3 (`tce_rev3`, `tce_1200_rev3`, `make REVISION=rev3`) lays out
+revision 2's netlist again with the SRAMs clocked ahead of the registers by
+branches of their own, which takes the hold buffers that serve SRAM inputs
+from 3,570 to 44 and from 4,648 to 125, and with 98 groups of spare cells
+for metal-only changes (`doc/rev3.rst`). It is not signed off: in the
+working build both layouts pass every sign-off check but the `power_mw`
+goal (64.91 against 64.64 mW and 74.27 against 73.53 mW, from the SRAM
+clock branches' own clock power) and `record`, which needs release 2.1's
+rows, and the grade misses its hold buffer target (run
+rev3-signoff-first). Revision 2 is what ships, and `tb/pending` lists what
+stands between revision 3 and release 2.1.
+
 Releases 1.0, 1.1 and 1.2 stay buildable and signed off: from fresh
 clones of commit 72f9cc6 beside the locked limits and bench, `make
 signoff` and `make GRADE=1200 signoff` each rebuilt its release and ECO 1
@@ -51,8 +63,8 @@ release-2.0-releases, `runs/release-2.0-releases.rst`). Their layouts
 don't gate the SRAM clocks, and those of releases 1.0 and 1.1 keep the
 point output gap that ECO 1 removes.
 
-The RTL under `rtl/` is frozen as of commit 764fe50. `tb/pending`, the one
-list of open items, is empty. The release notes are `doc/release-1.0.rst`
+The RTL under `rtl/` is frozen as of commit 764fe50. `tb/pending` is the
+one list of open items. The release notes are `doc/release-1.0.rst`
 to `doc/release-2.0.rst`. The figures of the earlier layouts (releases 1.0
 and 1.1, and ECO 1's layouts of release 1.2) are in `doc/release-1.2.rst`
 (Targets and results at release 1.2).
@@ -152,7 +164,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make final gds` | clock trees, routing, fill and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make check-abstract trial-route check-handoff-sdc check-liberty` | the checks of the hand-off views |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` (or `tce_1200.toml`) and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points, for a grade or revision the drop-in check, and for a revision the SRAM clock checks, the point timing check and its bus report); each timing check prints the `clk` period it timed and fails unless it is the configuration's |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/tce.toml` (or `tce_1200.toml`) and the project's own checks (scan, four-state, write-back, resets from random starts, tracks, clocks, SLVT, coupling, feed points, for a grade or revision the drop-in check, for a revision the SRAM clock checks, the point timing check and its bus report, and for revision 3 its netlist, spare cells and hold targets); each timing check prints the `clk` period it timed and fails unless it is the configuration's |
 | `make check-dropin` | compares the grade's LEF abstract and feed points with release 1.0's; needs both `make handoff` runs |
 | `make check-coupling` | timing of the final layout with a wire on every reserved M7 track, under the bound for switching buses |
 | `make eco-src` | applies the patches of `eco/eco1/` to copies of the sources in `build/eco1/` |
@@ -169,7 +181,13 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make REVISION=rev2 rev2-bus-report` | the bus plan's tables from the revision's layout, written into a copy under its build folder; needs its sign-off run; `make REVISION=rev2 rev2-bus-report-test` shows the report stopping on broken inputs |
 | `make REVISION=rev2 rev2-tables` | regenerates the integration notes and bus plan from the revision's layout into copies, and writes every figure that differs from its release's into `doc/rev2_integration.rst` (needs `make REVISION=rev2 signoff` first); `make REVISION=rev2 rev2-tables-test` shows it stopping on stale inputs |
 | `make REVISION=rev2 rev2-power-prediction` | the power of the grade's ECO layout by group and by macro, and the revision's predicted power |
-| `make check-release-netlists` | synthesizes both releases and both ECO layouts and compares their netlists with `eco/release-1.1.sha256`; a revision's `make signoff` runs it first |
+| `make check-release-netlists` | synthesizes both releases and both ECO layouts and compares their netlists with `eco/release-1.1.sha256`; revision 2's `make signoff` runs it first |
+| `make REVISION=rev3 check-release-hashes-all` | rebuilds releases 1.0 to 2.0 and compares every netlist and final DEF with `eco/release-1.1.sha256`; revision 3's `make signoff` runs it first |
+| `make REVISION=rev3 rev3-sram-paths rev3-sram-bound rev3-window` | the SRAM paths of revision 2's tree stage before hold repair, its SRAM clocks under the coupling bound, and the SRAM clock windows in `rev3/sram_window.tsv` (for each grade) |
+| `make REVISION=rev3 sram-window-test` | the SRAM clock window check stopping at the tree stage on a delayed bank clock and on the extracted layout on a moved window |
+| `make REVISION=rev3 check-spares` | every spare cell of the spare stage in the final layout, unmoved, unresized, tied, its flops on `clk` leaves, outputs open, on its grid; `check-spares-test` shows it failing on a removed spare, an open input and a spare put to use; `spare-list` writes the hand-off list |
+| `make REVISION=rev3 check-hold-targets` | the hold buffers serving SRAM inputs and in all against revision 3's targets, with `layout-cells` tables; `check-hold-targets-test` shows it failing; `make REVISION=rev2 layout-cells` classes revision 2's cells |
+| `make REVISION=rev3 check-rev3-netlist` | revision 3's synthesized netlist against revision 2's hash; `check-rev3-netlist-test` shows it failing on a changed hash |
 | `make feed-points` | writes the chip's feed points from the final DEF into the grade's sign-off configuration after a change of the grid |
 | `make ir-strap-ends` | the IR check with the block fed at the ends of its M9 straps alone |
 | `make bus-report` | rewrites the generated tables of `doc/bus_plan.rst` from the final layout; with `GRADE=1200` only the 1.2 GHz grade's own parts |
