@@ -1,8 +1,9 @@
 # SRAM clock branch, sourced by the clock tree stage
 #
-# Each SRAM clock gate stands beside its SRAMs' channel buffers and is fed
-# by a branch of its own: a chain of buffers from an SRAM clock root beside
-# the clk port, which stands level with the register tree's root. The
+# Each SRAM clock gate stands at the head of a branch of its own, beside an
+# SRAM clock root at the clk port level with the register tree's root, and
+# drives a chain of buffers out to its SRAMs' channel buffers, so that the
+# branch switches only in the cycles that its SRAMs are enabled. The
 # number and kind of buffers in each chain are chosen so that every SRAM's
 # clock arrives ahead of the registers by the amount that its inputs need
 # for hold, which spares their hold cells.
@@ -24,7 +25,9 @@ set branch_gate_cells {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_SL}
 set branch_most 8
 set branch_slew_limit 50.0
 
-# Gates beside their SRAMs' channel buffers
+# Gates beside their SRAMs' channel buffers, their home before they move
+# to the head of their branches
+set homes [dict create]
 set gate_buffers [dict create]
 foreach {sram buffer} $sram_buffers {
     dict for {name gated_srams} $sram_gates {
@@ -45,7 +48,8 @@ dict for {name pairs} $gate_buffers {
         lappend ys $y
     }
     set gate [$block findInst $name]
-    $gate setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    dict set homes $name [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+    $gate setLocation {*}[dict get $homes $name]
     $gate setPlacementStatus PLACED
 }
 detailed_placement
@@ -106,8 +110,22 @@ proc build_branch {name count buffer_cell gate_cell} {
     set gate [[ord::get_db_block] findInst $name]
     $gate swapMaster [[ord::get_db] findMaster $gate_cell]
     lassign [$::sram_root getLocation] x0 y0
-    lassign [$gate getLocation] x1 y1
-    set feed $tap
+    lassign [dict get $::homes $name] x1 y1
+    $gate setLocation $x0 $y0
+    set clock_input [$gate findITerm CLK]
+    if {[$clock_input getNet] ne "NULL"} {
+        $clock_input disconnect
+    }
+    $clock_input connect $tap
+    set mouths {}
+    foreach {sram buffer} [dict get $::gate_buffers $name] {
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        lappend mouths $input
+    }
+    set feed [[$gate findITerm GCLK] getNet]
     set i 0
     foreach buffer [dict get $::branches $name] {
         set input [$buffer findITerm A]
@@ -116,34 +134,30 @@ proc build_branch {name count buffer_cell gate_cell} {
         }
         if {$i < $count} {
             $buffer swapMaster [[ord::get_db] findMaster $buffer_cell]
-            set share [expr {double($i) / $count}]
+            set share [expr {double($i + 1) / $count}]
             $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
             $input connect $feed
             set feed [[$buffer findITerm Y] getNet]
         }
         incr i
     }
-    set clock_input [$gate findITerm CLK]
-    if {[$clock_input getNet] ne "NULL"} {
-        $clock_input disconnect
+    foreach input $mouths {
+        $input connect $feed
     }
-    $clock_input connect $feed
 }
 
-# Pins on the branch's own nets and on the gate's output. The first
-# buffer's input is on the tree's net, whose slew is the tree's.
+# Pins on the branch's own nets: the gate's clock input, which is on the
+# root's net, every buffer of the chain and the channel buffers at its end
 proc branch_pins {name} {
     set gate [[ord::get_db_block] findInst $name]
     set pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]]
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [sta::db_to_sta_pin $iterm]
-        }
-    }
-    foreach buffer [lrange [dict get $::branches $name] 1 end] {
+    foreach buffer [dict get $::branches $name] {
         if {[[$buffer findITerm A] getNet] ne "NULL"} {
             lappend pins [sta::db_to_sta_pin [$buffer findITerm A]]
         }
+    }
+    foreach {sram buffer} [dict get $::gate_buffers $name] {
+        lappend pins [sta::db_to_sta_pin [$buffer findITerm A]]
     }
     return $pins
 }
