@@ -377,9 +377,9 @@ from a review of its plan.
        a fault found after the base layers would need every mask again.
      - medium
      - Revision 3 lays out revision 2's netlist again with every SRAM
-       clock gate fed by a buffer chain of its own from an SRAM clock root
-       at the port, timed into a window ahead of the registers, and with
-       98 groups of spare cells on a 20 um grid.
+       clock gate beside an SRAM clock root at the port, driving a buffer
+       chain of its own out to its macros, timed into a window ahead of
+       the registers, and with 98 groups of spare cells on a 20 um grid.
      - ``runs/rev3-analysis.rst``; ``make check-hold-targets`` and ``make
        check-spares`` in revision 3's sign-off
    * - ES-1

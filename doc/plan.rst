@@ -763,11 +763,12 @@ Revision 3 lays out revision 2's netlist again on the same floorplan, with
 two changes to the layout only. ``make REVISION=rev3`` builds it for
 either grade, and ``doc/rev3.rst`` gives the figures.
 
-The SRAM clocks arrive early by design. Each SRAM clock gate stands at the
-mouth of its macros' pin channel and is fed by a chain of one to eight
-buffers of its own from an SRAM clock root, a BUFx12 on the ``clk`` port
-net beside the register tree's root. The tree stage chooses the length and
-cell of each chain so that every macro's clock arrives inside a window
+The SRAM clocks arrive early by design. Each SRAM clock gate stands beside
+an SRAM clock root, a BUFx12 on the ``clk`` port net beside the register
+tree's root, and drives a chain of one to eight buffers of its own out to
+the mouth of its macros' pin channel, so that the chain switches only when
+its macros are enabled. The tree stage chooses the length and cell of each
+chain so that every macro's clock arrives inside a window
 ahead of the registers' mean arrival, at SS and at FF
 (``rev3/sram_window.tsv``, derived in ``runs/rev3-analysis.rst``). The
 late edge of the window is where hold into the macro still keeps the
@@ -966,14 +967,12 @@ These are known and left as they are. Each names the case that shows it.
        trees. The reads' hold at SS, which the macros' typical-only view
        leaves at the same clock-to-output as at FF, is then the early edge
        of every window, and after routing some reads need hold buffers:
-       674 of ``tce_1200_rev3``'s 1,445 at register data pins follow a
-       macro's read output (``runs/rev3-layout-first.rst``).
-     - ``tce_1200_rev3`` has 4,326 hold buffers against the target of 3,851
-       (the prediction of ``runs/rev3-analysis.rst`` plus 10%), and
-       ``make GRADE=1200 REVISION=rev3 check-hold-targets`` fails. Two
-       choosers were tried (centred in the window, and 30 ps ahead of its
-       late edge). The hold buffers that serve SRAM inputs fell from 4,648
-       to 125.
+       337 on ``tce_rev3`` and 650 on ``tce_1200_rev3`` follow a macro's
+       read output (``runs/rev3-layout-first.rst``).
+     - Both layouts miss the target for hold buffers in all (2,491 against
+       2,347 and 4,274 against 3,851), and ``make check-hold-targets``
+       fails on both. The hold buffers that serve SRAM inputs fell from
+       3,570 to 66 and from 4,648 to 184.
    * - Spare flops count in sign-off's register skew
      - The 196 spare flops hang on the nearest ungated leaf net after the
        trees are built, 13 groups of them through a BUFx4, so they arrive
@@ -982,10 +981,11 @@ These are known and left as they are. Each names the case that shows it.
        not.
      - Sign-off's skew figure of revision 3 is not comparable with
        revision 2's; the flow's register skew is.
-   * - Revision 3's SRAM clock branches switch in every cycle
-     - Each SRAM clock gate stands at its macros' pin channel, so its
-       branch of four to eight buffers and up to 300 um of wire from the
-       SRAM clock root runs ahead of the gate.
-     - Clock power rises by 0.66 mW (``tce_rev3``) and 0.84 mW
-       (``tce_1200_rev3``) against revision 2, and both miss the
-       ``power_mw`` goal (``runs/rev3-signoff-first.rst``).
+   * - Revision 3's spare flops and tree cost clock power
+     - The spare flops' clock pins and wires sit on the leaf nets, and the
+       register tree takes delay buffers at its root. With the SRAM clock
+       gates at the head of their branches the branches themselves switch
+       only when their macros are enabled.
+     - ``tce_1200_rev3`` draws 73.90 mW against its ``power_mw`` goal of
+       73.53 mW; ``tce_rev3`` meets its goal by 0.01 mW
+       (``runs/rev3-signoff-first.rst``).

@@ -62,10 +62,11 @@ gates and, in this revision, the spare flops off the clock. Then:
 
 1. An SRAM clock root, a BUFx12, goes on the ``clk`` port net beside the
    register tree's root, so that the branches add one load there.
-2. Each of the 16 gates stands at the mouth of its macros' pin channel,
-   beside their channel buffers, as in revision 2, and is fed by a chain
-   of one to eight buffers of its own from the SRAM clock root, spread
-   evenly on the line from the root to the gate. The stage tries every
+2. Each of the 16 gates stands at the head of a branch of its own,
+   beside the SRAM clock root, and drives a chain of one to eight buffers
+   spread evenly on the line from the root to the mouth of its macros'
+   pin channel, where the chain feeds their channel buffers as the gate
+   did in revision 2. The stage tries every
    length with BUFx4 L, BUFx12 L and BUFx12 SL, and the gate as ICGx2 L or
    ICGx4 SL, and keeps for each gate the choice whose macros come nearest
    30 ps ahead of their windows' late edge at FF while staying 15 ps inside
@@ -89,6 +90,13 @@ gates and, in this revision, the spare flops off the clock. Then:
 The branches are chosen on the kit's layer RC, on which the trees were
 built. On the grade's layers, which its repairs scale by 1.5, the tree
 stage put the register trees 74 ps later at SS than extraction did.
+
+A gate at the mouth, fed by the chain, was built first: the chain and its
+wire then switched in every cycle and added 0.66 and 0.84 mW of clock
+power against revision 2 (run rev3-signoff-first). At the head of the
+branch the chain switches only in the cycles that its macros are enabled,
+and the enable, which comes from a register beside the bank, runs up to
+300 um to the gate, with over 250 ps of setup to spare.
 
 The gates keep their enables on the registered ``ce_in`` signal, and the
 stage reports the gates' enable paths, the reads and the paths between the
@@ -198,14 +206,14 @@ The branches as built
      - ``tce_rev3``
      - ``tce_1200_rev3``
    * - register tree delay buffers
+     - 3
      - 2
-     - 1
    * - branch buffers
-     - 97 (4 to 8 a gate)
-     - 96 (4 to 8 a gate)
+     - 100 (4 to 8 a gate)
+     - 100 (4 to 8 a gate)
    * - least distance inside a window at the tree stage
-     - 16.2 ps (bank 0)
-     - 14.9 ps (plane table)
+     - 16.0 ps
+     - 17.7 ps
    * - SRAM clock arrivals outside their windows, extracted
      - 0
      - 0
@@ -218,9 +226,9 @@ Prediction against the layouts
 ------------------------------
 
 The prediction was written before any layout (``runs/rev3-analysis.rst``).
-The measured figures are the working build's sign-off of commit d1600a5
-(run rev3-signoff-first) and ``make check-hold-targets`` on the same
-layouts.
+The measured figures are the working build's sign-off of commit d98933f
+(run rev3-signoff-first, the gates at the head of their branches) and
+``make check-hold-targets`` on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -232,35 +240,35 @@ layouts.
      - ``tce_1200_rev3``
    * - hold buffers serving SRAM inputs (target)
      - under 357
-     - 44
+     - 66
      - under 465
-     - 125
+     - 184
    * - hold buffers in all (target)
      - 2,134 (2,347)
-     - 2,310
+     - 2,491, target missed
      - 3,501 (3,851)
-     - 4,326, target missed
+     - 4,274, target missed
    * - placed cells (goal), spares included
      - 64,156 (67,566)
-     - 64,148
+     - 64,439
      - 68,810 (73,298)
-     - 69,547
+     - 69,676
    * - cell area (goal), um2, spares included
      - 10,689 (10,923.6)
-     - 10,612.9
+     - 10,678.9
      - 11,166 (11,478.6)
-     - 11,176.1
+     - 11,253.3
    * - power at SS (goal), mW
      - 64.5 (64.64)
-     - 64.91, goal missed
+     - 64.63
      - 73.4 (73.53)
-     - 74.27, goal missed
+     - 73.90, goal missed
 
 The hold buffers at SRAM inputs came out as predicted. Those at register
 data pins did not: the early clocks take hold margin off the reads out of
 the macros, which the prediction kept as in revision 2. On ``tce_rev3``
-123 hold buffers follow a macro's read output, on ``tce_1200_rev3`` 674,
-and the grade misses its target by 475.
+337 hold buffers follow a macro's read output, on ``tce_1200_rev3`` 650,
+and both layouts miss the target in all.
 
 Power by group, sign-off at SS (mW):
 
@@ -274,19 +282,19 @@ Power by group, sign-off at SS (mW):
      - ``tce_1200_rev3``
    * - clock
      - 7.43
-     - 8.09
+     - 7.47
      - 8.43
-     - 9.27
+     - 8.63
    * - sequential
      - 1.77
-     - 1.95
+     - 1.96
      - 2.05
-     - 2.26
+     - 2.31
    * - combinational
      - 1.23
-     - 0.91
+     - 1.24
      - 1.83
-     - 1.79
+     - 2.02
    * - macros
      - 53.96
      - 53.96
@@ -294,25 +302,24 @@ Power by group, sign-off at SS (mW):
      - 60.95
    * - leakage, of the above
      - 3.68
-     - 3.32
+     - 3.63
      - 4.17
-     - 4.07
+     - 4.28
    * - total
      - 64.39
-     - 64.91
+     - 64.63
      - 73.25
-     - 74.27
+     - 73.90
 
-The sequential power rose by the spare flops' own 0.2 mW, as predicted,
-and the leakage and the logic fell with the hold buffers. The clock power
-rose by 0.66 and 0.84 mW, which the prediction missed: each SRAM clock
-gate stands at its macros' channel and its branch of four to eight
-buffers and up to 300 um of wire, ahead of the gate, switches in every
-cycle. Revision 2's gates took their clock from a net near a leaf. So the
-``power_mw`` goal, revision 2's figure plus the spares' own power, is
-missed by 0.27 and 0.74 mW. A gate at the head of its branch, beside the
-SRAM clock root, would leave the branch switching only in the cycles that
-its macros are enabled; that has not been built.
+The sequential power rose by about the spare flops' own 0.2 mW, as
+predicted. With the gates at the mouth, the branches had switched in every
+cycle and the clock power rose by 0.66 and 0.84 mW; at the head it rises
+by 0.04 and 0.20 mW. On the grade the rest of the rise is in the register
+tree and the logic: by the instance report, the tree's buffers take 0.33
+mW more than revision 2's, which counts the spare flops' clock pins and
+wires on the leaf nets, and the logic 0.22 mW more, with 0.22 mW less in
+the synthesized clock gates. So ``tce_rev3`` meets its ``power_mw`` goal
+by 0.01 mW and ``tce_1200_rev3`` misses it by 0.37 mW.
 
 Figures against revision 2
 --------------------------
@@ -331,74 +338,74 @@ Spare cells are counted apart where they are counted at all.
      - ``tce_1200_rev3``
    * - setup at SS, sign-off (ps)
      - +55.5
-     - +24.3
+     - +32.2
      - +41.4
-     - +54.3
+     - +42.1
    * - hold at FF, sign-off (ps)
      - +7.7
-     - +9.3
+     - +9.6
      - +5.7
-     - +3.6
+     - +5.0
    * - coupling bound, tracks empty, setup / hold (ps)
      - +39.2 / +1.4
-     - +4.9 / +3.2
+     - +20.1 / +3.9
      - +23.1 / +0.5
-     - +35.7 / +3.1
+     - +20.3 / +3.1
    * - coupling bound, chip wires, setup / hold (ps)
      -
-     - +5.6 / +4.0
+     - +19.6 / +4.2
      -
-     - +36.2 / +4.2
+     - +22.4 / +4.3
    * - function's cells, placed (spares)
      - 66,096
-     - 62,678 (1,470)
+     - 62,969 (1,470)
      - 71,828
-     - 68,077 (1,470)
+     - 68,206 (1,470)
    * - function's cell area (spares), um2
      - 10,755
-     - 10,444.3 (168.6)
+     - 10,510.3 (168.6)
      - 11,310
-     - 11,007.5 (168.6)
+     - 11,084.7 (168.6)
    * - hold buffers
      - 5,624
-     - 2,310
+     - 2,491
      - 8,069
-     - 4,326
+     - 4,274
    * - register skew at SS, flow's clock check, spares left out (ps)
      - 42.6 by sign-off
-     - 31.9
+     - 31.4
      - 52.2 by sign-off
-     - 32.1
+     - 30.6
    * - ``clock_skew_ns``, sign-off, spares counted (ps)
      - 42.9
-     - 104.7
+     - 107.5
      - 52.2
-     - 87.4
+     - 86.4
    * - clock latency, sign-off (ps)
      - 346.3
-     - 355.3
+     - 380.2
      - 321.2
-     - 366.9
+     - 391.8
    * - clock slew at TT, sign-off / any clock pin (ps)
      - 25.8 / 37.6
-     - 37.1 / 37.9
+     - 37.2 / 38.0
      - 26.2 / 41.6
-     - 36.7 / 44.1
+     - 36.6 / 40.9
    * - SLVT share of the final cells
      - 15.8%
-     - 10.3%
+     - 15.8%
      - 21.8%
-     - 22.2%
+     - 24.6%
    * - IR drop, worst rail
      - 0.46%
-     - 0.70%
+     - 0.46%
      - 0.53%
-     - 0.90%
+     - 0.63%
    * - power at SS (mW)
      - 64.39
-     - 64.91
+     - 64.63
      - 73.25
-     - 74.27
+     - 73.90
 
 Worst paths by sign-off:
 
@@ -420,14 +427,14 @@ Worst paths by sign-off:
      - ``u_queue.store_data_q[50]`` to ``u_queue.u_store.u_ram_hi/wd_in[11]``
    * - ``tce_rev3``
      - setup, SS
-     - +24.3 ps
-     - ``u_tri.u_recip.u_s2.result[43]`` to a product register of
-       ``u_tri.u_scale.u_g``
+     - +32.2 ps
+     - ``u_tri.u_ray_delay.stage[14][42]`` to a product register of
+       ``u_tri.u_scale``
    * - ``tce_rev3``
      - hold, FF
-     - +9.3 ps
-     - ``u_tri.u_recip.u_s0_delay.stage[1][5]`` to the scan input of
-       ``u_tri.u_recip.u_e1.result[19]``
+     - +9.6 ps
+     - a product register of ``u_tri.u_dot`` to the scan input of the next
+       on its chain
    * - ``tce_1200_rev2``
      - setup, SS
      - +42.0 ps
@@ -438,31 +445,30 @@ Worst paths by sign-off:
      - ``s_axil_wstrb[0]`` to ``u_axil.request_strobe[0]``
    * - ``tce_1200_rev3``
      - setup, SS
-     - +54.3 ps
-     - a result register of ``u_tri.u_ray`` to a product register of
-       ``u_tri.u_dot``
+     - +42.1 ps
+     - ``scan_in[10]`` to the scan input of ``u_tri.u_ray``'s
+       ``addend_q[29]``, in functional mode, where the SDC gives the scan
+       ports the pixel stream's budget
    * - ``tce_1200_rev3``
      - hold, FF
-     - +3.6 ps
-     - ``s_axil_wstrb[1]`` to ``u_axil.request_strobe[1]``
+     - +5.0 ps
+     - ``s_axil_wstrb[3]`` to ``u_axil.request_strobe[3]``
 
 ``tce_1200_rev2``'s rows come from a working-build sign-off of a layout
 with +42.0 ps of setup, not the released one (+41.4 ps), and have not been
 read again on the released layout.
 
-``tce_rev3`` gives up 31 ps of setup against revision 2. Its worst path
-joins two registers whose clocks part at the tree's first level below the
-root: the launch arrives at 381 ps at SS, late side, and the capture at
-330 ps, early side, with 16 ps of the pessimism given back. The spare
-cells and the SRAM branches moved the placement, and the tree builder put
-these two units into different subtrees. Revision 2's worst hold path ran
-into an SRAM; revision 3's worst hold paths are a scan input and, on the
-grade, an AXI4-Lite input port, whose budget counts from the registers'
-mean arrival. The grade's hold at FF falls from +5.7 to +3.6 ps there.
-The register tree's delay buffers add about 56 ps (``tce_rev3``, two) and
-28 ps (``tce_1200_rev3``, one) of insertion at SS, which the port budgets
-follow. The IR drop rose from 0.46 to 0.70% and from 0.53 to 0.90% of the
-worst rail, well within 3%; its cause has not been looked into.
+``tce_rev3`` gives up 23 ps of setup against revision 2 on the same kind
+of path. Its launch and capture registers are clocked from subtrees that
+part below the tree's root: the launch arrives at 404 ps at SS, late
+side, and the capture at 351 ps, early side, with 31 ps of the pessimism
+given back. The spare cells and the SRAM branches moved the placement, and
+with it the tree. Revision 2's worst hold path ran into an SRAM; revision
+3's run into a scan input and, on the grade, from an AXI4-Lite input port,
+whose budget counts from the registers' mean arrival. The register tree's
+delay buffers add about 84 ps (``tce_rev3``, three) and 56 ps
+(``tce_1200_rev3``, two) of insertion at SS, which the port budgets
+follow.
 
 Not done yet
 ------------

@@ -153,3 +153,45 @@ as the gap asks for in one round, and the branches are chosen on the
 kit's layer RC, on which the trees were built. A reroute that still left
 78 shorts in the bank channels is now followed by routing the nets that
 the router names again, twice at most.
+
+The gate at the head of its branch
+----------------------------------
+
+The working build's sign-off of these layouts (run rev3-signoff-first)
+missed the ``power_mw`` goal by 0.27 and 0.74 mW: with each gate at the
+mouth of its macros' channel, its chain of buffers and up to 300 um of
+wire switched in every cycle, and clock power rose by 0.66 and 0.84 mW
+against revision 2. The gates now stand at the head of their branches,
+beside the SRAM clock root, and drive the chains, which then switch only
+in the cycles that their macros are enabled. The sign-off's power report
+puts the branches at 0.07 mW on the grade, against 0.02 mW for revision
+2's SRAM clock buffers.
+
+.. list-table:: Final layouts with the gates at the head, flow figures
+   :header-rows: 1
+
+   * - Layout
+     - Setup SS (bound)
+     - Hold FF (bound)
+     - Register tree delay buffers
+     - Hold buffers
+     - Serving SRAM inputs
+   * - ``tce_rev3``
+     - +27.3 (+19.6)
+     - +9.1 (+3.9)
+     - 3
+     - 2,491
+     - 66
+   * - ``tce_1200_rev3``
+     - +39.8 (+20.3)
+     - +7.1 (+3.1)
+     - 2
+     - 4,274
+     - 184
+
+The gate's own delay now comes before the long wire, and the south banks
+need one more delay buffer at the register tree's root. The macros' clocks
+are that much earlier against the reads, and 337 and 650 of the hold
+buffers at register data pins follow a macro's read output. Both layouts
+now miss the hold buffer target in all (2,347 and 3,851); the targets for
+SRAM inputs (357 and 465) hold.

@@ -1,8 +1,10 @@
 Revision 3 sign-off in the working build
 ========================================
 
-Run rev3-signoff-first signed off the layouts of commit d1600a5 in the
-working build, with ``signoff run signoff/tce_rev3.toml -j 7`` and the
+Run rev3-signoff-first signed off two pairs of layouts in the working
+build: those of commit d1600a5, with each SRAM clock gate at its macros'
+channel, and those of commit d98933f, with the gates at the head of their
+branches. Each pair ran with ``signoff run signoff/tce_rev3.toml -j 7`` and the
 same for ``tce_1200_rev3``, side by side (2,982 and 3,010 s), and then
 the project checks one by one with ``make [GRADE=1200] REVISION=rev3``.
 Releases 1.0 to 2.0 were rebuilt in the same build with the shared
@@ -10,8 +12,8 @@ scripts of this commit (``make REVISION=rev3 check-release-hashes-all``,
 exit 0 in 338 s after an earlier full rebuild of 1,751 s): every netlist
 and final DEF in ``eco/release-1.1.sha256`` compared OK.
 
-Sign-off
---------
+Sign-off, gates at the channel (d1600a5)
+---------------------------------------
 
 Both runs ended in ``SIGNOFF FAIL``, with 27 checks passed and two failed
 on each::
@@ -39,8 +41,32 @@ refused a cell and a wire of one name (power and ir ended in errors), and
 97 branch nets had no parasitics, which put the SRAM clocks early in its
 timing and a read 0.7 ps short of hold at SS.
 
+Sign-off, gates at the head of their branches (d98933f)
+-------------------------------------------------------
+
+``tce_rev3`` passed 28 checks and failed only ``record``: the power goal
+holds at 64.629 mW (at most 64.64). ``tce_1200_rev3`` passed 27 and failed
+``record`` and the power goal::
+
+    FAIL  goals        5 of 6 items passed
+            fail power_mw: 73.9 (at most 73.53)
+
+Setup +32.2 and +42.1 ps at SS, hold +9.6 and +5.0 ps at FF, cells 64,439
+and 69,676, cell area 10,679 and 11,253 um2, IR drop 0.46 and 0.63%
+(3,051 and 3,060 s, side by side).
+
 Project checks
 --------------
+
+The table gives the checks on the first pair. On the second pair
+``check-spares``, ``check-sram-gates``, ``check-scan``, ``check-tracks``,
+``check-slvt`` (15.8% and 24.6%), ``check-clocks`` (38.0 and 40.9 ps at
+TT), ``check-coupling`` (+20.1 / +3.9 ps and +19.6 / +4.2 ps on
+``tce_rev3``, +20.3 / +3.1 ps and +22.4 / +4.3 ps on the grade),
+``check-feed-points`` and ``check-dropin`` passed, and
+``check-hold-targets`` failed on both: 2,491 hold buffers against 2,347
+and 4,274 against 3,851, with 66 and 184 at SRAM inputs. The RTL checks
+were not run again; the RTL and netlists did not change.
 
 .. list-table::
    :header-rows: 1

@@ -44,14 +44,13 @@ both `--release` runs passed again from fresh clones of commit 090aa28
 Revision 3 (`tce_rev3`, `tce_1200_rev3`, `make REVISION=rev3`) lays out
 revision 2's netlist again with the SRAMs clocked ahead of the registers by
 branches of their own, which takes the hold buffers that serve SRAM inputs
-from 3,570 to 44 and from 4,648 to 125, and with 98 groups of spare cells
+from 3,570 to 66 and from 4,648 to 184, and with 98 groups of spare cells
 for metal-only changes (`doc/rev3.rst`). It is not signed off: in the
-working build both layouts pass every sign-off check but the `power_mw`
-goal (64.91 against 64.64 mW and 74.27 against 73.53 mW, from the SRAM
-clock branches' own clock power) and `record`, which needs release 2.1's
-rows, and the grade misses its hold buffer target (run
-rev3-signoff-first). Revision 2 is what ships, and `tb/pending` lists what
-stands between revision 3 and release 2.1.
+working build `tce_rev3` passes every sign-off check but `record`, which
+needs release 2.1's rows, while `tce_1200_rev3` also misses its
+`power_mw` goal (73.90 against 73.53 mW), and both miss the target for
+hold buffers in all (run rev3-signoff-first). Revision 2 is what ships,
+and `tb/pending` lists what stands between revision 3 and release 2.1.
 
 Releases 1.0, 1.1 and 1.2 stay buildable and signed off: from fresh
 clones of commit 72f9cc6 beside the locked limits and bench, `make
