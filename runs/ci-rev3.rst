@@ -8,8 +8,17 @@ folder and an empty ``HOME`` and ended with exit status 0 after 831 s
     ci: 37 passed, 0 failed
 
 The machine was not idle: both revision 3 sign-offs ran beside it with
-seven threads each, so this is a loaded figure. An idle run has not been
-timed yet.
+seven threads each, so this is a loaded figure.
+
+A second run on a fresh clone of commit 3d9db78, with an empty build
+folder and ``HOME`` and the machine otherwise idle, ended with exit
+status 0 after 630 s (10.5 minutes)::
+
+    ci: 37 passed, 0 failed
+
+Its slowest steps were the function run 125 s, the early sign-offs 100
+and 94 s, the release netlists 29 s and each revision 3 flow through scan
+stitching 34 and 33 s.
 
 Step times in seconds: model 4, function 169, formal 18, xprop 1,
 writeback 2, reset-start 5, the releases' and ECO layouts' netlists 37;

@@ -78,3 +78,4 @@ rev3-signoff-first-tce_1200_rev3,2026-12-27,d1600a5,6_final,54.3,0.0,3.6,,0,6954
 ci-rev3,2026-12-27,32e2e1a,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 37 passed, 0 failed; 831 s with two sign-offs beside it (not an idle figure)
 rev3-signoff-first-head-tce_rev3,2026-12-27,d98933f,6_final,32.2,0.0,9.6,,0,64439,10679,gates at the head of their branches; working build signoff run: 28 passed, SIGNOFF FAIL on record only (no row yet); power_mw 64.629 within 64.64; check-hold-targets fails (2491 against 2347)
 rev3-signoff-first-head-tce_1200_rev3,2026-12-27,d98933f,6_final,42.1,0.0,5.0,,0,69676,11253,gates at the head of their branches; working build signoff run: SIGNOFF FAIL on goals (power_mw 73.9 against 73.53) and record; check-hold-targets fails (4274 against 3851)
+ci-rev3-idle,2026-12-27,3d9db78,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME on an idle machine: 37 passed, 0 failed, 630 s
