@@ -8,8 +8,8 @@
 # REVISION=rev2 build them under build/tce_rev2/ and build/tce_1200_rev2/.
 
 REV2_SRC := build/rev2/src
-REV2_PATCHES := $(sort $(wildcard eco/eco1/check-*.patch)) $(sort $(wildcard eco/eco1/rtl-*.patch)) \
-  $(sort $(wildcard rev2/rtl-*.patch))
+REV2_PATCHES := $(sort $(wildcard eco/eco1/check-*.patch)) $(sort $(wildcard rev2/check-*.patch)) \
+  $(sort $(wildcard eco/eco1/rtl-*.patch)) $(sort $(wildcard rev2/rtl-*.patch))
 
 .PHONY: rev2-src
 
