@@ -152,7 +152,7 @@ a white frame before it sets ``RUN``.
 * Two beats make one word of eight pixels, and a word may enter the
   accumulate pipeline at most every second cycle, so a beat can wait one
   cycle behind the word before it only when the stream restarts after a
-  stall.
+  stall (``s_pix_tready`` low).
 
 Per-pixel processing
 --------------------
@@ -180,7 +180,10 @@ With white level ``W`` and black level ``B``, the black frame sets
 otherwise. The threshold level is ``T = 32 t`` counts. A pixel with
 ``t = 0`` is invalid: its code is never changed and it is never a peak.
 ``MIN_CONTRAST`` is at least 64, so a valid pixel has ``1 <= t <= 127`` and
-both ``W`` and ``B`` lie at least 16 counts from ``T``.
+both ``W`` and ``B`` lie at least 16 counts from ``T``. When
+``MIN_CONTRAST`` is written during a black frame, which pixels of that
+frame use the new value is free. Software that needs a known result writes
+it outside black frames.
 
 In Gray frame ``g`` a valid pixel with value ``P`` gives the Gray bit
 ``G = (P > T)``. The code is kept in binary: the new bit is
@@ -258,8 +261,8 @@ Base row
 ``FIRST_ROW`` holds the first image row of the next stripe to start. When
 the first beat of a stripe is accepted, its value is copied into the
 base-row slot of that stripe's parity, and ``FIRST_ROW`` then advances by
-4. A point uses the slot of its own entry's parity, so points still queued
-from the previous stripe keep their own base row. A write to
+4 modulo 8,192. A point uses the slot of its own entry's parity, so points
+still queued from the previous stripe keep their own base row. A write to
 ``FIRST_ROW`` in the same cycle as the copy wins over the advance, and the
 copy takes the old value. The image row of a point is
 ``y = min(slot + row, 5183)``.
@@ -339,8 +342,9 @@ Point stream timing
 The consumer may drive ``m_pt_tready`` as AXI4-Stream allows, high or low
 in any cycle and whatever ``m_pt_tvalid`` does. What it costs the point
 stream is bounded by two rules. Both compare runs of the same input, in
-which every pixel beat and register access is offered in the same cycle
-and held until it is accepted.
+which every pixel beat and register access is offered from the same cycle
+in both runs, or from the acceptance of the beat before it if that is
+later, and held until it is accepted.
 
 Stall rule. Take a run with ``m_pt_tready`` held high from reset, and let
 point beat ``k`` be transferred there in cycle ``t(k)``. In a run with any
@@ -353,18 +357,20 @@ where ``s(k)`` is the number of cycles before ``t'(k)`` in which
 ``m_pt_tready`` is low while ``m_pt_tvalid`` is low costs nothing. The
 beats and their order are the same in both runs.
 
-Presentation rule. ``m_pt_tvalid`` never waits for ``m_pt_tready``. After
-the last pixel beat of a line frame is accepted, ``m_pt_tvalid`` is low in
-at most 96 cycles before the beat with that frame's ``m_pt_tlast`` is on
-the port, whatever ``m_pt_tready`` does. A consumer that raises
-``m_pt_tready`` only once it sees ``m_pt_tvalid`` is therefore served, one
-beat every two cycles.
+Presentation rule. ``m_pt_tvalid`` never waits for ``m_pt_tready``. From
+the cycle after the last pixel beat of a line frame is accepted to the
+cycle before the beat with that frame's ``m_pt_tlast`` is on the port,
+``m_pt_tvalid`` is low in at most 96 cycles, whatever ``m_pt_tready``
+does. A consumer that raises ``m_pt_tready`` only once it sees
+``m_pt_tvalid`` is therefore served, one beat every two cycles.
 
 Note that the stream need not be free of gaps while points are inside. The
 triangulation pipeline moves only when an entry comes in, and is flushed
 when a line frame's last entry has come in or after 24 cycles without one,
 so a line frame whose peaks come every two or three cycles gives points at
-that rate.
+that rate. Inside a frame, once the frame's next peak has been accepted, a
+point is on the port after at most 840 cycles of ``m_pt_tvalid`` low (31
+advances at most 24 cycles apart, then 96).
 
 Registers
 ---------
@@ -404,7 +410,7 @@ and a read of it returns 0.
      - ``MIN_CONTRAST``
      - RW
      - 256
-     - bits 11:0; a write below 64 stores 64
+     - bits 11:0; a write whose merged value is below 64 stores 64
    * - 0x0010
      - ``FIRST_ROW``
      - RW
@@ -418,6 +424,10 @@ and a read of it returns 0.
 
 ``IDLE`` is 1 when the engine holds no part of a stripe: the count is at
 the start of a stripe and no word, peak, queue entry or point is inside.
+
+A read returns the value of one cycle between its address handshake and
+its response, and the status fields, ``FIRST_ROW`` and ``BASE_ROW`` show
+an event at most two ``clk`` cycles after it.
 
 Tables
 ------
@@ -436,18 +446,19 @@ Tables
      - bits 31:0 at +0, bits 63:32 at +4, bits 77:64 at +8
 
 A grid node word holds ``dz`` in bits 20:0, ``dy`` in bits 41:21 and ``dx``
-in bits 62:42, with bit 63 zero. A plane word holds ``w`` in bits 20:0,
-``nz`` in bits 39:21, ``ny`` in bits 58:40 and ``nx`` in bits 77:59. Plane
-offset +12 is not a table word.
+in bits 62:42. Bit 63 is kept as written and not used. A plane word holds
+``w`` in bits 20:0, ``nz`` in bits 39:21, ``ny`` in bits 58:40 and ``nx``
+in bits 77:59. At plane offset +8, bits 31:14 read 0 and ignore writes.
+Plane offset +12 is not a table word.
 
 A table word is written in parts. A write to any part but the last is held
 in a staging register, and a write to the last part (+4 for the grid, +8
 for the plane table) writes the whole word, the staged parts with it, into
-the memory. The staging register is shared by both tables and is not
-cleared by the commit, so parts that are equal from word to word need
-writing only once. A read of any part reads the memory and returns that
-part. Table writes must use all four strobes, and a write with fewer
-answers SLVERR.
+the memory. The staging register is shared by both tables and is kept by
+both resets. It is not cleared by the commit, so parts that are equal from
+word to word need writing only once. A read of any part reads the memory
+and returns that part. Table writes must use all four strobes, and a write
+with fewer answers SLVERR and has no effect.
 
 The tables may only be accessed while the engine is stopped, that is while
 ``RUN`` is 0 and ``IDLE`` is 1. An access at any other time answers SLVERR
@@ -464,7 +475,9 @@ Requests that meet
      - Outcome
    * - A write and a read in the same cycle
      - They are served one after the other, the write first. The read
-       returns the value after the write.
+       returns the value after the write. A read offered while a write's
+       address or data is valid, or has been accepted, is served after that
+       write.
    * - Software writes ``FIRST_ROW`` as a stripe starts
      - The stripe takes the old value, and ``FIRST_ROW`` takes the written
        value, not the advanced one.
@@ -477,8 +490,8 @@ Requests that meet
 
 Each AXI4-Lite channel handshakes on its own. Write address and write data
 may come in either order or together. The slave serves one access at a
-time, so a second request waits until the first one's response has been
-accepted.
+time, and the address of a second request is not accepted until the first
+one's response has been accepted.
 
 Resets
 ------
@@ -501,18 +514,24 @@ at which the reset is asserted.
      - 4 ``clk`` cycles
      - the whole engine, every register, the base-row slots and the stripe
        count. Table contents are kept.
-     - An access that the AXI4-Lite slave has accepted and not yet answered
-       is answered with SLVERR and has no effect, unless it completed
-       before the reset, in which case it answers OKAY. New accesses wait,
-       with ``awready`` and ``arready`` low, until the engine is out of
-       reset.
+     - A write is accepted with its address. An access that the AXI4-Lite
+       slave has accepted and not yet answered is answered with SLVERR and
+       has no effect, unless it completed before the reset, in which case
+       it answers OKAY. An access accepted at the first two ``axil_clk``
+       edges after the pin falls answers SLVERR with no effect. New
+       accesses wait, with ``awready`` and ``arready`` low, until the
+       engine is out of reset. Write data taken during the reset belongs to
+       a write that is served normally once its address is accepted.
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles
      - the AXI4-Lite slave, and any response that it had not yet sent
      - The engine keeps running. A write whose address and data were both
-       accepted before the reset takes effect, but its response is lost.
+       accepted before the reset takes effect, but its response is lost. A
+       write with only its address or only its data accepted has no effect.
 
-Pulling both resets together clears everything that either clears.
+Pulling both resets together clears everything that either clears. With
+both resets, an accepted write takes effect only if it completed before
+the reset.
 
 Figures
 -------
