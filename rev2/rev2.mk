@@ -92,6 +92,7 @@ rev2-bus-report-test:
 	  BUS_SIGNOFF=$(SIGNOFF_OUT)/$(CONFIG) bus-report-test
 
 include rev2/sram_clock.mk
+include rev2/point_stream.mk
 include rev2/tables.mk
 
 # The releases and their ECO layouts must still synthesize to their
