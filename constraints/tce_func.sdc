@@ -71,12 +71,27 @@ set_output_delay {*}$axil -max 755 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
 # The resets are asynchronous pins. Each reaches the clear pins of its two
-# synchronizer stages, and through them the gating of the valid and ready
-# outputs, which must follow the assertion within an AXI4-Lite cycle, two
-# core periods. A hold check against either clock means nothing for such a
-# pin.
+# synchronizer stages, and a hold check against either clock means nothing
+# for such a pin. Revisions time each pin on through the clear arcs to the
+# registers that the synchronized reset clears, within two core periods.
+# Releases 1.0 to 2.0 were signed off with the bound ending at the clear
+# pins, which a build without TCE_RESET_PORT_BOUND keeps.
+set reset_port_bound [expr {[info exists ::env(TCE_RESET_PORT_BOUND)] && $::env(TCE_RESET_PORT_BOUND) eq "1"}]
+if {$reset_port_bound} {
+  set ::sta_preset_clear_arcs_enabled 1
+}
 set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
+
+# Reset gating of the handshake outputs. A pin that falls just after an edge
+# must have the gated valid and ready outputs low at the far side by the next
+# edge of their own clock, so the bound is one period of that clock, from
+# which the timer takes the port's output delay.
+if {$reset_port_bound} {
+  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_ports {s_pix_tready m_pt_tvalid}]
+  set_max_delay -ignore_clock_latency $axil_period -from [get_ports axil_rst_n] \
+    -to [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+}
 
 # scan ports
 # The chains carry no functional data, but the last flop of each chain still

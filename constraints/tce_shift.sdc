@@ -14,8 +14,8 @@ set_clock_uncertainty -setup 48 -from axil_clk -to clk
 set_clock_uncertainty -hold 28 -from clk -to axil_clk
 set_clock_uncertainty -hold 28 -from axil_clk -to clk
 
-# Case analysis: the chains shift, every clock gate is open through its test
-# enable, and the reset pins drive the logic past their synchronizers.
+# Case analysis: the chains shift and every clock gate is open through its
+# test enable.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -63,8 +63,13 @@ set_input_delay {*}$axil -min 0 $axil_inputs
 set_output_delay {*}$axil -max 3000 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
-# The resets stay asynchronous pins into their synchronizers, which the
-# tester holds high while shifting. They get what a 10 ns cycle leaves after
-# the tester's 3 ns budget, with no hold check against either clock.
+# The resets stay asynchronous pins that reach nothing but their
+# synchronizers, which have no test bypass, and the tester holds them high
+# while shifting. They get what a 10 ns cycle leaves after the tester's 3 ns
+# budget, with no hold check against either clock. Revisions time them on
+# through the synchronizers' clear arcs.
+if {[info exists ::env(TCE_RESET_PORT_BOUND)] && $::env(TCE_RESET_PORT_BOUND) eq "1"} {
+  set ::sta_preset_clear_arcs_enabled 1
+}
 set_max_delay -ignore_clock_latency 7000 -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -22,6 +22,18 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# reset gating of the handshake outputs, through the synchronizers' clear arcs
+if {[info exists ::env(TCE_RESET_PORT_BOUND)] && $::env(TCE_RESET_PORT_BOUND) eq "1"} {
+    set gated_ports [get_ports {s_pix_tready m_pt_tvalid s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+    foreach corner [dict keys $corners] {
+        report_checks -from [get_ports {rst_n axil_rst_n}] -to $gated_ports -path_delay max -corner $corner \
+            -group_path_count 7 -endpoint_path_count 1 -format end -digits 1 >> $reports/6_final_reset.rpt
+    }
+    report_checks -from [get_ports {rst_n axil_rst_n}] -to $gated_ports -path_delay max -corner ss -digits 1 \
+        >> $reports/6_final_reset.rpt
+    puts [exec grep -E {^(s_pix|m_pt|s_axil)} $reports/6_final_reset.rpt]
+}
+
 set summary "[corner_summary] $clocks"
 puts $summary
 set channel [open $reports/6_final.summary w]

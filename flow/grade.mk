@@ -49,6 +49,9 @@ endif
 # timing check compares the clk period it timed, in each mode, with the
 # configuration's, which flow/period.tcl reads from these variables.
 export TCE_CLK_PERIOD_PS := $(shell python3 flow/grade.py design $(DESIGN_FILE))
+# Revisions time the reset pins through the synchronizers to the gated ports
+# (constraints/tce_func.sdc).
+export TCE_RESET_PORT_BOUND := $(if $(REVISION),1)
 export CONFIG_PERIOD_PS := $(shell python3 flow/grade.py config $(SIGNOFF_CONFIG))
 export CONFIG_SHIFT_PERIOD_PS := $(shell python3 flow/grade.py config $(SIGNOFF_CONFIG) --mode shift)
 export PERIOD_CONFIG := $(SIGNOFF_CONFIG)

@@ -401,7 +401,10 @@ def read_handoff_sdc(path):
             found = re.search(r"([0-9.]+)\s*$", command)
             if not found or not ports:
                 raise Unusable("%s: cannot read '%s'" % (where, command))
-            result["max_delay"].append({"ports": ports, "value": float(found.group(1)),
+            source, _, target = command.partition(" -to ")
+            result["max_delay"].append({"ports": re.findall(r"get_ports \{([^}]+)\}", source),
+                                        "to": re.findall(r"get_ports \{([^}]+)\}", target),
+                                        "value": float(found.group(1)),
                                         "ignore_latency": "-ignore_clock_latency" in command})
         elif words[0] == "set_case_analysis":
             if len(ports) != 1:
@@ -623,7 +626,7 @@ def read_timing_table(path, clk_period):
     return rows, worst
 
 
-def port_slack_part(report_path, signoff, core_period, budget_rows, resets):
+def port_slack_part(report_path, signoff, core_period, budget_rows, resets, gated):
     """Worst slack of each functional port group, from the sign-off run's timing tables."""
     timing = os.path.join(os.path.dirname(report_path), "timing", "func")
     tables = {}
@@ -683,13 +686,17 @@ def port_slack_part(report_path, signoff, core_period, budget_rows, resets):
             ["``%s``" % port for port in unseen])
     else:
         outputs_text = "Every output has a figure of its own."
+    if gated:
+        reset_timed = ("The reset bound is timed through the synchronizers' clear arcs to the gated outputs and the "
+                       "registers that the reset clears.")
+    else:
+        reset_timed = "The reset bound is timed from the pin to the synchronizers' clear pins."
     return lines + [""] + paragraph(
         "The figures are the worst slack of each group in functional use, against the budgets above, from the timing "
         "tables of the sign-off run. %s The tables keep only the worst path into each register pin, so an input is "
         "seen only where its own path is the worst into some register, and %d of the %d budgeted inputs are seen at "
         "SS setup, %d at SS hold and %d at FF hold. The others have at least the slack of the registers that they "
-        "reach. The reset bound is timed from the pin to the synchronizers' clear pins." % (
-            outputs_text, counts[0], len(inputs), counts[1], counts[2]))
+        "reach. %s" % (outputs_text, counts[0], len(inputs), counts[1], counts[2], reset_timed))
 
 
 def part_lines(text, name, path):
@@ -912,10 +919,15 @@ def write(args):
                                 "max": members[0][1]["max"], "driver": entry.get("driver", ""),
                                 "load": entry.get("load_ff")})
     resets = {}
+    gated = {}
     for mode, sdc in sdcs.items():
         for bound in sdc["max_delay"]:
             for port in bound["ports"]:
-                resets[(mode, port)] = bound
+                if bound["to"]:
+                    for output in bound["to"]:
+                        gated[(mode, port, output)] = bound["value"]
+                else:
+                    resets[(mode, port)] = bound
     for mode in sdcs:
         for port in ("rst_n", "axil_rst_n"):
             if (mode, port) not in resets or not resets[(mode, port)]["ignore_latency"]:
@@ -1092,18 +1104,39 @@ def write(args):
         raise Unusable("the port entries differ in driver or load: %s" % drivers)
     reset_bound = {mode: resets[(mode, "rst_n")]["value"] for mode in sdcs}
     drives = "Every budgeted input is driven by a ``%s`` and every output loaded with %g fF." % drivers[0]
-    blocks["budgets"] = budget_table + [""] + paragraph(
-        "%s The reset pins have no budget but a bound of %s ps (functional) and %s ps (scan shift) from the pin to the "
-        "synchronizers' clear pins and the outputs that they gate, counted without the clock tree's delay, and no hold "
-        "check." % (drives, whole(reset_bound["func"]), whole(reset_bound["shift"])))
+    if gated:
+        # Each gated output's bound is one period of its clock, less the
+        # output budget that the timer takes off it.
+        gated_text = []
+        for (mode, reset, output), value in sorted(gated.items(), key=lambda item: (item[0][1] != "rst_n", item[0][2])):
+            budget = sdcs[mode]["delays"].get(output, {}).get("max")
+            if mode != "func" or budget is None:
+                raise Unusable("the %s hand-off SDC bounds %s to %s, which has no functional budget" % (mode, reset, output))
+            gated_text.append("``%s`` %s ps" % (output, whole(value - budget)))
+        reset_text = (
+            "The reset pins have no budget. Each is bound to %s ps (functional) and %s ps (scan shift) from the pin, "
+            "through the synchronizers' clear arcs, to the registers that the reset clears, counted without the clock "
+            "tree's delay, with no hold check. The gated valid and ready outputs must follow a falling pin within one "
+            "period of their own clock less their output budget: %s." % (
+                whole(reset_bound["func"]), whole(reset_bound["shift"]), joined(gated_text)))
+    else:
+        reset_text = (
+            "The reset pins have no budget but a bound of %s ps (functional) and %s ps (scan shift) from the pin to the "
+            "synchronizers' clear pins, counted without the clock tree's delay, and no hold check." % (
+                whole(reset_bound["func"]), whole(reset_bound["shift"])))
+    blocks["budgets"] = budget_table + [""] + paragraph("%s %s" % (drives, reset_text))
     if grade:
         # The budgets are the chip's own delays, so the grade states only
         # where they differ from release 1.0's table.
         bound = ("two core periods, %s ps," % whole(reset_bound["func"])
                  if abs(reset_bound["func"] - 2 * core_period) < 0.05 else "%s ps" % whole(reset_bound["func"]))
-        reset_text = ("Its reset pins are bound to %s in functional use and %s ps in scan shift, from the pin to "
-                      "the synchronizers' clear pins and the outputs that they gate."
-                      % (bound, whole(reset_bound["shift"])))
+        if gated:
+            reset_text = ("Its reset pins are bound to %s in functional use and %s ps in scan shift, through the "
+                          "synchronizers' clear arcs to the registers that the reset clears, and its gated outputs "
+                          "to %s." % (bound, whole(reset_bound["shift"]), joined(gated_text)))
+        else:
+            reset_text = ("Its reset pins are bound to %s in functional use and %s ps in scan shift, from the pin "
+                          "to the synchronizers' clear pins." % (bound, whole(reset_bound["shift"])))
         released = part_lines(text, "budgets", args.doc)
         if released[:len(budget_table)] == budget_table and drives in " ".join(released):
             grade_blocks["budgets"] = paragraph(
@@ -1115,7 +1148,7 @@ def write(args):
 
     # port slack
     if signoff:
-        port_slack = port_slack_part(args.signoff, signoff, core_period, budget_rows, resets)
+        port_slack = port_slack_part(args.signoff, signoff, core_period, budget_rows, resets, bool(gated))
     else:
         port_slack = paragraph("No sign-off report of this layout was read, so no port slack is given.")
     blocks["port-slack"] = port_slack
