@@ -10,7 +10,9 @@ budgets, and SG-5 from the grade's first drop-in check. EC-0 is the
 functional change of ECO 1, and EC-1 to EC-5 come from a review of the
 ECO's plan. R2-0 is the change of revision 2, and RV-1 to RV-5 come from a
 review of its plan. R3-0 is the change of revision 3, and ES-1 to ES-5 come
-from a review of its plan.
+from a review of its plan. PS-1 to PS-4 are faults of the point stream and
+of the reset gating that the point timing check and a reading of the
+constraints showed in releases 1.0 to 2.0, and release 2.1 mends them.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +29,10 @@ from a review of its plan.
        cycle. The staging in front of the single-port queue grows until
        peaks are lost.
      - high
-     - A word is admitted only while the queue, the staging, the packer's
-       pair and two pairs for every word still in flight fit. Writes take
-       the macro slot once the staging is half full. Dense textures slow
-       the input instead.
+     - A word is admitted only while the staging in front of the macro
+       has room for the packer's pair and two pairs for every word still
+       in flight. Reads take the macro slot first, so the points keep
+       their rate (PS-1). Dense textures slow the input instead.
      - bench runs ``dense`` (output high, then held) and ``queue``; the
        queue overflow assertion in ``tce_peak_queue``
    * - DR-2
@@ -440,6 +442,55 @@ from a review of its plan.
      - ``make REVISION=rev2 check-release-hashes-test`` and ``make
        REVISION=rev3 check-rev3-netlist-test``, each failing on a changed
        hash
+   * - PS-1
+     - Line frames with a peak on every third pixel, ``m_pt_tready`` high:
+       writes take the queue's macro slot whenever the staging is more
+       than half full, so reads get one slot in three, the output gives
+       0.66 points per cycle, and ``m_pt_tvalid`` is low in 343 cycles
+       after the frame's last pixel before its ``m_pt_tlast`` beat. The
+       input is not slowed until the queue is nearly full.
+     - high
+     - Reads take the slot whenever the prefetch buffer has a free place.
+       The staging buffer grows to 32 pairs, and the ingest admits a line
+       word only while the staging alone has room for every pair still on
+       its way.
+     - point timing patterns ``dense_third`` and ``dense_second``
+       (presentation and drain rules); ``make REVISION=rev2
+       rev2-point-stream-unmended`` shows both failing without the mend
+   * - PS-2
+     - A consumer that takes one beat every second cycle while a flush of
+       31 owed advances runs into the next frame's first entries: the
+       stall pauses the flush, an advance that a new entry makes anyway
+       pays its last owed advance, and beat 4 leaves 3 cycles later than
+       the stall rule allows.
+     - medium
+     - Only advances that no new entry makes pay the flush's debt.
+     - point timing pattern ``stall_flush`` (stall rule), failing without
+       the mend in ``rev2-point-stream-unmended``
+   * - PS-3
+     - Releases 1.0 and 1.1 end a flush at the next frame's first entry:
+       drops of ``m_pt_tready`` across line frame ends leave 26 beats up
+       to 40 cycles late, and with register traffic an empty line frame's
+       ``no_point`` beat comes after 155 cycles of ``m_pt_tvalid`` low.
+     - medium
+     - ECO 1's flush until out, with PS-2's correction, in release 2.1.
+       Releases 1.0 to 2.0 are not offered for use.
+     - point timing patterns ``frame_end_drop`` (stall rule) and
+       ``register_traffic`` (presentation rule); ``make REVISION=rev2
+       rev2-point-stream-released`` shows both failing on the released RTL
+   * - PS-4
+     - ``rst_n`` falls just after a ``clk`` edge while the DMA holds
+       ``s_pix_tvalid``. The constraints bounded the reset pins only to
+       the synchronizers' clear pins, at two core periods, so nothing
+       timed the path through the clear arc and the gating to
+       ``s_pix_tready``, which the DMA samples at the next edge.
+     - high
+     - In the revisions the timer's clear arcs are enabled and each gated
+       valid and ready output is bound to one period of its clock less its
+       output budget from its reset pin, in the flow and in sign-off.
+     - sign-off ``slack`` (setup in ``func``, ``rst_n`` to
+       ``s_pix_tready`` and the other gated ports); the final stage's
+       ``6_final_reset.rpt``
 
 Reset rules
 -----------

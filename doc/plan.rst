@@ -142,24 +142,33 @@ Peak queue and flow control
 ---------------------------
 
 The nominal pattern has about 512 peaks per row in each line frame, or
-1,024 pairs a frame. The triangulation takes one pair every second cycle,
-and the single-port queue gives it every slot that writes don't need. A
-line frame lasts 5,120 cycles, so the nominal pattern uses a fifth of the
-slots for writes, and a frame held at the output fills half the queue.
+1,024 pairs a frame. The triangulation takes one pair every second cycle.
+The queue's single-port macro serves reads first: a read takes the slot
+whenever the four-word prefetch buffer has a free place, and writes take
+the slots left over. At one point per cycle the reads take every second
+slot, so the points keep their rate and writes get the other half. A line
+frame lasts 5,120 cycles, so the nominal pattern uses a fifth of the slots
+for writes, and a frame held at the output fills half the queue.
 
 A peak is never dropped. A texture with a peak on every second pixel gives
-two peaks a beat, one pair a cycle, which is twice what the triangulation
-can drain. The ingest therefore admits a word only while
+two peaks a beat, one pair a cycle, which is twice what writes can take
+while the points leave at full rate. Pairs wait for a write slot in a
+staging buffer of 32 pairs, and the ingest admits a line word only while
 
-    queue words + staging entries + 1 + 2 x (words in flight) + 2
-    <= 2,048 + staging depth
+    2 x (words in flight) + 1 + 2 <= free staging places
 
 where the 1 is the pair that the packer may hold and a word in flight is
 one that is admitted but whose peaks have not reached the packer. Eight
 pixels hold at most four peaks, two pairs, and with the packer's odd peak
-and the frame-end flush a word can add at most one more entry. Writes take
-the macro slot once the staging passes half full. Dense textures slow the
-input below four pixels per cycle, and the specification says so.
+and the frame-end flush a word can add at most one more entry. The staging
+alone must hold every such pair, since writes may wait behind reads. At
+full rate nine line words are in flight (the accumulate and ridge
+pipelines, one word every second cycle), so a word needs 21 free places,
+and the nominal pattern keeps at most one pair in the staging buffer. The
+32 places cost 2,496 flops. When the macro is full the staging can't drain
+and the same check stops the input. Dense textures therefore slow the
+input below four pixels per cycle while the points leave at one per
+cycle, and the specification says so.
 
 The first beat of stripe ``s`` waits until the triangulation has taken the
 last entry of stripe ``s - 2`` past its base-row stage, since both use one
@@ -184,8 +193,11 @@ pipeline advances only while the three-entry output buffer has room and a
 new entry comes in, so it stays packed while the queue keeps up. When
 ``m_pt_tready`` is low the whole pipeline holds, and because it holds no
 holes, it gives one point every cycle from the release on. Entries left
-inside when the queue runs dry are flushed at once after a frame's last
-entry, or after 24 cycles without input, but only while the output moves.
+inside when the queue runs dry are flushed after a frame's last entry, or
+after 24 cycles without input, while the output moves. A flush owes the 31
+advances that take out every entry inside when it starts, and only advances
+without a new entry pay that debt, so neither a stall nor new input cuts it
+short.
 A first version advanced whenever the buffer had room, froze the holes
 of a sparse stream at the stall, and gave 0.992 points per cycle in the
 workload run.

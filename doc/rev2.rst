@@ -35,10 +35,9 @@ synthesis infers, and the scan stage puts it on ``scan_en`` or
 
 The change is a patch, ``rev2/rtl-1-sram-clock-gate.patch``, applied by
 make after ECO 1's patches to a copy of the released sources in
-``build/rev2/src``. The released RTL and every script that a release runs
-stay as they are, and both releases and both ECO 1 layouts rebuild to
-their signed-off netlists and final DEFs (``make check-release-hashes``
-for each grade).
+``build/rev2/src``. The released RTL stays as it is, and both releases
+and both ECO 1 layouts still synthesize to their signed-off netlists
+(``make check-release-netlists``).
 
 Two checks hold the gates. ``make check-sram-clock`` runs the locked bench
 with a monitor in the SRAM wrappers and holds every macro's clock edges to
@@ -47,6 +46,27 @@ reads the final netlist and holds every macro's ``clk`` pin to a gate,
 through clock buffers only, whose enable is the signal on that macro's
 ``ce_in``. Both fail on the ungated releases
 (``runs/rev2-sram-clock-checks.rst``).
+
+The point stream mend
+---------------------
+
+Release 2.1 adds a second patch, ``rev2/rtl-2-point-stream.patch``, which
+mends two faults of the point stream that every earlier layout has (PS-1
+and PS-2 in the review table). The peak queue's macro serves reads first,
+and a staging buffer of 32 pairs holds the pairs that wait for a write
+slot, against which the ingest admits line words. A dense texture now
+slows the input while the points leave at one per cycle. In the
+triangulation only the advances that no new entry makes pay a flush's
+debt, so a stall that pauses a flush no longer lets new input end it
+early. The plan describes both (Peak queue and flow control,
+Triangulation).
+
+``rev2/check-2-point-stream.patch`` adds five patterns to the point
+timing check, with a rule for the queue's drain beside the stall and
+presentation rules. ``make REVISION=rev2 rev2-point-stream-unmended`` runs
+them on a copy without the mend, where the dense and stall patterns fail,
+and ``rev2-point-stream-released`` on the released RTL, where the flush
+patterns fail (``runs/release-2.1-rtl.rst``).
 
 The gates in the clock tree
 ---------------------------
