@@ -42,6 +42,35 @@ proc route_eco {} {
         file delete -force $report
         detailed_route -output_drc $report {*}$options
     }
+
+    # Where the reroutes still leave violations, every signal and clock
+    # wire goes and the detailed router starts again on the guides as they
+    # stand, and where that fails too, on a new global route with the layer
+    # reserves of the routing stage. With the point stream mend the repairs
+    # of one round touched 388 nets on tce_1200_rev2 and 1,078 on tce_rev2,
+    # and the reroutes left 42 to 418 shorts on M6 over the bank pin
+    # channels, where M6 has no reserve. On tce_1200_rev2 the guides alone
+    # still left 71.
+    foreach step {guides global} {
+        if {![file exists $report]} {
+            break
+        }
+        set count 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        if {$step eq "global"} {
+            set_global_routing_layer_adjustment M2-M7 0.25
+            set_global_routing_layer_adjustment M6 0.0
+            global_route -congestion_report_file $::reports/5_5_congestion.rpt
+        }
+        puts "$count nets routed again on the $step route"
+        file delete -force $report
+        detailed_route -output_drc $report {*}$options
+    }
 }
 
 # The routed layout goes on as it is unless something is repaired. It is
@@ -161,9 +190,12 @@ proc net_pins {} {
 # which put the large clk tree about 25 ps late at SS, so the match is
 # checked again here: one delay buffer at the root of axil_clk moves it by
 # about 24 ps at SS and 14 ps at FF.
+# At most eight rounds: a reroute from new guides moves the coupling, and
+# tce_1200_rev2 with the point stream mend still missed the bound's hold by
+# 0.5 ps after five.
 set crossing {}
 set touched 0
-set rounds 5
+set rounds 8
 for {set round 1} {$round <= $rounds} {incr round} {
     extract 5_5_eco
     if {$crossing eq ""} {
@@ -191,7 +223,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set delays [get_cells -quiet axil_clk_delay*]
     set later [expr {$gap < -12 && [llength $delays] > 0}]
     set earlier [expr {$gap > 12}]
-    if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !$later && !$earlier && $bound_setup >= 0 && $bound_hold >= 0} {
+    set timing_met [expr {$setup >= 0 && $hold >= 0 && !$later && !$earlier && $bound_setup >= 0 && $bound_hold >= 0}]
+    if {$timing_met && $electrical == 0} {
         break
     }
     if {$round == $rounds} {
@@ -229,17 +262,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
         repair_constant_nets
     }
     set_routing_layers -signal $signal_layers -clock $clock_range
-    repair_timing -setup -setup_margin 2
 
-    # Hold on the bound. With a margin above zero the repair also pads ends
-    # that already meet it, and in a trial it took over 1,700 buffers for
-    # 78 ends, most of them scan inputs. Just under zero it buffers only
-    # the ends that miss, and the next round catches what the new wires
-    # undo.
-    set_dont_use [get_lib_cells */HB*]
-    repair_timing -hold -hold_margin -0.01
-    read_coupling_bound $flow_dir/5_5_eco.spef
-    repair_timing -hold -hold_margin -0.01
+    # Where timing is met and only slew or load is left, the round repairs
+    # that alone. The timing repairs would touch more nets, and on tce_rev2
+    # with the point stream mend their reroute twice undid a met bound.
+    if {!$timing_met} {
+        repair_timing -setup -setup_margin 2
+
+        # Hold on the bound. With a margin above zero the repair also pads
+        # ends that already meet it, and in a trial it took over 1,700
+        # buffers for 78 ends, most of them scan inputs. Just under zero it
+        # buffers only the ends that miss, and the next round catches what
+        # the new wires undo.
+        set_dont_use [get_lib_cells */HB*]
+        repair_timing -hold -hold_margin -0.01
+        read_coupling_bound $flow_dir/5_5_eco.spef
+        repair_timing -hold -hold_margin -0.01
+    }
     if {$eco_hold_wire_repair} {
         repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
     } else {

@@ -25,6 +25,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 # reset gating of the handshake outputs, through the synchronizers' clear arcs
 if {[info exists ::env(TCE_RESET_PORT_BOUND)] && $::env(TCE_RESET_PORT_BOUND) eq "1"} {
     set gated_ports [get_ports {s_pix_tready m_pt_tvalid s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+    file delete -force $reports/6_final_reset.rpt
     foreach corner [dict keys $corners] {
         report_checks -from [get_ports {rst_n axil_rst_n}] -to $gated_ports -path_delay max -corner $corner \
             -group_path_count 7 -endpoint_path_count 1 -format end -digits 1 >> $reports/6_final_reset.rpt
