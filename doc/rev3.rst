@@ -10,7 +10,10 @@ change. Two things change in the layout. The SRAMs are clocked ahead of
 the registers by design, so that their inputs need no hold buffers, and
 spare cells stand on a grid over the standard-cell rows for metal-only
 changes. ``make REVISION=rev3`` and ``make GRADE=1200 REVISION=rev3`` build
-it.
+it at commit a261259. Revision 3 is deferred and not released. Release 2.1
+mends the point stream in revision 2's sources, which revision 3 shares,
+so at later commits its synthesis no longer equals revision 2's old
+netlist and it would need a new layout.
 
 The finding
 -----------
@@ -473,8 +476,8 @@ follow.
 Not done yet
 ------------
 
-Release 2.1, the sign-off of both layouts from clean clones with
-``--record`` and ``--release``, has not run, nor have the hand-off views,
+A release of revision 3, the sign-off of both layouts from clean clones
+with ``--record`` and ``--release``, has not run, nor have the hand-off views,
 the integration notes and bus plan of revision 3, or a layout picture
 with the spare groups and the SRAM branches. ``tb/pending`` lists them
 with the two missed targets.
