@@ -190,12 +190,23 @@ proc net_pins {} {
 # which put the large clk tree about 25 ps late at SS, so the match is
 # checked again here: one delay buffer at the root of axil_clk moves it by
 # about 24 ps at SS and 14 ps at FF.
-# At most eight rounds: a reroute from new guides moves the coupling, and
-# tce_1200_rev2 with the point stream mend still missed the bound's hold by
-# 0.5 ps after five.
+# At most ten rounds. A reroute from new guides moves the coupling by some
+# ps either way, and tce_1200_rev2 with the point stream mend still missed
+# the bound's hold by 0.5 ps after five, so the best round is kept: one
+# without slew or load violations first, then one that meets setup and
+# hold, then the one with the most slack left, the bound's included.
+proc better_round {score best} {
+    foreach index {0 1} {
+        if {[lindex $score $index] != [lindex $best $index]} {
+            return [expr {[lindex $score $index] < [lindex $best $index]}]
+        }
+    }
+    return [expr {[lindex $score 2] > [lindex $best 2]}]
+}
 set crossing {}
 set touched 0
-set rounds 8
+set rounds 10
+set best {}
 for {set round 1} {$round <= $rounds} {incr round} {
     extract 5_5_eco
     if {$crossing eq ""} {
@@ -227,7 +238,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$timing_met && $electrical == 0} {
         break
     }
+    set score [list [expr {$electrical > 0}] [expr {$setup < 0 || $hold < 0}] [expr {min($setup, $hold, $bound_setup, $bound_hold)}]]
+    if {$best eq "" || [better_round $score [lrange $best 1 end]]} {
+        set best [list $round {*}$score]
+        save_snapshot -replace best_round
+    }
     if {$round == $rounds} {
+        if {[lindex $best 0] != $round} {
+            restore_snapshot best_round
+            save_stage 5_5_eco
+            puts "round [lindex $best 0] kept"
+        }
         break
     }
 
