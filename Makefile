@@ -87,15 +87,17 @@ script_5_4_route_detail := flow/route_detail.tcl
 input_5_4_route_detail := $(FLOW)/5_3_route_global.odb $(FLOW_SDC) $(FLOW_CORNERS)
 script_5_5_eco := flow/eco.tcl
 input_5_5_eco := $(FLOW)/5_4_route_detail.odb $(FLOW_SDC) $(FLOW_CORNERS) $(SRAM_WINDOW_INPUTS)
+script_5_6_hold_fix := flow/hold_fix.tcl
+input_5_6_hold_fix := $(FLOW)/5_5_eco.odb $(FLOW_SDC) $(FLOW_CORNERS) flow/chip_wires.tcl
 script_6_1_fill := flow/fill.tcl
-input_6_1_fill := $(FLOW)/5_5_eco.odb
+input_6_1_fill := $(FLOW)/5_6_hold_fix.odb
 script_6_final := flow/final.tcl
 input_6_final := $(FLOW)/6_1_fill.odb $(FLOW_SDC) $(FLOW_CORNERS)
-LATE_STAGES := 5_1_cts 5_2_scan_hold 5_3_route_global 5_4_route_detail 5_5_eco 6_1_fill 6_final
+LATE_STAGES := 5_1_cts 5_2_scan_hold 5_3_route_global 5_4_route_detail 5_5_eco 5_6_hold_fix 6_1_fill 6_final
 $(foreach name,$(LATE_STAGES),$(eval $(call stage,$(name))))
 
 cts: $(FLOW)/5_1_cts.odb
-route: $(FLOW)/5_5_eco.odb
+route: $(FLOW)/5_6_hold_fix.odb
 final: $(FLOW)/6_final.odb
 
 # GDS: the final DEF with the cells' layouts. The SRAM macros have no

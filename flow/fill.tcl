@@ -1,7 +1,7 @@
 # Filler cells in every gap of the rows
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 5_5_eco
+load_stage 5_6_hold_fix
 
 # Plain fillers only, in each threshold flavour to match the cells beside
 # them. A decap cell's own metal can come too close to wires that are
