@@ -31,15 +31,21 @@ close $input
 # of the slow library, which a session at another corner lacks, so the
 # library is left to the reader. Each SRAM derate comes once for every
 # corner's copy of the macro views.
+# Only whole commands on one line are dropped as repeats: the writer puts a
+# long exception over several lines, and two bounds from one pin begin
+# with the same line.
 set body {}
 set seen {}
 set references {}
+set continued 0
 foreach line $lines {
     if {[string match "#*" $line]} {
         continue
     }
     regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
-    if {[string match "set_*" $line] && [dict exists $seen $line]} {
+    set whole [expr {!$continued && ![string match {*\\} $line]}]
+    set continued [string match {*\\} $line]
+    if {$whole && [string match "set_*" $line] && [dict exists $seen $line]} {
         continue
     }
     dict set seen $line 1
