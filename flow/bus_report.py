@@ -100,8 +100,16 @@ def declared_buses():
         station(2, "u_accum.bank_enable_q"),
         station(3, "u_cfg.idle_reg")]})
     buses.append({"name": "Contrast threshold", "long_only": True, "stations": [
+        station(4, "u_cfg.min_contrast"),
         station(5, "u_accum.min_contrast_q"),
         station(6, "u_accum.write_data_q")]})
+    # The entry's peak position feeds the grid cell's first stage and the
+    # tag's delay line. The staging buffer of the point stream mend took
+    # room beside the queue, and on tce_rev2 of release 2.1 both hops run
+    # just over 200 um, so a layout lists them where they do.
+    buses.append({"name": "Entry position", "long_only": True, "stations": [
+        station(0, "u_tri.u_entry.position"),
+        station(1, "u_tri.u_cell.px1", "u_tri.u_tag_delay7.stage[0]")]})
     # The store cycle s depends on how long the pair waits in the staging.
     buses.append({"name": "Queue write", "stations": [
         station(0, "u_ridge_pack.write_data_q"),
