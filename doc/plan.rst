@@ -827,17 +827,46 @@ These are known and left as they are. Each names the case that shows it.
    * - Weakness
      - Case that shows it
      - Effect
-   * - Releases 1.0 and 1.1 (``tce``, ``tce_1200``) still lose output
-       cycles after a stall that paused a flush. ECO 1 (``tce_eco1``,
-       ``tce_1200_eco1``) removes the gap.
-     - A consumer that holds ``m_pt_tready`` low while ``m_pt_tvalid`` is
-       low across a line frame's end lets the flush run, the first point
-       becomes a stall, and the next frame's first entry ends the flush.
-       ``make check-point-timing-released`` shows 29 beats late, by up to
-       14 cycles (``runs/point-timing-released.rst``, ``doc/eco1.rst``).
-     - The frame's last points leave later than the stall explains, and an
-       empty line frame can leave ``m_pt_tvalid`` low for 104 cycles. No
-       point is lost or changed.
+   * - A flush leaves its debt behind when the pipeline empties
+     - A flush that starts while entries are inside reloads its count of
+       31 owed advances in every cycle until the last entry leaves, and
+       the count then stays at 31. The next entries after an idle flush
+       are moved by owed advances, with holes between them
+       (``runs/release-2.1-rtl.rst``).
+     - The first points after an idle flush can leave with gaps that a
+       packed pipeline would not have. Both engines of the point timing
+       check do it, and no rule of the interface is broken.
+   * - The staging buffer of the peak queue is large
+     - It holds 32 pairs, 2,496 flops, so that the ingest can admit line
+       words at full rate while reads take the macro first. The placer
+       put its flops beside the queue and moved ridge and accumulate logic
+       between the bank rows, where global routing overflowed in 418
+       places against 199 on release 2.0.
+     - The routed repair's incremental reroutes no longer fit over the
+       south banks, and the layout is routed again in full in most rounds,
+       which moves the coupling by some ps each time
+       (``runs/release-2.1.rst``).
+   * - ``tce_rev2`` of release 2.1 misses the coupling bound's hold
+     - ``make REVISION=rev2 check-coupling``: hold at FF -2.3 ps with the
+       tracks empty and -1.5 ps with the chip wires, at 8 ends, the worst
+       of them SRAM write data pins. The hold fix stage's buffers for
+       them could not be routed.
+     - Sign-off's own hold slack is positive. Under the chip's switching
+       buses, the worst case that the bound assumes, those pins could
+       miss hold by up to 2.3 ps.
+   * - The hand-off Liberty views read the reset paths short
+     - ``make check-liberty`` on release 2.1: the reset group's setup
+       slack reads 389.4 ps through the 1.2 GHz grade's SS view against
+       94.6 ps flat, and 478.6 against 182.3 ps on ``tce_rev2``.
+     - A chip that times the reset pins through the Liberty views sees
+       the gated ports fall about 295 ps sooner than they do. The
+       integration notes say so.
+   * - Releases 1.0 to 2.0 are not offered for use
+     - They keep PS-1, PS-2 and PS-4, and releases 1.0 and 1.1 PS-3
+       (``doc/design_review.rst``).
+     - Their layouts were last rebuilt to their hashes at commit a261259.
+       At the current commit only the netlists of releases 1.0 to 1.2
+       are checked.
    * - ECO 1's five new registers hang on one clock leaf
      - The layout stage connects each new register to the leaf net of the
        nearest released register and routes the branch to it. The leaf's

@@ -79,3 +79,9 @@ ci-rev3,2026-12-27,32e2e1a,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME
 rev3-signoff-first-head-tce_rev3,2026-12-27,d98933f,6_final,32.2,0.0,9.6,,0,64439,10679,gates at the head of their branches; working build signoff run: 28 passed, SIGNOFF FAIL on record only (no row yet); power_mw 64.629 within 64.64; check-hold-targets fails (2491 against 2347)
 rev3-signoff-first-head-tce_1200_rev3,2026-12-27,d98933f,6_final,42.1,0.0,5.0,,0,69676,11253,gates at the head of their branches; working build signoff run: SIGNOFF FAIL on goals (power_mw 73.9 against 73.53) and record; check-hold-targets fails (4274 against 3851)
 ci-rev3-idle,2026-12-27,3d9db78,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME on an idle machine: 37 passed, 0 failed, 630 s
+release-2.1-rtl,2026-12-28,1756589,rtl,,,,,,,,point timing check: 9 patterns pass on the mended sources; dense_third and dense_second fail the presentation and drain rules and stall_flush the stall rule without the mend; frame_end_drop and register_traffic fail on the released RTL
+release-2.1-hashes,2026-12-28,a261259,releases,,,,,,,,make REVISION=rev3 check-release-hashes-all in a fresh clone: releases 1.0 to 2.0 rebuilt, 12 of 12 netlists and final DEFs OK (1372 s)
+ci-release-2.1,2026-12-28,935e49d,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 952 s with both layouts and sign-offs beside it (not an idle figure)
+release-2.1-tce_1200_rev2,2026-12-28,935e49d,6_final,41.4,0.0,7.3,,0,75544,12252,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed; coupling bound +13.4 ps setup +0.4 ps hold; routed repair met everything in round 8
+release-2.1-tce_rev2,2026-12-28,923c1e8,6_final,63.8,0.0,7.6,,0,72048,12026,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed but check-coupling (hold at FF -2.3 ps tracks empty, -1.5 ps chip wires); routed repair kept round 5 of 10; bus report passed after two hops were declared
+ci-release-2.1-final,2026-12-28,1dbd7ec,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 1110 s with the tce_rev2 sign-off beside it

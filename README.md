@@ -7,7 +7,7 @@ Gray code of every pixel, finds the projected lines in the four line frames
 and turns each line crossing into an x, y, z point on a 128-bit AXI4-Stream,
 one point per cycle. Software loads the ray grid, the plane table and the
 stripe geometry over AXI4-Lite. The block is built in ASAP7, flat, with
-about 55,000 cells and 18 SRAM macros, in two speed grades: 1.06 GHz
+about 60,000 cells and 18 SRAM macros, in two speed grades: 1.06 GHz
 (`tce_rev2`, in the place of release 1.0) and 1.2 GHz (`tce_1200_rev2`,
 in the place of the 1.2 GHz grade). Both grades have the same outline,
 pins, macros and feed points, so one drops into the place of the other. The
@@ -16,83 +16,80 @@ chip carries two copies, one per camera.
 ![Placed and routed layout](doc/layout.png)
 
 The picture is drawn by `make REVISION=rev2 doc/layout.png` from the final
-layout of `tce_rev2` (run release-2.0): state banks on the west, the peak
+layout of `tce_rev2` (run release-2.1): state banks on the west, the peak
 queue and plane table upright on the south edge, the ray grid on the east
 edge, with the M4 and M5 wires shown.
 
-**Release 2.0 ships revision 2, `tce_rev2` and `tce_1200_rev2`.**
-Revision 2 is ECO 1's function (`doc/eco1.rst`) with a clock gate in front
-of every SRAM, laid out anew from synthesis on release 1.0's floorplan
-(`doc/rev2.rst`). The SRAMs' clock pins now see an edge only in the cycles
-that access them, which takes the sign-off power from 113.3 to 64.4 mW on
-the 1.06 GHz clock and from 128.4 to 73.3 mW on the grade's. Its sources
-are the released RTL with ECO 1's patch and the revision's own patch
-(`rev2/`), applied by make to a copy. From fresh clones of commit
-4f5e713 placed beside the locked limits and bench, one per
-configuration, `make REVISION=rev2 signoff SIGNOFF_FLAGS=--record` and
-`make GRADE=1200 REVISION=rev2 signoff SIGNOFF_FLAGS=--record` each held
-the releases' synthesized netlists to their signed-off hashes, built the
-layout and signed it off (SIGNOFF PASS), and every project check passed
-but the bus report, whose rule had to be mended first (commit fe61050,
-which changes no layout input). The bus reports then ran in the same
-clones, and `signoff run signoff/tce_rev2.toml --release` and `signoff run
-signoff/tce_1200_rev2.toml --release` ended in SIGNOFF PASS (run
-release-2.0, `runs/release-2.0.rst`). With the list of open items empty,
-both `--release` runs passed again from fresh clones of commit 090aa28
-(`runs/release-2.0-releases.rst`).
+**Release 2.1 ships revision 2 with the point stream mend, `tce_rev2` and
+`tce_1200_rev2`.** Revision 2 is ECO 1's function (`doc/eco1.rst`) with a
+clock gate in front of every SRAM, laid out from synthesis on release
+1.0's floorplan (`doc/rev2.rst`). Release 2.1 adds two mends of the point
+stream: the peak queue's macro serves reads first, so dense line frames
+slow the input while the points leave at one per cycle, and a flush that
+a stall pauses owes its advances until they are paid without new input.
+The reset pins are now timed through their synchronizers to the gated
+valid and ready ports, in the flow and in sign-off, against one period of
+the port's clock less its budget. The sources are the released RTL with
+ECO 1's patches and the revision's own (`rev2/`), applied by make to a
+copy. In fresh clones placed beside the locked limits and bench, with
+empty build folders, `make REVISION=rev2 signoff` laid each grade out from
+synthesis and ran every project check, and `signoff run ... --record`
+signed both off (SIGNOFF PASS). Every project check passed on both but
+the coupling bound of `tce_rev2`, which misses hold at FF by 2.3 ps; the
+bus report of `tce_rev2` and the hand-off SDC check passed once the bus
+plan and the SDC writer were mended, which changes no layout (run
+release-2.1, `runs/release-2.1.rst`). The `--release` runs and the
+regeneration of the revision's integration figures have not run for
+release 2.1, and `tb/pending` lists them.
 
-Revision 3 (`tce_rev3`, `tce_1200_rev3`, `make REVISION=rev3`) lays out
-revision 2's netlist again with the SRAMs clocked ahead of the registers by
-branches of their own, which takes the hold buffers that serve SRAM inputs
-from 3,570 to 66 and from 4,648 to 184, and with 98 groups of spare cells
-for metal-only changes (`doc/rev3.rst`). It is not signed off: in the
-working build `tce_rev3` passes every sign-off check but `record`, which
-needs release 2.1's rows, while `tce_1200_rev3` also misses its
-`power_mw` goal (73.90 against 73.53 mW), and both miss the target for
-hold buffers in all (run rev3-signoff-first). Revision 2 is what ships,
-and `tb/pending` lists what stands between revision 3 and release 2.1.
+Earlier releases are not offered for use. Releases 1.0 and 1.1 end a
+flush at the next frame's first entry, and every release up to 2.0
+starves the point output in dense line frames, lets a stall shorten a
+flush, and bounds the reset gating of the ports by nothing that is timed
+(PS-1 to PS-4 in `doc/design_review.rst`). Releases 1.0 to 1.2 still
+synthesize to their signed-off netlists (`make check-release-netlists`,
+in CI). At commit a261259, `make REVISION=rev3 check-release-hashes-all`
+rebuilt releases 1.0 to 2.0 to their signed-off netlists and final DEFs
+(run release-2.1); release 2.0, ECO 1's netlist patch and layout stage
+(`eco/`), and revision 3 (`rev3/`) build at that commit and are outside
+CI.
 
-Releases 1.0, 1.1 and 1.2 stay buildable and signed off: from fresh
-clones of commit 72f9cc6 beside the locked limits and bench, `make
-signoff` and `make GRADE=1200 signoff` each rebuilt its release and ECO 1
-layout to their signed-off netlists and final DEFs (`make
-check-release-hashes`), and signed both off (SIGNOFF PASS, `record` 17 of
-17 against their committed rows) with every project check passing (run
-release-2.0-releases, `runs/release-2.0-releases.rst`). Their layouts
-don't gate the SRAM clocks, and those of releases 1.0 and 1.1 keep the
-point output gap that ECO 1 removes.
+Revision 3 (`tce_rev3`, `tce_1200_rev3`) laid out revision 2's netlist of
+release 2.0 again with the SRAMs clocked ahead of the registers and with
+spare cells for metal-only changes (`doc/rev3.rst`). It is deferred and
+not released, and `tb/pending` lists what it still needs.
 
 The RTL under `rtl/` is frozen as of commit 764fe50. `tb/pending` is the
 one list of open items. The release notes are `doc/release-1.0.rst`
-to `doc/release-2.0.rst`. The figures of the earlier layouts (releases 1.0
-and 1.1, and ECO 1's layouts of release 1.2) are in `doc/release-1.2.rst`
-(Targets and results at release 1.2).
+to `doc/release-2.1.rst`. The figures of the earlier layouts are in
+`doc/release-1.2.rst` (releases 1.0 to 1.2) and `doc/release-2.0.rst`.
 
 ## Targets and results
 
-Every figure comes from run release-2.0 on commit 4f5e713
-(`runs/release-2.0.rst`) unless another run is named. `runs/signoff.csv`
+Every figure comes from run release-2.1 (`runs/release-2.1.rst`) on the
+commits that it names unless another run is named. `runs/signoff.csv`
 holds the figures that the `record` check compares later runs with, and
 `runs/runs.csv` lists every run.
 
 | Target | Specification | 1.06 GHz (`tce_rev2`) | 1.2 GHz (`tce_1200_rev2`) | Run |
 |---|---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) or 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +55.5 ps at SS, hold +7.7 ps at FF, both modes | setup +41.4 ps at SS, hold +5.7 ps at FF, both modes | release-2.0, 4f5e713 |
-| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-2.0, 4f5e713 |
-| Pixels in | at least 4.0 per cycle | 4.0 | 4.0 | bench `workload`, release-2.0 |
-| Points out | at least 1.0 per cycle | 1.0, and no point later than a stall accounts for (`rev2-point-timing`) | the same | bench `workload`, release-2.0 |
-| Cells | about 50,000, at most 100,000 | 54,927 synthesized, 66,096 placed | 57,508 synthesized, 71,828 placed | release-2.0, 4f5e713 |
-| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, in release 1.0's place | 318.22 x 239.76 um, 76,297 um2, release 1.0's pins, macros and feed points (`check-dropin`); 56.0% final | the same die, pins, macros and feed points; 56.7% final | release-2.0, 4f5e713 |
-| SLVT share | at most 32% of cells | 15.8% of the final cells | 21.8% of the final cells | `check-slvt` in release-2.0 |
-| Static IR drop | at most 3% per rail, with the chip's feed points | 0.35% VDD, 0.46% VSS | 0.40% VDD, 0.53% VSS | release-2.0, 4f5e713 |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank on the revision's RTL; 25,600 write-backs at full rate, at most 5 cycles | the same | `make formal` on the revision's RTL (`runs/rev2-rtl.rst`); `check-writeback` in release-2.0 |
-| Clock slew | at most 60 ps at TT | 25.2 ps at the register pins by sign-off, 37.6 ps at any clock pin (an SRAM gate's) by `check-clocks` | 26.2 ps and 41.6 ps | release-2.0, 4f5e713 |
-| SRAM clocks | clock gating throughout | 18 of 18 macros clocked by a gate on their own enable (16 gates); every edge an access in the workload | the same | `check-sram-gates`, `check-sram-clock` in release-2.0 |
-| Reserved M7 tracks | no block shape on a reserved track | none on the DEF, GDS or LEF; coupling bound +39.2 ps setup, +1.4 ps hold | none; coupling bound +23.1 ps setup, +0.5 ps hold | `check-tracks`, `check-coupling`, `check-abstract` in release-2.0 |
-| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-2.0, 4f5e713 |
-| Scan | 16 chains, full scan | 16 chains, 14,177 flops, every chain shifts | the same | `check-scan` in release-2.0 |
-| Power | (reported) | 64.4 mW at SS, 54.0 mW in the macros (estimate); goal at most 71.10 mW, the prediction plus 10% | 73.3 mW at SS, 60.9 mW in the macros (estimate); goal at most 80.64 mW | release-2.0, 4f5e713 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` and with `--release`, every project check passed | the same | release-2.0, 4f5e713 |
+| Core clock | 943 ps (1.06 GHz) or 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +63.8 ps at SS, hold +7.6 ps at FF, both modes | setup +41.4 ps at SS, hold +7.3 ps at FF, both modes | release-2.1 |
+| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-2.1 |
+| Pixels in | at least 4.0 per cycle | 4.0; a line frame with a peak on every third pixel slows to 3.0 and one with a peak on every second to 2.0 | 4.0, the same | bench `workload`; `dense_third`, `dense_second` (`runs/release-2.1-rtl.rst`) |
+| Points out | at least 1.0 per cycle | 1.0; 0.996 and 0.998 a cycle with a pair queued in the dense frames; no point later than a stall accounts for | the same | bench `workload`; `rev2-point-timing` (`runs/release-2.1-rtl.rst`) |
+| Reset gating | (interface: no handshake at or after the asserting edge) | `rst_n` to `s_pix_tready` 290.7 of 473 ps, to `m_pt_tvalid` 332.6 of 518 ps, `axil_rst_n` to the AXI4-Lite ports 363.6 of 1,131 ps, at SS | 254.2 of 363, 313.4 of 408, 325.9 of 911 ps | final stage's reset report, release-2.1; sign-off `slack` |
+| Cells | about 50,000, at most 100,000 | 59,428 synthesized, 72,048 placed | 60,454 synthesized, 75,544 placed | release-2.1 |
+| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, in release 1.0's place | 318.22 x 239.76 um, 76,297 um2, release 1.0's pins, macros and feed points (`check-dropin`); 57.7% final | the same die, pins, macros and feed points; 58.0% final | release-2.1 |
+| SLVT share | at most 32% of cells | 18.0% of the final cells | 16.3% of the final cells | `check-slvt` in release-2.1 |
+| Static IR drop | at most 3% per rail, with the chip's feed points | 0.46% worst rail | 0.52% worst rail | release-2.1 |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank on the revision's RTL; 25,600 write-backs at full rate, at most 5 cycles | the same | `make formal` (`runs/release-2.1-rtl.rst`); `check-writeback` in release-2.1 |
+| Clock slew | at most 60 ps at TT | 28.8 ps at the register pins by sign-off, 42.0 ps at any clock pin (an SRAM gate's) by `check-clocks` | 25.0 ps and 45.5 ps | release-2.1 |
+| SRAM clocks | clock gating throughout | 18 of 18 macros clocked by a gate on their own enable (16 gates); every edge an access in the workload | the same | `check-sram-gates`, `check-sram-clock` in release-2.1 |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF and GDS; coupling bound +1.6 ps setup, **-2.3 ps hold (missed)** with the tracks empty, +1.0 and -1.5 ps with the chip wires | none; coupling bound +13.4 ps setup, +0.4 ps hold, and +15.5 and +1.6 ps with the chip wires | `check-tracks`, `check-coupling` in release-2.1 |
+| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-2.1 |
+| Scan | 16 chains, full scan | 16 chains, 16,364 flops, every chain shifts | the same | `check-scan` in release-2.1 |
+| Power | (reported) | 65.5 mW at SS, 54.0 mW in the macros (estimate); goal at most 71.10 mW | 74.2 mW at SS, 60.9 mW in the macros (estimate); goal at most 80.64 mW | release-2.1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`; every project check passed but `check-coupling` | SIGNOFF PASS with `--record`, every project check passed | release-2.1 |
 
 Figures that pass through the SRAMs rest on the kit's typical-only views
 and are estimates. Those views charge the same energy on every clock edge,
@@ -110,7 +107,7 @@ layout into `build/tce_rev2/handoff/`, and `make GRADE=1200 REVISION=rev2
 handoff` those of the 1.2 GHz layout into `build/tce_1200_rev2/handoff/`,
 under the same file names, so that the chip can swap one set for the
 other. `make check-abstract trial-route check-handoff-sdc check-liberty`
-with the same variables checks them (run release-2.0), and `make
+with the same variables checks them (run release-2.1), and `make
 check-dropin` holds each abstract and its feed points to release 1.0's.
 Without `REVISION`, the same targets write and check the views of the
 releases. The integration notes (`doc/integration.rst`) give the pins,
@@ -142,7 +139,8 @@ changes.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
 | `signoff/` | the sign-off configuration of each grade (`tce.toml`, `tce_1200.toml`), of each ECO layout (`tce_eco1.toml`, `tce_1200_eco1.toml`) and the locked limits |
 | `eco/` | ECO 1: its RTL and test patches and patch reports (`eco/eco1/`), the netlist patch script (`patch.py`), the layout stage (`layout.tcl`), the point timing check and the make rules (`eco.mk`) |
-| `rev2/` | revision 2: its RTL patch, the make rules of its sources, checks, power prediction and integration figures, and the power breakdown script |
+| `rev2/` | revision 2: its two RTL patches (the SRAM clock gates and the point stream mend) and the point stream tests' patch, the make rules of its sources, checks, power prediction and integration figures, and the power breakdown script |
+| `rev3/` | revision 3, deferred: its make rules, analysis scripts and SRAM clock windows, which build at commit a261259 |
 | `tests/` | the bench cases, the scan chain tracer, the reserved-track test shapes and the monitor of the SRAM clock check (`tests/sram_clock/`) |
 | `designs/` | the design files of the 1.2 GHz grade, of both ECO layouts and of both revision configurations, beside `design.json` of release 1.0 |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -156,7 +154,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-checks, the bench, coverage and mutants, the proof, the four-state check, the write-back distance and the resets from random starts for release 1.0 and the grade (its lock and design file in place of the bench, which its RTL shares); the synthesized netlists of both releases and both ECO layouts against their signed-off hashes; the ECO's patched sources with its lock and design file for both ECO configurations, the locked bench on them once and the point timing check; then revision 2's sources, its lock for both configurations, the locked bench and the SRAM clock check once, and for each revision configuration synthesis and the flow through global placement with its checks, the scan shift, equivalence of the placed netlist with the RTL, the SRAM gate check and the early sign-off |
+| `bash .ci/run` | the test command: model self-checks; release 2.1's sources (revision 2 with ECO 1's and its own patches), its lock for both configurations, the locked bench with coverage and mutants, the proof, the four-state, write-back and reset runs, the point timing check with the point stream mend's tests on the unmended and released sources, and the SRAM clock check; for each grade synthesis and the flow through scan stitching with its checks, the scan shift, SLVT share, equivalence of the stitched netlist with the RTL, the SRAM gate check and the early sign-off; then the synthesized netlists of releases 1.0 to 1.2 against their signed-off hashes |
 | `GRADE=1200` | on any `make` command below, builds or checks the 1.2 GHz grade in `build/tce_1200/` |
 | `REVISION=rev2` | on any `make` command below but the ECO's, builds or checks revision 2 from synthesis in `build/tce_rev2/`, or with `GRADE=1200` in `build/tce_1200_rev2/` |
 | `make place` | synthesis through detailed placement and the slow-corner timing report |
@@ -175,6 +173,7 @@ required: only its `SIGNOFF PASS` counts as signed off.
 | `make eco-tables` | regenerates the integration notes and bus plan from the ECO layout into copies, and writes every figure that differs from the release's into `doc/eco1_integration.rst` (needs `make eco-signoff` first); `make eco-tables-test` shows it stopping on bad input |
 | `make rev2-src` | applies ECO 1's patches and those of `rev2/` to a copy of the sources in `build/rev2/src/` |
 | `make REVISION=rev2 rev2-function` | the revision's RTL checks before layout: lock, design, bench, coverage and mutants, the proof, the four-state, write-back and reset runs, and the point timing check; `make REVISION=rev2 rev2-point-timing-test` runs the point timing check's two broken copies of the revision's sources |
+| `make REVISION=rev2 rev2-point-stream-unmended` | the point stream patterns on a copy of the revision's sources without `rev2/rtl-2-point-stream.patch`, where the dense and stall patterns must fail their rules; `rev2-point-stream-released` runs the flush patterns on the released RTL, where they must fail |
 | `make REVISION=rev2 check-sram-clock` | the locked bench with every macro's clock edges held to its accesses, and each macro's duty; `check-sram-clock-test` shows it failing on a gate with its enable tied high |
 | `make REVISION=rev2 check-sram-gates` | every macro clock in the final netlist comes from a gate on the macro's own enable; `check-sram-gates-test` shows it failing on broken netlists and on a release's |
 | `make REVISION=rev2 rev2-bus-report` | the bus plan's tables from the revision's layout, written into a copy under its build folder; needs its sign-off run; `make REVISION=rev2 rev2-bus-report-test` shows the report stopping on broken inputs |
