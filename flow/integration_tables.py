@@ -369,6 +369,11 @@ def read_handoff_sdc(path):
         if not words:
             continue
         where = "%s:%d" % (path, number)
+        # the timer setting that times the reset pins through their
+        # synchronizers, which the writer keeps
+        if command.strip() == "set sta_preset_clear_arcs_enabled 1":
+            result["clear_arcs"] = True
+            continue
         if words[0] not in SDC_COMMANDS:
             raise Unusable("%s: cannot read '%s'" % (where, command[:80]))
         ports = re.findall(r"get_ports \{([^}]+)\}", command)
