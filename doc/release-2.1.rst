@@ -188,5 +188,5 @@ this release are the flush debt left behind when the pipeline empties,
 the staging buffer's size and the congestion that it brought over the
 south banks, with which the routed repair no longer converges, and the
 miss of ``tce_rev2`` under the coupling bound (2.3 ps of hold at FF),
-which ``tb/pending`` lists with the ``--release`` runs and the
-integration figures that have not run.
+which ``tb/pending`` lists with the ``--release`` runs that have not
+been made.

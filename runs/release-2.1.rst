@@ -248,8 +248,6 @@ Not run
 -------
 
 - ``signoff run ... --release`` on both layouts.
-- ``make REVISION=rev2 rev2-tables``, so ``doc/rev2_integration.rst``
-  still gives the figures of release 2.0's layouts.
 
 Hand-off views
 --------------
@@ -268,3 +266,14 @@ the grade against 94.6 ps flat, and 478.6 against 182.3 ps on
 ``tce_rev2``, so the views read the reset paths to the gated ports about
 295 ps short. The check fails only on a negative slack or a missing
 figure, so it passes, and the integration notes tell the chip.
+
+Integration figures
+-------------------
+
+``make GRADE=1200 REVISION=rev2 rev2-tables`` and then ``make
+REVISION=rev2 rev2-tables`` ran in the clones, the second on the first's
+``doc/rev2_integration.rst``. The first stopped at first on the hand-off
+SDC's ``set sta_preset_clear_arcs_enabled 1``, which the writer keeps and
+the table script did not read. The script now reads that line, and both
+parts were written: 10 of 16 parts differ from their release's on each
+layout, among them the budgets and port slack with the reset bounds.

@@ -38,9 +38,8 @@ signed both off (SIGNOFF PASS). Every project check passed on both but
 the coupling bound of `tce_rev2`, which misses hold at FF by 2.3 ps; the
 bus report of `tce_rev2` and the hand-off SDC check passed once the bus
 plan and the SDC writer were mended, which changes no layout (run
-release-2.1, `runs/release-2.1.rst`). The `--release` runs and the
-regeneration of the revision's integration figures have not run for
-release 2.1, and `tb/pending` lists them.
+release-2.1, `runs/release-2.1.rst`). The `--release` runs have not been
+made for release 2.1, and `tb/pending` lists them.
 
 Earlier releases are not offered for use. Releases 1.0 and 1.1 end a
 flush at the next frame's first entry, and every release up to 2.0
