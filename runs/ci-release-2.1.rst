@@ -29,4 +29,11 @@ script, it ended with exit status 0 after 1,110 s::
 
 That run too had the sign-off of ``tce_rev2`` and the hand-off checks
 beside it. The commits after it change documents, run records,
-``runs/signoff.csv`` and ``tb/pending`` only.
+``runs/signoff.csv``, ``tb/pending`` and the integration table script,
+which no step of CI runs.
+
+A last run on a fresh clone of commit 873834b, after every script change,
+with no other run of ours beside it, ended with exit status 0 after
+1,139 s::
+
+    ci: 26 passed, 0 failed

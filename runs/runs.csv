@@ -85,3 +85,4 @@ ci-release-2.1,2026-12-28,935e49d,ci,,,,,,,,.ci/run on a fresh clone with an emp
 release-2.1-tce_1200_rev2,2026-12-28,935e49d,6_final,41.4,0.0,7.3,,0,75544,12252,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed; coupling bound +13.4 ps setup +0.4 ps hold; routed repair met everything in round 8
 release-2.1-tce_rev2,2026-12-28,923c1e8,6_final,63.8,0.0,7.6,,0,72048,12026,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed but check-coupling (hold at FF -2.3 ps tracks empty, -1.5 ps chip wires); routed repair kept round 5 of 10; bus report passed after two hops were declared
 ci-release-2.1-final,2026-12-28,1dbd7ec,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 1110 s with the tce_rev2 sign-off beside it
+ci-release-2.1-last,2026-12-28,873834b,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME after every script change: 26 passed, 0 failed, 1139 s
