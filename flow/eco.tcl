@@ -10,6 +10,18 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 
+# Violations in the router's report. The router writes the report after
+# every run, empty where it left none, so only its entries count.
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "the router wrote no report $report"
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
 # Detailed routing of the touched nets. Where the router leaves
 # violations, the nets that it names lose their wires and are routed again,
 # twice at most: on tce_1200_rev3 a round's reroute left 78 shorts in the
@@ -20,7 +32,7 @@ proc route_eco {} {
         -top_routing_layer [lindex [split $::signal_layers -] 1] -verbose 1]
     file delete -force $report
     detailed_route -output_drc $report {*}$options
-    for {set again 0} {$again < 2 && [file exists $report]} {incr again} {
+    for {set again 0} {$again < 2 && [route_violations $report] > 0} {incr again} {
         set channel [open $report]
         set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
         close $channel
@@ -46,13 +58,13 @@ proc route_eco {} {
     # Where the reroutes still leave violations, every signal and clock
     # wire goes and the detailed router starts again on the guides as they
     # stand, and where that fails too, on a new global route with the layer
-    # reserves of the routing stage. With the point stream mend the repairs
-    # of one round touched 388 nets on tce_1200_rev2 and 1,078 on tce_rev2,
-    # and the reroutes left 42 to 418 shorts on M6 over the bank pin
-    # channels, where M6 has no reserve. On tce_1200_rev2 the guides alone
-    # still left 71.
+    # reserves of the routing stage. With the point stream mend, one
+    # round's repairs on tce_rev2 touched 338 nets, whose reroute left 42
+    # violations and the two retries 37 and 43, and the guides alone then
+    # left 228. Each of these routes the whole layout again, which moves
+    # the coupling of every net.
     foreach step {guides global} {
-        if {![file exists $report]} {
+        if {[route_violations $report] == 0} {
             break
         }
         set count 0

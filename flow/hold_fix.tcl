@@ -120,9 +120,15 @@ if {[llength $fixable] > 0} {
     set after [measure 5_6_hold_fix ends]
     puts [format "with %d hold buffers, %d nets routed again: setup %.1f ps, hold %.1f ps; bound setup %.1f ps, hold %.1f ps" \
         [llength $fixable] $count {*}$after]
-    if {[file exists $report]} {
+    if {![file exists $report]} {
+        error "the router wrote no report $report"
+    }
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    if {$violations > 0} {
         end_trial -undo
-        puts "hold fix taken back: the router left violations"
+        puts "hold fix taken back: the router left $violations violations"
     } elseif {[lindex $after 0] < 0 || [lindex $after 1] < 0 || [lindex $after 2] < 0 || [lindex $after 3] < [lindex $figures 3]} {
         end_trial -undo
         puts "hold fix taken back: a figure got worse"
