@@ -842,24 +842,19 @@ These are known and left as they are. Each names the case that shows it.
        put its flops beside the queue and moved ridge and accumulate logic
        between the bank rows, where global routing overflowed in 418
        places against 199 on release 2.0.
-     - The routed repair's incremental reroutes no longer fit over the
-       south banks, and the layout is routed again in full in most rounds,
-       which moves the coupling by some ps each time
-       (``runs/release-2.1.rst``).
-   * - ``tce_rev2`` of release 2.1 misses the coupling bound's hold
-     - ``make REVISION=rev2 check-coupling``: hold at FF -2.3 ps with the
-       tracks empty and -1.5 ps with the chip wires, at 8 ends, the worst
-       of them SRAM write data pins. The hold fix stage's buffers for
-       them could not be routed.
-     - Sign-off's own hold slack is positive. Under the chip's switching
-       buses, the worst case that the bound assumes, those pins could
-       miss hold by up to 2.3 ps.
+     - In some rounds the routed repair's reroute of the repaired nets
+       leaves shorts on M6 over the south banks even after its retries,
+       and the whole layout is then routed again, which moves the
+       coupling bound by tens of ps: rounds 2 and 5 of seven on
+       ``tce_rev2``, rounds 2 and 4 of six on the grade (run
+       release-2.1b, ``runs/release-2.1b.rst``).
    * - The hand-off Liberty views read the reset paths short
-     - ``make check-liberty`` on release 2.1: the reset group's setup
-       slack reads 389.4 ps through the 1.2 GHz grade's SS view against
-       94.6 ps flat, and 478.6 against 182.3 ps on ``tce_rev2``.
+     - ``make check-liberty`` on release 2.1 (run release-2.1b): the
+       reset group's setup slack reads 391.7 ps through the 1.2 GHz
+       grade's SS view against 95.7 ps flat, and 482.0 against 185.1 ps
+       on ``tce_rev2``.
      - A chip that times the reset pins through the Liberty views sees
-       the gated ports fall about 295 ps sooner than they do. The
+       the gated ports fall about 296 ps sooner than they do. The
        integration notes say so.
    * - Releases 1.0 to 2.0 are not offered for use
      - They keep PS-1, PS-2 and PS-4, and releases 1.0 and 1.1 PS-3

@@ -30,15 +30,14 @@ Which layouts ship
      - ``make GRADE=1200 REVISION=rev2 signoff``, into
        ``build/tce_1200_rev2/``
    * - Synthesized netlist, final DEF (SHA-256)
-     - c9d4741a7562..., 54f758ea4643...
-     - c31fc3bd6c57..., 71607bdaf027...
+     - c9d4741a7562..., c39f6ecfe467...
+     - c31fc3bd6c57..., 27dd9394255a...
    * - Sign-off
-     - SIGNOFF PASS with ``--record``; every project check passed but
-       ``check-coupling``
+     - SIGNOFF PASS with ``--record``, every project check passed
      - SIGNOFF PASS with ``--record``, every project check passed
    * - Commit of the sign-off clone
-     - 923c1e8
-     - 935e49d
+     - 4ba7458
+     - 4ba7458
 
 Each layout drops into its release's place: ``make check-dropin`` holds
 its LEF abstract and feed points to release 1.0's. It has a new netlist,
@@ -62,7 +61,7 @@ commit.
 Signed-off figures
 ------------------
 
-All from run release-2.1 (``runs/release-2.1.rst``), against release
+All from run release-2.1b (``runs/release-2.1b.rst``), against release
 2.0's layouts of the same configurations (run release-2.0).
 
 .. list-table::
@@ -75,19 +74,19 @@ All from run release-2.1 (``runs/release-2.1.rst``), against release
      - ``tce_1200_rev2`` 2.1
    * - Setup slack at SS, hold slack at FF
      - +55.5 ps, +7.7 ps
-     - +63.8 ps, +7.6 ps
+     - +63.0 ps, +8.3 ps
      - +41.4 ps, +5.7 ps
-     - +41.4 ps, +7.3 ps
+     - +41.3 ps, +7.4 ps
    * - Coupling bound with the tracks empty, setup SS / hold FF
      - +39.2 ps, +1.4 ps
-     - +1.6 ps, -2.3 ps (missed)
+     - +45.5 ps, +0.9 ps
      - +23.1 ps, +0.5 ps
-     - +13.4 ps, +0.4 ps
+     - +19.0 ps, +1.3 ps
    * - Coupling bound with the chip wires, setup SS / hold FF
      - +38.3 ps, +2.1 ps
-     - +1.0 ps, -1.5 ps (missed)
+     - +45.4 ps, +1.8 ps
      - +23.5 ps, +1.9 ps
-     - +15.5 ps, +1.6 ps
+     - +20.6 ps, +2.5 ps
    * - Power on the workload at SS, in the macros
      - 64.4 mW, 54.0 mW
      - 65.5 mW, 54.0 mW
@@ -100,24 +99,24 @@ All from run release-2.1 (``runs/release-2.1.rst``), against release
      - 0.52%
    * - Clock slew at TT at the register pins, by sign-off
      - 25.2 ps
-     - 28.8 ps
+     - 29.3 ps
      - 26.2 ps
-     - 25.0 ps
+     - 27.1 ps
    * - ``clk`` arrival at SS, register skew
      - 310.0 ps, 42.6 ps
-     - 317.8 ps, 46.3 ps
+     - 317.4 ps, 52.0 ps
      - 309.8 ps, 52.2 ps
-     - 316.3 ps, 37.4 ps
+     - 316.6 ps, 39.4 ps
    * - Cells synthesized, placed
      - 54,927, 66,096
-     - 59,428, 72,048
+     - 59,428, 72,382
      - 57,508, 71,828
-     - 60,454, 75,544
+     - 60,454, 75,325
    * - Cell area
      - 10,755 um2
-     - 12,026 um2
+     - 12,053 um2
      - 11,310 um2
-     - 12,252 um2
+     - 12,237 um2
    * - SLVT share
      - 15.8%
      - 18.0%
@@ -140,12 +139,11 @@ All from run release-2.1 (``runs/release-2.1.rst``), against release
      - the same
 
 The staging buffer's 2,187 registers and their multiplexers add 4,501
-and 2,946 synthesized cells and 5,952 and 3,716 placed cells, and the
+and 2,946 synthesized cells and 6,286 and 3,497 placed cells, and the
 power rose by 1.1 and 1.0 mW, within the configurations' goals (71.10 and
-80.64 mW). The grade's setup
-slack is that of release 2.0, and its hold under the coupling bound is
-+0.4 ps against +0.5 ps. ``tce_rev2`` misses that hold by 2.3 ps, and
-its setup under the bound fell from +39.2 to +1.6 ps.
+80.64 mW). The grade's setup slack is that of release 2.0, and both
+layouts meet the coupling bound, with +0.9 ps (``tce_rev2``) and +1.3 ps
+of hold at FF with the tracks empty.
 
 Changes since release 2.0
 -------------------------
@@ -165,10 +163,15 @@ Changes since release 2.0
   registers that it clears and to its gated valid and ready ports, against
   one period of the port's clock less its output budget. The final stage
   reports those paths at each corner. The releases keep their constraints.
-- The routed layout's repair: where its reroutes leave violations, the
-  detailed router routes the whole layout again on its guides, and then
-  on a new global route. It takes up to eight rounds, and a round in
-  which timing is met repairs only slew and load.
+- The routed layout's repair: where the retries of its reroute still
+  leave violations, the detailed router routes the whole layout again on
+  its guides, and then on a new global route. It takes up to ten rounds,
+  keeps the best of them where the last one misses, and a round in which
+  timing is met repairs only slew and load.
+- A stage after the routed repair (``flow/hold_fix.tcl``) buffers the
+  ends that still miss hold at FF under the coupling bound, and takes the
+  buffers back unless the router leaves no violation and no figure gets
+  worse. On both layouts of this release it found no such end.
 - CI runs release 2.1's checks and no longer those of ECO 1, release 2.0
   or revision 3 (``runs/ci-release-2.1.rst``).
 
@@ -185,8 +188,6 @@ Known weaknesses
 
 The plan lists each with the case that shows it. Those new in
 this release are the flush debt left behind when the pipeline empties,
-the staging buffer's size and the congestion that it brought over the
-south banks, with which the routed repair no longer converges, and the
-miss of ``tce_rev2`` under the coupling bound (2.3 ps of hold at FF),
-which ``tb/pending`` lists with the ``--release`` runs that have not
-been made.
+and the staging buffer's size and the congestion that it brought over the
+south banks, where some rounds of the routed repair must route the whole
+layout again.

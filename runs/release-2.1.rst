@@ -15,12 +15,16 @@ The routed repair did not converge as on release 2.0. On the mended
 layouts global routing overflowed in 418 (``tce_rev2``) and 381 places
 against 199 on release 2.0's ``tce_rev2``, most of them over and between
 the south banks, where the placer had moved ridge and accumulate logic to
-make room for the staging buffer beside the queue. Every round's
-incremental route of the repaired nets left shorts on M6 over the bank
-pin channels (42 to 418), the detailed route on the old guides left 71 to
-159, and only a new global route of the whole layout closed it. Each such
-route moves the coupling of many nets by some ps, so the bound drifted
-from round to round:
+make room for the staging buffer beside the queue. In every round the
+repair routed the whole layout again, first on the old guides (which left
+up to 228 violations) and then on a new global route, and each such route
+moves the coupling of many nets by some ps, so the bound drifted from
+round to round. (Correction, run release-2.1b: this record first said
+that every round's incremental route of the repaired nets had left
+shorts. The logs show that it ended clean in every round but round 2 of
+``tce_rev2``, which left 42 violations and 37 and 43 after the retries.
+The router writes its report after every run, empty where it leaves
+none, and the repair took the empty report for violations.)
 
 .. code-block:: text
 
@@ -54,8 +58,11 @@ hold. The repair kept round 5, the best round without slew or load
 violations, which misses hold at FF under the coupling bound by 2.3 ps.
 The hold fix stage (``flow/hold_fix.tcl``, added after these runs) put
 one buffer at each of the 8 ends that miss and routed the 18 touched nets
-again, but the router left violations even then, so the stage took its
-fix back. Both grades' filled layouts with that stage in the flow are
+again, and took its fix back. (Correction, run release-2.1b: this record
+first said that the router had left violations. It had left none, and
+the stage read its empty report as violations; with the fix the bound's
+setup fell to -2.4 ps and its hold stayed at -0.1 ps, so the stage would
+have taken it back all the same.) Both grades' filled layouts with that stage in the flow are
 byte for byte those of the clones (``6_1_fill.odb``, checked in the
 working build at commit e604795), and the grade's routed repair with the
 round keeping of 923c1e8 ended in the same round 8 as at 935e49d.

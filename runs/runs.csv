@@ -86,3 +86,5 @@ release-2.1-tce_1200_rev2,2026-12-28,935e49d,6_final,41.4,0.0,7.3,,0,75544,12252
 release-2.1-tce_rev2,2026-12-28,923c1e8,6_final,63.8,0.0,7.6,,0,72048,12026,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed but check-coupling (hold at FF -2.3 ps tracks empty, -1.5 ps chip wires); routed repair kept round 5 of 10; bus report passed after two hops were declared
 ci-release-2.1-final,2026-12-28,1dbd7ec,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 1110 s with the tce_rev2 sign-off beside it
 ci-release-2.1-last,2026-12-28,873834b,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME after every script change: 26 passed, 0 failed, 1139 s
+release-2.1b-tce_1200_rev2,2026-12-28,4ba7458,6_final,41.3,0.0,7.4,,0,75325,12237,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed; coupling bound +19.0 ps setup +1.3 ps hold; routed repair with the router's report read by its entries met everything in round 6
+release-2.1b-tce_rev2,2026-12-28,4ba7458,6_final,63.0,0.0,8.3,,0,72382,12053,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed; coupling bound +45.5 ps setup +0.9 ps hold; routed repair with the router's report read by its entries met everything in round 7

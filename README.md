@@ -16,7 +16,7 @@ chip carries two copies, one per camera.
 ![Placed and routed layout](doc/layout.png)
 
 The picture is drawn by `make REVISION=rev2 doc/layout.png` from the final
-layout of `tce_rev2` (run release-2.1): state banks on the west, the peak
+layout of `tce_rev2` (run release-2.1b): state banks on the west, the peak
 queue and plane table upright on the south edge, the ray grid on the east
 edge, with the M4 and M5 wires shown.
 
@@ -34,12 +34,9 @@ ECO 1's patches and the revision's own (`rev2/`), applied by make to a
 copy. In fresh clones placed beside the locked limits and bench, with
 empty build folders, `make REVISION=rev2 signoff` laid each grade out from
 synthesis and ran every project check, and `signoff run ... --record`
-signed both off (SIGNOFF PASS). Every project check passed on both but
-the coupling bound of `tce_rev2`, which misses hold at FF by 2.3 ps; the
-bus report of `tce_rev2` and the hand-off SDC check passed once the bus
-plan and the SDC writer were mended, which changes no layout (run
-release-2.1, `runs/release-2.1.rst`). The `--release` runs have not been
-made for release 2.1, and `tb/pending` lists them.
+signed both off (SIGNOFF PASS). Every project check passed on both (run
+release-2.1b, `runs/release-2.1b.rst`). The `--release` runs on these layouts have not been made, and
+`tb/pending` lists them.
 
 Earlier releases are not offered for use. Releases 1.0 and 1.1 end a
 flush at the next frame's first entry, and every release up to 2.0
@@ -65,30 +62,30 @@ to `doc/release-2.1.rst`. The figures of the earlier layouts are in
 
 ## Targets and results
 
-Every figure comes from run release-2.1 (`runs/release-2.1.rst`) on the
-commits that it names unless another run is named. `runs/signoff.csv`
+Every figure comes from run release-2.1b (`runs/release-2.1b.rst`) on the
+commit that it names unless another run is named. `runs/signoff.csv`
 holds the figures that the `record` check compares later runs with, and
 `runs/runs.csv` lists every run.
 
 | Target | Specification | 1.06 GHz (`tce_rev2`) | 1.2 GHz (`tce_1200_rev2`) | Run |
 |---|---|---|---|---|
-| Core clock | 943 ps (1.06 GHz) or 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +63.8 ps at SS, hold +7.6 ps at FF, both modes | setup +41.4 ps at SS, hold +7.3 ps at FF, both modes | release-2.1 |
-| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-2.1 |
+| Core clock | 943 ps (1.06 GHz) or 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, 5% OCV | setup +63.0 ps at SS, hold +8.3 ps at FF, both modes | setup +41.3 ps at SS, hold +7.4 ps at FF, both modes | release-2.1b |
+| AXI4-Lite clock | `clk` divided by two, 1,886 or 1,666 ps | met | met | release-2.1b |
 | Pixels in | at least 4.0 per cycle | 4.0; a line frame with a peak on every third pixel slows to 3.0 and one with a peak on every second to 2.0 | 4.0, the same | bench `workload`; `dense_third`, `dense_second` (`runs/release-2.1-rtl.rst`) |
 | Points out | at least 1.0 per cycle | 1.0; 0.996 and 0.998 a cycle with a pair queued in the dense frames; no point later than a stall accounts for | the same | bench `workload`; `rev2-point-timing` (`runs/release-2.1-rtl.rst`) |
-| Reset gating | (interface: no handshake at or after the asserting edge) | `rst_n` to `s_pix_tready` 290.7 of 473 ps, to `m_pt_tvalid` 332.6 of 518 ps, `axil_rst_n` to the AXI4-Lite ports 363.6 of 1,131 ps, at SS | 254.2 of 363, 313.4 of 408, 325.9 of 911 ps | final stage's reset report, release-2.1; sign-off `slack` |
-| Cells | about 50,000, at most 100,000 | 59,428 synthesized, 72,048 placed | 60,454 synthesized, 75,544 placed | release-2.1 |
-| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, in release 1.0's place | 318.22 x 239.76 um, 76,297 um2, release 1.0's pins, macros and feed points (`check-dropin`); 57.7% final | the same die, pins, macros and feed points; 58.0% final | release-2.1 |
-| SLVT share | at most 32% of cells | 18.0% of the final cells | 16.3% of the final cells | `check-slvt` in release-2.1 |
-| Static IR drop | at most 3% per rail, with the chip's feed points | 0.46% worst rail | 0.52% worst rail | release-2.1 |
-| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank on the revision's RTL; 25,600 write-backs at full rate, at most 5 cycles | the same | `make formal` (`runs/release-2.1-rtl.rst`); `check-writeback` in release-2.1 |
-| Clock slew | at most 60 ps at TT | 28.8 ps at the register pins by sign-off, 42.0 ps at any clock pin (an SRAM gate's) by `check-clocks` | 25.0 ps and 45.5 ps | release-2.1 |
-| SRAM clocks | clock gating throughout | 18 of 18 macros clocked by a gate on their own enable (16 gates); every edge an access in the workload | the same | `check-sram-gates`, `check-sram-clock` in release-2.1 |
-| Reserved M7 tracks | no block shape on a reserved track | none on the DEF and GDS; coupling bound +1.6 ps setup, **-2.3 ps hold (missed)** with the tracks empty, +1.0 and -1.5 ps with the chip wires | none; coupling bound +13.4 ps setup, +0.4 ps hold, and +15.5 and +1.6 ps with the chip wires | `check-tracks`, `check-coupling` in release-2.1 |
-| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-2.1 |
-| Scan | 16 chains, full scan | 16 chains, 16,364 flops, every chain shifts | the same | `check-scan` in release-2.1 |
-| Power | (reported) | 65.5 mW at SS, 54.0 mW in the macros (estimate); goal at most 71.10 mW | 74.2 mW at SS, 60.9 mW in the macros (estimate); goal at most 80.64 mW | release-2.1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`; every project check passed but `check-coupling` | SIGNOFF PASS with `--record`, every project check passed | release-2.1 |
+| Reset gating | (interface: no handshake at or after the asserting edge) | `rst_n` to `s_pix_tready` 284.8 of 473 ps, to `m_pt_tvalid` 332.9 of 518 ps, `axil_rst_n` to the AXI4-Lite ports 361.7 of 1,131 ps, at SS | 244.3 of 363, 312.3 of 408, 324.9 of 911 ps | final stage's reset report, release-2.1b; sign-off `slack` |
+| Cells | about 50,000, at most 100,000 | 59,428 synthesized, 72,382 placed | 60,454 synthesized, 75,325 placed | release-2.1b |
+| Outline | 4:3 at 53% starting utilization, die at most 76,300 um2, in release 1.0's place | 318.22 x 239.76 um, 76,297 um2, release 1.0's pins, macros and feed points (`check-dropin`); 57.7% final | the same die, pins, macros and feed points; 58.0% final | release-2.1b |
+| SLVT share | at most 32% of cells | 18.0% of the final cells | 16.3% of the final cells | `check-slvt` in release-2.1b |
+| Static IR drop | at most 3% per rail, with the chip's feed points | 0.46% worst rail | 0.52% worst rail | release-2.1b |
+| Write-back | each bank word within 8 cycles of its read | 5 cycles, proved for every bank on the revision's RTL; 25,600 write-backs at full rate, at most 5 cycles | the same | `make formal` (`runs/release-2.1-rtl.rst`); `check-writeback` in release-2.1b |
+| Clock slew | at most 60 ps at TT | 29.3 ps at the register pins by sign-off, 45.1 ps at any clock pin (an SRAM gate's buffer) by `check-clocks` | 27.1 ps and 44.2 ps | release-2.1b |
+| SRAM clocks | clock gating throughout | 18 of 18 macros clocked by a gate on their own enable (16 gates); every edge an access in the workload | the same | `check-sram-gates`, `check-sram-clock` in release-2.1b |
+| Reserved M7 tracks | no block shape on a reserved track | none on the DEF and GDS; coupling bound +45.5 ps setup, +0.9 ps hold with the tracks empty, +45.4 and +1.8 ps with the chip wires | none; coupling bound +19.0 ps setup, +1.3 ps hold, and +20.6 and +2.5 ps with the chip wires | `check-tracks`, `check-coupling` in release-2.1b |
+| Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-2.1b |
+| Scan | 16 chains, full scan | 16 chains, 16,364 flops, every chain shifts | the same | `check-scan` in release-2.1b |
+| Power | (reported) | 65.5 mW at SS, 54.0 mW in the macros (estimate); goal at most 71.10 mW | 74.2 mW at SS, 60.9 mW in the macros (estimate); goal at most 80.64 mW | release-2.1b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, every project check passed | SIGNOFF PASS with `--record`, every project check passed | release-2.1b |
 
 Figures that pass through the SRAMs rest on the kit's typical-only views
 and are estimates. Those views charge the same energy on every clock edge,
@@ -106,7 +103,7 @@ layout into `build/tce_rev2/handoff/`, and `make GRADE=1200 REVISION=rev2
 handoff` those of the 1.2 GHz layout into `build/tce_1200_rev2/handoff/`,
 under the same file names, so that the chip can swap one set for the
 other. `make check-abstract trial-route check-handoff-sdc check-liberty`
-with the same variables checks them (run release-2.1), and `make
+with the same variables checks them (run release-2.1b), and `make
 check-dropin` holds each abstract and its feed points to release 1.0's.
 Without `REVISION`, the same targets write and check the views of the
 releases. The integration notes (`doc/integration.rst`) give the pins,
