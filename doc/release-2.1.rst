@@ -33,8 +33,9 @@ Which layouts ship
      - c9d4741a7562..., c39f6ecfe467...
      - c31fc3bd6c57..., 27dd9394255a...
    * - Sign-off
-     - SIGNOFF PASS with ``--record``, every project check passed
-     - SIGNOFF PASS with ``--record``, every project check passed
+     - SIGNOFF PASS with ``--record`` and with ``--release``, every
+       project check passed
+     - the same
    * - Commit of the sign-off clone
      - 4ba7458
      - 4ba7458

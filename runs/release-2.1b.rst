@@ -252,8 +252,24 @@ layout, with the same pin list. ``make REVISION=rev2 doc/layout.png`` drew
 the picture from the working build's final layout, whose DEF is the
 clone's.
 
-Not run
--------
+Release runs
+------------
 
-- ``signoff run ... --release`` on both layouts had not ended when this
-  record was first written; ``tb/pending`` lists it.
+``signoff run signoff/NAME.toml --release -j 6`` ran on each layout at the
+commit that holds its record rows (0c4b1af for the grade, 443d3fd for
+``tce_rev2``), in a fresh clone of that commit beside the locked limits and
+bench, with an empty ``HOME`` and a copy of the ``--record`` clone's build
+folder (its final DEF hashes as above; the commits after 4ba7458 change
+only records and docs)::
+
+    SIGNOFF PASS tce_1200_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Record 17 of 17 and goals 4 of 4 on each, in 4,927 and 4,689 s, the two
+side by side. ``tb/pending`` no longer lists release 2.1.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of c2d6f7c with an empty ``HOME``: 26
+passed, 0 failed, 1,202 s, beside the ``tce_rev2`` release run.

@@ -88,3 +88,5 @@ ci-release-2.1-final,2026-12-28,1dbd7ec,ci,,,,,,,,.ci/run on a fresh clone with 
 ci-release-2.1-last,2026-12-28,873834b,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME after every script change: 26 passed, 0 failed, 1139 s
 release-2.1b-tce_1200_rev2,2026-12-28,4ba7458,6_final,41.3,0.0,7.4,,0,75325,12237,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed; coupling bound +19.0 ps setup +1.3 ps hold; routed repair with the router's report read by its entries met everything in round 6
 release-2.1b-tce_rev2,2026-12-28,4ba7458,6_final,63.0,0.0,8.3,,0,72382,12053,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed; coupling bound +45.5 ps setup +0.9 ps hold; routed repair with the router's report read by its entries met everything in round 7
+release-2.1b-release,2026-12-28,443d3fd,signoff,,,,,,,,signoff run --release in fresh clones of 0c4b1af (tce_1200_rev2) and 443d3fd (tce_rev2) on the --record clones' builds: SIGNOFF PASS with 29 passed on each; record 17 of 17 and goals 4 of 4
+ci-release-2.1b,2026-12-28,c2d6f7c,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 1202 s with the tce_rev2 release run beside it

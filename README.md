@@ -35,8 +35,9 @@ copy. In fresh clones placed beside the locked limits and bench, with
 empty build folders, `make REVISION=rev2 signoff` laid each grade out from
 synthesis and ran every project check, and `signoff run ... --record`
 signed both off (SIGNOFF PASS). Every project check passed on both (run
-release-2.1b, `runs/release-2.1b.rst`). The `--release` runs on these layouts have not been made, and
-`tb/pending` lists them.
+release-2.1b, `runs/release-2.1b.rst`). `signoff run ... --release` then
+passed on both layouts with the committed record (SIGNOFF PASS, 29
+passed).
 
 Earlier releases are not offered for use. Releases 1.0 and 1.1 end a
 flush at the next frame's first entry, and every release up to 2.0
@@ -85,7 +86,7 @@ holds the figures that the `record` check compares later runs with, and
 | Routing layers | signals up to M7, power M8 and M9 | signals on M2 to M6, 0 router violations, DRC and LVS pass | the same | release-2.1b |
 | Scan | 16 chains, full scan | 16 chains, 16,364 flops, every chain shifts | the same | `check-scan` in release-2.1b |
 | Power | (reported) | 65.5 mW at SS, 54.0 mW in the macros (estimate); goal at most 71.10 mW | 74.2 mW at SS, 60.9 mW in the macros (estimate); goal at most 80.64 mW | release-2.1b |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, every project check passed | SIGNOFF PASS with `--record`, every project check passed | release-2.1b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` and with `--release`, every project check passed | the same | release-2.1b |
 
 Figures that pass through the SRAMs rest on the kit's typical-only views
 and are estimates. Those views charge the same energy on every clock edge,
