@@ -475,8 +475,9 @@ Requests that meet
      - Outcome
    * - A write and a read in the same cycle
      - They are served one after the other, the write first. The read
-       returns the value after the write. A read offered while a write's
-       address or data is valid, or has been accepted, is served after that
+       returns the value after the write. A read is served after every
+       write whose address or data was valid, or had been accepted, in the
+       cycle before the read's address handshake, and before any other
        write.
    * - Software writes ``FIRST_ROW`` as a stripe starts
      - The stripe takes the old value, and ``FIRST_ROW`` takes the written
