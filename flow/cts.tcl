@@ -496,6 +496,54 @@ if {$sram_clock_branch} {
 
     estimate_parasitics -placement
 
+    # The trials move every gate at once, so a gate that shares feeds with
+    # others can land elsewhere once each takes its own best. A gate now
+    # past the 25 ps bound below is tried again alone, with the others
+    # where they stand, and this time the bound comes first: slew decides
+    # only between choices inside it.
+    proc arrival_error {block pairs corners target} {
+        set error 0.0
+        foreach {sram buffer} $pairs {
+            set pin [sta::db_to_sta_pin [$sram findITerm clk]]
+            foreach corner [dict keys $corners] {
+                set error [expr {max($error, abs([clock_arrival $pin clk $corner] - [dict get $target [$sram getName] $corner]))}]
+            }
+        }
+        return $error
+    }
+    dict for {name pairs} $gate_buffers {
+        if {[arrival_error $block $pairs $corners $target] <= 25.0} {
+            continue
+        }
+        set gate [$block findInst $name]
+        set chain [dict get $feeds $name]
+        set best {}
+        foreach trial $trials {
+            lassign $trial cell level beside
+            $gate swapMaster [[ord::get_db] findMaster $cell]
+            place_gate $gate $chain $level [dict get $homes $name] $beside
+            estimate_parasitics -placement
+            set pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]]
+            foreach {sram buffer} $pairs {
+                lappend pins [sta::db_to_sta_pin [$buffer findITerm A]]
+            }
+            set arrival [arrival_error $block $pairs $corners $target]
+            set error [expr {10.0 * max(0.0, [worst_slew $pins] - $gate_slew_limit) + $arrival}]
+            set rank [list [expr {$arrival > 25.0}] [expr {$arrival > 25.0 ? $arrival : $error}]]
+            if {$best eq {} || [lindex $rank 0] < [lindex $best 4 0] ||
+                ([lindex $rank 0] == [lindex $best 4 0] && [lindex $rank 1] < [lindex $best 4 1] - 0.5)} {
+                set best [list $cell [expr {min($level, [llength $chain] - 1)}] $beside $error $rank]
+            }
+        }
+        lassign $best cell level beside
+        $gate swapMaster [[ord::get_db] findMaster $cell]
+        place_gate $gate $chain $level [dict get $homes $name] $beside
+        dict set choice $name [lrange $best 0 3]
+        puts [format "%s tried again alone: %s at level %d, %.1f ps" $name $cell $level [lindex $best 3]]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+
     file mkdir $flow_dir/reports
     set report [open $flow_dir/reports/5_1_cts_sram_gates.rpt w]
     puts $report "Clock arrival at each gated SRAM, ungated hook-up (for a pair the mean of its two) against gated, in ps"
