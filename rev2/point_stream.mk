@@ -14,6 +14,15 @@
 #                     is in its first columns
 #   register_traffic  an empty line frame before a sparse one, m_pt_tready
 #                     high and random register accesses
+#   gap_stall         peaks in row 0 of line frame 0 only, every 48 pixels
+#                     with one spacing of 88 after column 3,045, and
+#                     m_pt_tready low in the 80 cycles that end 20 cycles
+#                     after the beat with that column is accepted
+#   sparse_random     a peak every 50 pixels in line frame 0, with ECO 1's
+#                     random consumer
+#
+# The gap sweep runs gap_stall again with the stall's end and length
+# moved (+window_end, +window_length).
 #
 # Beside the stall and presentation rules the bench holds the engines to
 # its drain rule: once a pair has waited in the peak queue for longer than
@@ -21,7 +30,8 @@
 # every cycle with m_pt_tready high.
 
 POINT_STREAM_DENSE_PATTERNS := dense_third dense_second
-POINT_STREAM_PATTERNS := $(POINT_STREAM_DENSE_PATTERNS) stall_flush frame_end_drop register_traffic
+POINT_STREAM_PATTERNS := $(POINT_STREAM_DENSE_PATTERNS) stall_flush frame_end_drop register_traffic gap_stall \
+  sparse_random
 REV2_POINT_TIMING += POINT_TIMING_PATTERNS="$(POINT_TIMING_PATTERNS) $(POINT_STREAM_PATTERNS)"
 
 # Copies of the revision's sources: unmended without the RTL patches that
@@ -100,3 +110,106 @@ rev2-point-stream-released: $(ECO_SRC)/patched.txt $(REV2_CHECK_ONLY)/patched.tx
 	else \
 	  echo "rev2-point-stream-released failed on $(REV2_CHECK_ONLY)"; exit 1; \
 	fi
+
+# Gap sweep
+# With m_pt_tready high, the pair that ends at column 3,045 reaches the
+# triangulation 11 cycles after the beat with that column is accepted, the
+# flush in the gap starts 37 cycles after it, and the next pair arrives 45
+# cycles after it. The stall's end is swept over every second cycle from
+# 9 cycles before that beat, 20 before the pair reaches the triangulation,
+# to 55, 10 after the next pair. The 200-cycle stall leaves five pairs in
+# the peak queue behind the two that fill the entry stage. With the count
+# cleared on feed_next, ends 16 to 46 failed the 80-cycle stall and the
+# even ends tried from 6 to 120 failed the 200-cycle stall, and with the
+# count cleared at the pair buffer, ends 8 to 10 failed it.
+POINT_STREAM_GAP_LENGTHS := 80 200
+POINT_STREAM_GAP_ENDS := $(shell seq -9 2 55)
+
+# $(call point_stream_gap_sweep,COPY,FOLDER,LENGTHS,ENDS) runs gap_stall on
+# COPY once for each stall length in LENGTHS and end in ENDS, with a log
+# for each in FOLDER, and prints the summary line of each case that did
+# not pass. The shell variables passed, failed and broken list the cases
+# as LENGTH:END, with the same rules for a verdict as point_timing_patterns.
+define point_stream_gap_sweep
+mkdir -p $(2); \
+passed=""; failed=""; broken=""; start=$$(date +%s); \
+for length in $(3); do \
+  for end in $(4); do \
+    name=$$length:$$end; log=$(2)/gap_stall_$${length}_$${end}.log; rm -f $$log; \
+    if $(call point_timing_run,$(1),gap_stall +window_length=$$length +window_end=$$end,$$log); then status=0; else status=1; fi; \
+    summary=$$(grep "^point timing gap_stall \(passed\|failed\): " $$log); \
+    if [ $$status = 0 ] && echo "$$summary" | grep -q "^point timing gap_stall passed"; then \
+      passed="$$passed $$name"; \
+    elif [ $$status != 0 ] && echo "$$summary" | grep -q "^point timing gap_stall failed"; then \
+      failed="$$failed $$name"; echo "$$summary"; \
+    else \
+      broken="$$broken $$name"; echo "point timing gap_stall $$name: no verdict, exit $$status"; tail -5 $$log; \
+    fi; \
+  done; \
+done; \
+echo "gap sweep on $(1): $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed and $$(echo $$broken | wc -w) without a verdict in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: rev2-point-stream-gap-sweep
+POINT_STREAM_GAP_LOGS = $(BUILD)/point_timing/gap_sweep
+rev2-point-stream-gap-sweep: POINT_TIMING_DESIGN = $(DESIGN_FILE)
+rev2-point-stream-gap-sweep: POINT_TIMING_SRC = $(REV2_SRC)
+rev2-point-stream-gap-sweep: $(REV2_SRC)/patched.txt
+	@$(call point_stream_gap_sweep,$(REV2_SRC),$(POINT_STREAM_GAP_LOGS),$(POINT_STREAM_GAP_LENGTHS),$(POINT_STREAM_GAP_ENDS)); \
+	test -z "$$failed$$broken" || { echo "rev2-point-stream-gap-sweep failed on $(REV2_SRC):$$failed$$broken"; exit 1; }
+
+rev2-point-timing: rev2-point-stream-gap-sweep
+
+# The count of cycles without input as it was before it ran from each
+# pair's arrival in the queue: cleared in every cycle with feed_next high
+# or nothing inside, and compared with STARVE_LIMIT alone. A stall that
+# holds the last pair before a gap in the entry stage then clears it late,
+# so no flush starts in the gap. The sweep's base case and its 200-cycle
+# stall ending at the same cycle must fail the stall rule on it.
+#
+# The count cleared when a pair enters the entry stage's pair buffer, and
+# compared with STARVE_LIMIT, fails the 200-cycle stall ending 9 cycles
+# after the beat, when the backed-up pairs reach the buffer late enough
+# that the count misses the gap.
+# $(call point_stream_gap_expect,FOLDER,LENGTH,END) runs gap_stall once on
+# the copy FOLDER/src and sets missed to 1 unless it failed the stall rule.
+# The sweep's own status variable is set by each run.
+define point_stream_gap_expect
+$(call point_stream_gap_sweep,$(1)/src,$(1),$(2),$(3)); \
+case " $$failed " in \
+  *" $(2):$(3) "*) grep -m 1 "^ERROR: .*: stall rule: beat " $(1)/gap_stall_$(2)_$(3).log \
+    || { echo "gap_stall $(2):$(3) failed on $(1)/src, but not on the stall rule"; missed=1; } ;; \
+  *) echo "gap_stall $(2):$(3) did not fail on $(1)/src"; missed=1 ;; \
+esac
+endef
+
+.PHONY: rev2-point-stream-old-count
+POINT_STREAM_COUNTS = $(BUILD)/point_timing/counts
+rev2-point-stream-old-count: POINT_TIMING_DESIGN = $(DESIGN_FILE)
+rev2-point-stream-old-count: POINT_TIMING_SRC = $(REV2_SRC)
+rev2-point-stream-old-count: $(REV2_SRC)/patched.txt
+	rm -rf $(POINT_STREAM_COUNTS)
+	mkdir -p $(POINT_STREAM_COUNTS)/old/src $(POINT_STREAM_COUNTS)/pair_buffer/src
+	cp -r $(REV2_SRC)/rtl $(REV2_SRC)/tests $(POINT_STREAM_COUNTS)/old/src/
+	cp -r $(REV2_SRC)/rtl $(REV2_SRC)/tests $(POINT_STREAM_COUNTS)/pair_buffer/src/
+	sed -i -e 's/end else if (pair_arrived) begin/end else if (feed_next | ~occupied) begin/' \
+	  -e "s/(starve == 5'(STARVE_LIMIT + QUEUE_PASS))/(starve == 5'(STARVE_LIMIT))/" \
+	  $(POINT_STREAM_COUNTS)/old/src/rtl/tce_tri.sv
+	sed -i -e 's/end else if (pair_arrived) begin/end else if (pair_valid \&\& pair_ready) begin/' \
+	  -e "s/(starve == 5'(STARVE_LIMIT + QUEUE_PASS))/(starve == 5'(STARVE_LIMIT))/" \
+	  $(POINT_STREAM_COUNTS)/pair_buffer/src/rtl/tce_tri.sv
+	for copy in old pair_buffer; do \
+	  test $$(diff $(REV2_SRC)/rtl/tce_tri.sv $(POINT_STREAM_COUNTS)/$$copy/src/rtl/tce_tri.sv | grep -c '^>') = 2 \
+	    || { echo "the count in $(POINT_STREAM_COUNTS)/$$copy was not planted"; exit 1; }; \
+	done
+	@missed=0; \
+	$(call point_stream_gap_expect,$(POINT_STREAM_COUNTS)/old,80,20); \
+	$(call point_stream_gap_expect,$(POINT_STREAM_COUNTS)/old,200,20); \
+	$(call point_stream_gap_expect,$(POINT_STREAM_COUNTS)/pair_buffer,200,9); \
+	if [ $$missed = 0 ]; then \
+	  echo "rev2-point-stream-old-count passed: gap_stall fails the stall rule with the old count and the pair buffer count"; \
+	else \
+	  echo "rev2-point-stream-old-count failed in $(POINT_STREAM_COUNTS)"; exit 1; \
+	fi
+
+rev2-point-timing-test: rev2-point-stream-old-count
