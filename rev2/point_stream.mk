@@ -160,9 +160,9 @@ rev2-point-stream-gap-sweep: $(REV2_SRC)/patched.txt
 
 rev2-point-timing: rev2-point-stream-gap-sweep
 
-# The count of cycles without input as it was before it ran from each
-# pair's arrival in the queue: cleared in every cycle with feed_next high
-# or nothing inside, and compared with STARVE_LIMIT alone. A stall that
+# Planted fault: the count of cycles without input cleared in every cycle
+# with feed_next high or nothing inside, and compared with STARVE_LIMIT
+# alone, instead of running from each pair's arrival in the queue. A stall that
 # holds the last pair before a gap in the entry stage then clears it late,
 # so no flush starts in the gap. The sweep's base case and its 200-cycle
 # stall ending at the same cycle must fail the stall rule on it.

@@ -51,8 +51,8 @@ REV2_POINT_TIMING = $(MAKE) --no-print-directory POINT_TIMING_DESIGN=$(DESIGN_FI
 rev2-point-timing: $(REV2_SRC)/patched.txt
 	$(REV2_POINT_TIMING) check-point-timing
 
-# The point timing check's two planted faults, in copies of the revision's
-# sources
+# The point timing check's planted faults, in copies of the revision's
+# sources (two here, and the starve counts of rev2/point_stream.mk)
 .PHONY: rev2-point-timing-test
 rev2-point-timing-test: $(REV2_SRC)/patched.txt
 	$(REV2_POINT_TIMING) check-point-timing-test
