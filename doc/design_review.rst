@@ -13,6 +13,8 @@ review of its plan. R3-0 is the change of revision 3, and ES-1 to ES-5 come
 from a review of its plan. PS-1 to PS-4 are faults of the point stream and
 of the reset gating that the point timing check and a reading of the
 constraints showed in releases 1.0 to 2.0, and release 2.1 mends them.
+PS-5 is a fault of the idle flush that the point timing check showed in
+release 2.1, and release 2.2 mends it.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +493,21 @@ constraints showed in releases 1.0 to 2.0, and release 2.1 mends them.
      - sign-off ``slack`` (setup in ``func``, ``rst_n`` to
        ``s_pix_tready`` and the other gated ports); the final stage's
        ``6_final_reset.rpt``
+   * - PS-5
+     - Peaks in row 0 of one line frame every 48 pixels with one spacing
+       of 88, and ``m_pt_tready`` low in the 80 cycles that end 20 cycles
+       after the beat before the gap is accepted. The held output keeps
+       the last pair before the gap in the entry stage for 11 cycles, and
+       the count of cycles without input, cleared while the entry stage
+       holds an entry, misses the gap. No flush starts, the entries inside
+       leave only as new pairs push them, and 25 beats are up to 239
+       cycles later than the stall rule allows.
+     - high
+     - The count runs from each pair's arrival in the peak queue, which the
+       output does not move, and the flush starts after 29 cycles.
+     - point timing pattern ``gap_stall`` and its sweep over the stall's
+       end (stall rule); ``make REVISION=rev2 rev2-point-timing-test``
+       shows it failing with the count cleared by the entry stage
 
 Reset rules
 -----------

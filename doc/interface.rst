@@ -366,9 +366,12 @@ does. A consumer that raises ``m_pt_tready`` only once it sees
 
 Note that the stream need not be free of gaps while points are inside. The
 triangulation pipeline moves only when an entry comes in, and is flushed
-when a line frame's last entry has come in or after 24 cycles without one,
-so a line frame whose peaks come every two or three cycles gives points at
-that rate. Inside a frame, once the frame's next peak has been accepted, a
+when a line frame's last entry has come in or when no pair has come into
+the peak queue for 29 cycles, 24 cycles after such a pair reaches the
+pipeline through an empty queue. A line frame whose peaks come every two
+or three cycles therefore gives points at that rate. The count runs from
+the queue's input, which a stall at the output does not move, so a stall
+never cancels a flush. Inside a frame, once the frame's next peak has been accepted, a
 point is on the port after at most 840 cycles of ``m_pt_tvalid`` low (31
 advances at most 24 cycles apart, then 96).
 

@@ -194,7 +194,13 @@ new entry comes in, so it stays packed while the queue keeps up. When
 ``m_pt_tready`` is low the whole pipeline holds, and because it holds no
 holes, it gives one point every cycle from the release on. Entries left
 inside when the queue runs dry are flushed after a frame's last entry, or
-after 24 cycles without input, while the output moves. A flush owes the 31
+once no pair has come into the peak queue for 29 cycles, while the output
+moves. A pair that finds the queue empty reaches the pipeline 5 cycles
+after it comes in, so that is 24 cycles after the pipeline's last input.
+We count from the queue's input rather than from when the pipeline takes
+an entry, because a stall can hold an entry back in the entry stage, and
+the gap that followed would then look shorter than it was and cancel the
+flush. A flush owes the 31
 advances that take out every entry inside when it starts, and only advances
 without a new entry pay that debt, so neither a stall nor new input cuts it
 short.

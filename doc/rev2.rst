@@ -61,6 +61,22 @@ debt, so a stall that pauses a flush no longer lets new input end it
 early. The plan describes both (Peak queue and flow control,
 Triangulation).
 
+Release 2.2 adds a third mend to the same patch (PS-5). The count of
+cycles without input that starts the triangulation's idle flush runs from
+each pair's arrival in the peak queue, and the flush starts after 29 such
+cycles. A pair that finds the queue empty reaches the pipeline 5 cycles
+after it comes in, so on such input the flush comes in the same cycle as
+before. A stall at the output can hold the last entry before a gap in the
+entry stage, but it does not move the queue's input, so it no longer
+shortens the gap and cancels the flush.
+
+``rev2/check-3-gap-stall.patch`` adds the patterns ``gap_stall``, a
+stall across a gap in the peaks, and ``sparse_random``. ``make
+REVISION=rev2 rev2-point-timing`` runs ``gap_stall`` with stalls of 80 and
+200 cycles whose end is swept over the gap's cycles, and ``make
+REVISION=rev2 rev2-point-timing-test`` shows the sweep failing the stall
+rule with the count cleared by the entry stage (``runs/release-2.2.rst``).
+
 ``rev2/check-2-point-stream.patch`` adds five patterns to the point
 timing check, with a rule for the queue's drain beside the stall and
 presentation rules. ``make REVISION=rev2 rev2-point-stream-unmended`` runs
