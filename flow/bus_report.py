@@ -72,6 +72,17 @@ def declared_buses():
     buses.append({"name": "Grid bank controls", "stations": [
         station(1, "u_tri.u_fetch.grid_enable", "u_tri.u_fetch.grid_write"),
         station(1, "u_tri.gen_grid[*].u_grid.u_ram/ce_in", "u_tri.gen_grid[*].u_grid.u_ram/we_in")]})
+    # A grid bank's address comes from the table address for an AXI4-Lite
+    # access and from the stage 2 cell in the pipeline. Either is one
+    # register away from the bank's address register, which sits beside
+    # the grid banks, so a layout lists the hops only where they run over
+    # 200 um, as the revisions' layouts of the starve count's change do.
+    buses.append({"name": "Grid table address", "long_only": True, "stations": [
+        station(0, "u_cfg.tbl_address"),
+        station(1, "u_tri.u_fetch.grid_address[*]")]})
+    buses.append({"name": "Grid read address", "long_only": True, "stations": [
+        station(2, "u_tri.u_cell.cx2", "u_tri.u_cell.cy2"),
+        station(3, "u_tri.u_fetch.grid_address[*]")]})
     buses.append({"name": "Plane table write", "stations": [
         station(0, "u_cfg.tbl_write_data"),
         station(1, "u_tri.u_fetch.plane_write_data"),
