@@ -852,22 +852,55 @@ These are known and left as they are. Each names the case that shows it.
        leaves shorts on M6 over the south banks even after its retries,
        and the whole layout is then routed again, which moves the
        coupling bound by tens of ps: rounds 2 and 5 of seven on
-       ``tce_rev2``, rounds 2 and 4 of six on the grade (run
-       release-2.1b, ``runs/release-2.1b.rst``).
+       ``tce_rev2``, rounds 2 and 4 of six on the grade in run
+       release-2.1b (``runs/release-2.1b.rst``). In run release-2.2 the
+       repair met every figure in round 2 on ``tce_rev2`` and in round 4
+       on the grade.
    * - The hand-off Liberty views read the reset paths short
-     - ``make check-liberty`` on release 2.1 (run release-2.1b): the
-       reset group's setup slack reads 391.7 ps through the 1.2 GHz
-       grade's SS view against 95.7 ps flat, and 482.0 against 185.1 ps
+     - ``make check-liberty`` on release 2.2 (run release-2.2): the
+       reset group's setup slack reads 397.1 ps through the 1.2 GHz
+       grade's SS view against 107.5 ps flat, and 462.6 against 157.1 ps
        on ``tce_rev2``.
      - A chip that times the reset pins through the Liberty views sees
-       the gated ports fall about 296 ps sooner than they do. The
+       the gated ports fall about 290 to 306 ps sooner than they do. The
        integration notes say so.
-   * - Releases 1.0 to 2.0 are not offered for use
-     - They keep PS-1, PS-2 and PS-4, and releases 1.0 and 1.1 PS-3
-       (``doc/design_review.rst``).
-     - Their layouts were last rebuilt to their hashes at commit a261259.
-       At the current commit only the netlists of releases 1.0 to 1.2
-       are checked.
+   * - Releases 1.0 to 2.1 are not offered for use
+     - Release 2.1 keeps PS-5, releases 1.0 to 2.0 also PS-1, PS-2 and
+       PS-4, and releases 1.0 and 1.1 PS-3 (``doc/design_review.rst``).
+     - Releases 1.0 to 2.0 were last rebuilt to their hashes at commit
+       a261259, and release 2.1 was built at commit 4ba7458. At the
+       current commit only the netlists of releases 1.0 to 1.2 are
+       checked.
+   * - The idle flush's count assumes that both runs take the input alike
+     - The count runs from each pair's arrival in the peak queue. The
+       stall rule compares two runs whose input is offered in the same
+       cycles. Where the staging buffer slows the input of the run with
+       ``m_pt_tready`` high but not that of the stalled run, pairs can
+       reach the queue of the stalled run sooner, and a gap there can be
+       shorter than the same gap with ``m_pt_tready`` high. No pattern
+       of the point timing check makes that case.
+     - A stall after a dense stretch might still cancel an idle flush.
+       This follows from reading the RTL and was not probed.
+   * - The drain rule of the point timing bench fails with a consumer that
+       is mostly stalled
+     - ``m_pt_tready`` in random runs of 1 to 40 cycles, high 30% of the
+       time, on peaks every 50 pixels in all four line frames, seed 1:
+       ``m_pt_tvalid`` is low in 5 of the 168 cycles with ``m_pt_tready``
+       high in which the rule applies, with the oldest pair waiting 127
+       cycles, and in 10 of 23 such cycles on the ``gap_stall`` scene with
+       seed 3. Both fail the same way on release 2.1's count. The runs
+       were made outside the committed patterns.
+     - No rule of the interface specification is broken in these runs.
+       Whether the drain rule is too strict after long stalls or the
+       engine leaves a hole was not found.
+   * - ``sparse_random`` does not show PS-5
+     - With a peak every 50 pixels pairs reach the queue every 25 cycles,
+       under the 29 after which the flush starts, so neither engine
+       flushes inside the frame. The pattern passes with release 2.1's
+       count for every seed tried (1 to 24), and no random consumer that
+       was tried made that count fail on sparse scenes without a
+       hand-picked seed.
+     - PS-5 is covered by ``gap_stall`` and its sweep only.
    * - ECO 1's five new registers hang on one clock leaf
      - The layout stage connects each new register to the leaf net of the
        nearest released register and routes the branch to it. The leaf's

@@ -90,3 +90,9 @@ release-2.1b-tce_1200_rev2,2026-12-28,4ba7458,6_final,41.3,0.0,7.4,,0,75325,1223
 release-2.1b-tce_rev2,2026-12-28,4ba7458,6_final,63.0,0.0,8.3,,0,72382,12053,fresh clone: SIGNOFF PASS with --record (28 passed); every project check passed; coupling bound +45.5 ps setup +0.9 ps hold; routed repair with the router's report read by its entries met everything in round 7
 release-2.1b-release,2026-12-28,443d3fd,signoff,,,,,,,,signoff run --release in fresh clones of 0c4b1af (tce_1200_rev2) and 443d3fd (tce_rev2) on the --record clones' builds: SIGNOFF PASS with 29 passed on each; record 17 of 17 and goals 4 of 4
 ci-release-2.1b,2026-12-28,c2d6f7c,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 1202 s with the tce_rev2 release run beside it
+release-2.2-rtl,2026-12-28,6ddabef,simulation,,,,,,,,make REVISION=rev2 rev2-point-timing rev2-point-timing-test in the working build: 11 patterns and the gap sweep (66 cases) pass; the starve count cleared on feed_next fails gap_stall with 25 beats late up to 239 cycles and the count cleared at the pair buffer fails the 200-cycle stall ending 9 cycles after the gap's beat
+release-2.2-tce_1200_rev2-cts-first,2026-12-28,1d3dbc8,5_1_cts,,,,,,,,fresh clone: the clock tree stage stopped with the first grid bank's SRAM clock 36.0 ps early; the stage now tries such a gate again alone with the bound first (e9890fe)
+release-2.2-tce_rev2,2026-12-28,1d3dbc8,6_final,47.7,0.0,8.9,,0,72495,12019,fresh clone: SIGNOFF PASS with --record (28 passed); coupling bound +22.4 ps setup +2.2 ps hold; routed repair met everything in round 2; every project check passed, the bus report once the plan declared the grid address hops (bd23630)
+release-2.2-tce_1200_rev2,2026-12-28,e9890fe,6_final,29.1,0.0,7.1,,0,74952,12283,fresh clone: SIGNOFF PASS with --record (28 passed); coupling bound +10.4 ps setup +0.4 ps hold; routed repair met everything in round 4; every project check passed, the bus report once the plan declared the grid address hops and the output count into the idle status (f3f07c3)
+release-2.2-release,2026-12-28,21c2393,signoff,,,,,,,,signoff run --release in fresh clones of c6789c4 (tce_rev2) and 21c2393 (tce_1200_rev2) on the --record clones' builds: SIGNOFF PASS with 29 passed on each; record 17 of 17 and goals 4 of 4
+ci-release-2.2a,2026-12-28,f3f07c3,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 1312 s with both release runs beside it
