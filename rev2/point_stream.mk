@@ -35,10 +35,10 @@ POINT_STREAM_PATTERNS := $(POINT_STREAM_DENSE_PATTERNS) stall_flush frame_end_dr
 REV2_POINT_TIMING += POINT_TIMING_PATTERNS="$(POINT_TIMING_PATTERNS) $(POINT_STREAM_PATTERNS)"
 
 # Copies of the revision's sources: unmended without the RTL patches that
-# mend the point stream (rev2/rtl-2-*.patch), and check_only with the check
-# patches alone on the released RTL.
+# mend the point stream (rev2/rtl-2-*.patch and rev2/rtl-3-*.patch), and
+# check_only with the check patches alone on the released RTL.
 REV2_UNMENDED := build/rev2/unmended
-REV2_UNMENDED_PATCHES := $(filter-out rev2/rtl-2-%,$(REV2_PATCHES))
+REV2_UNMENDED_PATCHES := $(filter-out rev2/rtl-2-% rev2/rtl-3-%,$(REV2_PATCHES))
 REV2_CHECK_ONLY := build/rev2/check_only
 REV2_CHECK_ONLY_PATCHES := $(sort $(wildcard eco/eco1/check-*.patch)) $(sort $(wildcard rev2/check-*.patch))
 
