@@ -20,6 +20,10 @@
 #                     after the beat with that column is accepted
 #   sparse_random     a peak every 50 pixels in line frame 0, with ECO 1's
 #                     random consumer
+#   dense_gap_stall   peaks in row 0 of line frame 0 only, on every odd
+#                     column to 1,599 and then every 48 pixels from 1,679,
+#                     and m_pt_tready low in the 40 cycles from 10 before
+#                     the reference accepts the beat with column 1,599
 #
 # The gap sweep runs gap_stall again with the stall's end and length
 # moved (+window_end, +window_length).
@@ -31,7 +35,7 @@
 
 POINT_STREAM_DENSE_PATTERNS := dense_third dense_second
 POINT_STREAM_PATTERNS := $(POINT_STREAM_DENSE_PATTERNS) stall_flush frame_end_drop register_traffic gap_stall \
-  sparse_random
+  sparse_random dense_gap_stall
 REV2_POINT_TIMING += POINT_TIMING_PATTERNS="$(POINT_TIMING_PATTERNS) $(POINT_STREAM_PATTERNS)"
 
 # Copies of the revision's sources: unmended without the RTL patches that
