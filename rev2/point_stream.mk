@@ -26,7 +26,9 @@
 #                     the reference accepts the beat with column 1,599
 #
 # The gap sweep runs gap_stall again with the stall's end and length
-# moved (+window_end, +window_length).
+# moved (+window_end, +window_length). The dense gap sweep runs
+# dense_gap_stall with the stretch's last column, the gap and the stall's
+# first cycle moved (+dense_last, +dense_gap, +stall_first).
 #
 # Beside the stall and presentation rules the bench holds the engines to
 # its drain rule: once a pair has waited in the peak queue for longer than
@@ -61,6 +63,19 @@ $(REV2_CHECK_ONLY).sum: $(REV2_CHECK_ONLY_PATCHES) $(ECO_SOURCES) FORCE
 
 $(REV2_CHECK_ONLY)/patched.txt: $(REV2_CHECK_ONLY).sum
 	$(call apply_patches,$(REV2_CHECK_ONLY),$(REV2_CHECK_ONLY_PATCHES))
+
+# Release 2.2's RTL: the revision's sources without the queue's write turns
+# (rev2/rtl-3-*.patch)
+REV2_NO_TURNS := build/rev2/no_write_turns
+REV2_NO_TURNS_PATCHES := $(filter-out rev2/rtl-3-%,$(REV2_PATCHES))
+
+$(REV2_NO_TURNS).sum: $(REV2_NO_TURNS_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(REV2_NO_TURNS)/patched.txt: $(REV2_NO_TURNS).sum
+	$(call apply_patches,$(REV2_NO_TURNS),$(REV2_NO_TURNS_PATCHES))
 
 # $(call point_stream_expect,FOLDER,PATTERN,RULES) fails unless PATTERN
 # failed and its log in FOLDER has an ERROR line for each of RULES, and
@@ -217,3 +232,90 @@ rev2-point-stream-old-count: $(REV2_SRC)/patched.txt
 	fi
 
 rev2-point-timing-test: rev2-point-stream-old-count
+
+# Dense gap sweep
+# A stretch of peaks on every odd column holds the input to two pixels a
+# cycle. The sweep moves the stretch's last column, the gap behind it and
+# the start of a 40-cycle stall around the cycle in which the reference
+# accepts the stretch's last beat. That cycle comes from a run of the same
+# scene without a stall, and the bench fails a case whose reference accepts
+# the beat in any other cycle. On release 2.2's RTL ($(REV2_NO_TURNS)) 184
+# of the 224 stalls fail the stall rule, 27 to 29 beats late by up to 298
+# cycles. A stretch that ends on a beat's last pixel fails with every start
+# from 40 cycles before the acceptance to 1 after, and the stretch to
+# column 1,645, which ends on a beat's second pixel, never fails.
+POINT_STREAM_DENSE_LASTS := 1255 1331 1407 1491 1599 1645 1727
+POINT_STREAM_DENSE_GAPS := 80 83 88 92
+POINT_STREAM_DENSE_STARTS := -40 -39 -30 -20 -10 -4 1 6
+POINT_STREAM_DENSE_JOBS := 4
+
+# $(call point_stream_dense_sweep,COPY,FOLDER,LASTS,GAPS,STARTS) runs
+# dense_gap_stall on COPY for each stretch end in LASTS and gap in GAPS,
+# with the stall starting at each offset in STARTS from the reference's
+# acceptance of the stretch's last beat. Up to POINT_STREAM_DENSE_JOBS runs
+# go at once, each with its own log in FOLDER. It prints the summary line
+# of each case that did not pass. The shell variables passed, failed and
+# broken list the cases as LAST:GAP:START, and the runs without a stall as
+# LAST:none, with the rules for a verdict of point_timing_patterns. A case
+# has no verdict when its run without a stall gave no acceptance cycle.
+#
+# The reference accepts the stretch's last beat before any pixel of the gap
+# comes in, so one run without a stall for each stretch end, with the first
+# of GAPS, gives the cycle for every gap.
+define point_stream_dense_sweep
+mkdir -p $(2); rm -f $(2)/dense_gap_stall_*; \
+start=$$(date +%s); running=""; \
+throttle() { set -- $$running; if [ $$# -ge $(POINT_STREAM_DENSE_JOBS) ]; then wait $$1; shift; fi; running="$$*"; }; \
+launch() { \
+  log=$(2)/dense_gap_stall_$$1.log; \
+  { if $(call point_timing_run,$(1),dense_gap_stall $$2,$$log); then echo 0; else echo 1; fi > $$log.status; } & \
+  running="$$running $$!"; \
+}; \
+for last in $(3); do \
+  throttle; launch $${last}_none "+dense_last=$$last +dense_gap=$(firstword $(4)) +stall_length=0"; \
+done; \
+wait; running=""; \
+for last in $(3); do \
+  anchor=$$(sed -n 's/.* accepted by the reference in cycle \([0-9][0-9]*\), .*/\1/p' \
+    $(2)/dense_gap_stall_$${last}_none.log 2>/dev/null | head -1); \
+  for gap in $(4); do \
+    for offset in $(5); do \
+      if [ -n "$$anchor" ]; then \
+        throttle; launch $${last}_$${gap}_$$offset \
+          "+dense_last=$$last +dense_gap=$$gap +anchor_cycle=$$anchor +stall_first=$$((anchor + offset))"; \
+      else \
+        echo "the run without a stall gave no acceptance cycle" > $(2)/dense_gap_stall_$${last}_$${gap}_$$offset.log; \
+      fi; \
+    done; \
+  done; \
+done; \
+wait; \
+passed=""; failed=""; broken=""; \
+for name in $(foreach last,$(3),$(last):none $(foreach gap,$(4),$(foreach offset,$(5),$(last):$(gap):$(offset)))); do \
+  log=$(2)/dense_gap_stall_$$(echo $$name | tr : _).log; \
+  status=$$(cat $$log.status 2>/dev/null); \
+  summary=$$(grep "^point timing dense_gap_stall \(passed\|failed\): " $$log 2>/dev/null); \
+  if [ "$$status" = 0 ] && echo "$$summary" | grep -q "^point timing dense_gap_stall passed"; then \
+    passed="$$passed $$name"; \
+  elif [ "$$status" = 1 ] && echo "$$summary" | grep -q "^point timing dense_gap_stall failed"; then \
+    failed="$$failed $$name"; echo "$$summary"; \
+  else \
+    broken="$$broken $$name"; echo "point timing dense_gap_stall $$name: no verdict, exit $${status:-unknown}"; \
+    tail -3 $$log 2>/dev/null; \
+  fi; \
+done; \
+echo "dense gap sweep on $(1): $$(echo $$passed | wc -w) passed, $$(echo $$failed | wc -w) failed and $$(echo $$broken | wc -w) without a verdict in $$(( $$(date +%s) - start )) s"
+endef
+
+# The copy can be changed to see the sweep fail, for example to
+# $(REV2_NO_TURNS).
+.PHONY: rev2-point-stream-dense-gap-sweep
+POINT_STREAM_DENSE_COPY := $(REV2_SRC)
+POINT_STREAM_DENSE_LOGS = $(BUILD)/point_timing/dense_gap_sweep/$(POINT_STREAM_DENSE_COPY)
+rev2-point-stream-dense-gap-sweep: POINT_TIMING_DESIGN = $(DESIGN_FILE)
+rev2-point-stream-dense-gap-sweep: POINT_TIMING_SRC = $(REV2_SRC)
+rev2-point-stream-dense-gap-sweep: $(REV2_SRC)/patched.txt $(POINT_STREAM_DENSE_COPY)/patched.txt
+	@$(call point_stream_dense_sweep,$(POINT_STREAM_DENSE_COPY),$(POINT_STREAM_DENSE_LOGS),$(POINT_STREAM_DENSE_LASTS),$(POINT_STREAM_DENSE_GAPS),$(POINT_STREAM_DENSE_STARTS)); \
+	test -z "$$failed$$broken" || { echo "rev2-point-stream-dense-gap-sweep failed on $(POINT_STREAM_DENSE_COPY):$$failed$$broken"; exit 1; }
+
+rev2-point-timing: rev2-point-stream-dense-gap-sweep
