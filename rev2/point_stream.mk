@@ -319,3 +319,69 @@ rev2-point-stream-dense-gap-sweep: $(REV2_SRC)/patched.txt $(POINT_STREAM_DENSE_
 	test -z "$$failed$$broken" || { echo "rev2-point-stream-dense-gap-sweep failed on $(POINT_STREAM_DENSE_COPY):$$failed$$broken"; exit 1; }
 
 rev2-point-timing: rev2-point-stream-dense-gap-sweep
+
+# Release 2.2's RTL must fail the stall rule in dense_gap_stall as it runs
+# without plusargs, and in the sweep's case POINT_STREAM_DENSE_UNMENDED
+# (stretch end, gap and stall start). Failing the placement check, or
+# another rule alone, fails the target. The sweep sets status for each of
+# its runs, so the outcome is kept in missed.
+POINT_STREAM_DENSE_UNMENDED := 1407 88 -39
+.PHONY: rev2-point-stream-dense-gap-unmended
+POINT_STREAM_DENSE_UNMENDED_LOGS = $(BUILD)/point_timing/dense_gap_unmended
+rev2-point-stream-dense-gap-unmended: POINT_TIMING_DESIGN = $(DESIGN_FILE)
+rev2-point-stream-dense-gap-unmended: POINT_TIMING_SRC = $(REV2_SRC)
+rev2-point-stream-dense-gap-unmended: $(REV2_SRC)/patched.txt $(REV2_NO_TURNS)/patched.txt
+	@$(call point_timing_patterns,$(REV2_NO_TURNS),$(POINT_STREAM_DENSE_UNMENDED_LOGS),dense_gap_stall); \
+	status=0; \
+	$(call point_stream_expect,$(POINT_STREAM_DENSE_UNMENDED_LOGS),dense_gap_stall,stall); \
+	missed=$$status; \
+	$(call point_stream_dense_sweep,$(REV2_NO_TURNS),$(POINT_STREAM_DENSE_UNMENDED_LOGS)/sweep,$(word 1,$(POINT_STREAM_DENSE_UNMENDED)),$(word 2,$(POINT_STREAM_DENSE_UNMENDED)),$(word 3,$(POINT_STREAM_DENSE_UNMENDED))); \
+	name=$(subst $(space),:,$(POINT_STREAM_DENSE_UNMENDED)); \
+	log=$(POINT_STREAM_DENSE_UNMENDED_LOGS)/sweep/dense_gap_stall_$(subst $(space),_,$(POINT_STREAM_DENSE_UNMENDED)).log; \
+	case " $$failed " in \
+	  *" $$name "*) grep -m 1 "^ERROR: .*: stall rule: beat " $$log \
+	    || { echo "dense_gap_stall $$name failed, but not on the stall rule"; missed=1; } ;; \
+	  *) echo "dense_gap_stall $$name did not fail"; missed=1 ;; \
+	esac; \
+	for log in $(POINT_STREAM_DENSE_UNMENDED_LOGS)/dense_gap_stall.log $$log; do \
+	  ! grep -m 1 "^ERROR: .*: stall placement: " $$log || missed=1; \
+	done; \
+	if [ $$missed = 0 ]; then \
+	  echo "rev2-point-stream-dense-gap-unmended passed: dense_gap_stall and its case $$name fail the stall rule on $(REV2_NO_TURNS)"; \
+	else \
+	  echo "rev2-point-stream-dense-gap-unmended failed on $(REV2_NO_TURNS)"; exit 1; \
+	fi
+
+# The bench's placement check must fail a scene moved without a new plan
+# (the stretch ending 8 columns early), and a copy of the bench whose stall
+# lasts one cycle too long.
+.PHONY: rev2-point-stream-dense-gap-placement
+POINT_STREAM_DENSE_PLACEMENT = $(BUILD)/point_timing/dense_gap_placement
+rev2-point-stream-dense-gap-placement: POINT_TIMING_DESIGN = $(DESIGN_FILE)
+rev2-point-stream-dense-gap-placement: POINT_TIMING_SRC = $(REV2_SRC)
+rev2-point-stream-dense-gap-placement: $(REV2_SRC)/patched.txt
+	rm -rf $(POINT_STREAM_DENSE_PLACEMENT)
+	mkdir -p $(POINT_STREAM_DENSE_PLACEMENT)/src
+	cp -r $(REV2_SRC)/rtl $(REV2_SRC)/tests $(POINT_STREAM_DENSE_PLACEMENT)/src/
+	sed -i 's/cycle < stall_first + stall_length);/cycle <= stall_first + stall_length);/' \
+	  $(POINT_STREAM_DENSE_PLACEMENT)/src/tests/point_timing/tce_point_timing_tb.sv
+	! cmp -s $(REV2_SRC)/tests/point_timing/tce_point_timing_tb.sv \
+	  $(POINT_STREAM_DENSE_PLACEMENT)/src/tests/point_timing/tce_point_timing_tb.sv
+	@status=0; \
+	log=$(POINT_STREAM_DENSE_PLACEMENT)/moved_scene.log; \
+	if $(call point_timing_run,$(REV2_SRC),dense_gap_stall +dense_last=1591,$$log); then \
+	  echo "dense_gap_stall passed with its scene moved"; status=1; \
+	fi; \
+	grep -m 1 "^ERROR: .*: stall placement: " $$log || { echo "the moved scene did not fail the placement check"; status=1; }; \
+	log=$(POINT_STREAM_DENSE_PLACEMENT)/long_stall.log; \
+	if $(call point_timing_run,$(POINT_STREAM_DENSE_PLACEMENT)/src,dense_gap_stall,$$log); then \
+	  echo "dense_gap_stall passed with a stall of 41 cycles"; status=1; \
+	fi; \
+	grep -m 1 "^ERROR: .*: stall placement: " $$log || { echo "the long stall did not fail the placement check"; status=1; }; \
+	if [ $$status = 0 ]; then \
+	  echo "rev2-point-stream-dense-gap-placement passed: a moved scene and a long stall fail the placement check"; \
+	else \
+	  echo "rev2-point-stream-dense-gap-placement failed in $(POINT_STREAM_DENSE_PLACEMENT)"; exit 1; \
+	fi
+
+rev2-point-timing-test: rev2-point-stream-dense-gap-unmended rev2-point-stream-dense-gap-placement
