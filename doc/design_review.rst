@@ -13,8 +13,8 @@ review of its plan. R3-0 is the change of revision 3, and ES-1 to ES-5 come
 from a review of its plan. PS-1 to PS-4 are faults of the point stream and
 of the reset gating that the point timing check and a reading of the
 constraints showed in releases 1.0 to 2.0, and release 2.1 mends them.
-PS-5 is a fault of the idle flush that the point timing check showed in
-release 2.1, and release 2.2 mends it.
+PS-5 and PS-6 are faults of the idle flush that the point timing check
+showed in releases 2.1 and 2.2, and releases 2.2 and 2.3 mend them.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,9 @@ release 2.1, and release 2.2 mends it.
      - high
      - A word is admitted only while the staging in front of the macro
        has room for the packer's pair and two pairs for every word still
-       in flight. Reads take the macro slot first, so the points keep
-       their rate (PS-1). Dense textures slow the input instead.
+       in flight. Reads take every slot but the write turns, so the
+       points keep their rate (PS-1). Dense textures slow the input
+       instead.
      - bench runs ``dense`` (output high, then held) and ``queue``; the
        queue overflow assertion in ``tce_peak_queue``
    * - DR-2
@@ -452,10 +453,11 @@ release 2.1, and release 2.2 mends it.
        after the frame's last pixel before its ``m_pt_tlast`` beat. The
        input is not slowed until the queue is nearly full.
      - high
-     - Reads take the slot whenever the prefetch buffer has a free place.
-       The staging buffer grows to 32 pairs, and the ingest admits a line
-       word only while the staging alone has room for every pair still on
-       its way.
+     - Writes own every second slot while the staging is counted as
+       holding a pair, and reads take the others whenever the prefetch
+       buffer has a free place. The staging buffer grows to 32 pairs, and
+       the ingest admits a line word only while the staging alone, counted
+       by those write turns, has room for every pair still on its way.
      - point timing patterns ``dense_third`` and ``dense_second``
        (presentation and drain rules); ``make REVISION=rev2
        rev2-point-stream-unmended`` shows both failing without the mend
@@ -503,11 +505,33 @@ release 2.1, and release 2.2 mends it.
        leave only as new pairs push them, and 25 beats are up to 239
        cycles later than the stall rule allows.
      - high
-     - The count runs from each pair's arrival in the peak queue, which the
-       output does not move, and the flush starts after 29 cycles.
+     - The count runs from each pair's arrival in the peak queue, and the
+       flush starts after 29 cycles. PS-6's mend keeps the stall from
+       moving that arrival.
      - point timing pattern ``gap_stall`` and its sweep over the stall's
        end (stall rule); ``make REVISION=rev2 rev2-point-timing-test``
        shows it failing with the count cleared by the entry stage
+   * - PS-6
+     - Row 0 of one line frame with a peak on every odd column from 1 to
+       1,599, then every 48 pixels from column 1,679, and ``m_pt_tready``
+       low in the 40 cycles that start 10 cycles before the beat with
+       column 1,599 is accepted with ``m_pt_tready`` high. The ingest
+       admitted words by the staging's real free places, which drained
+       only in the slots that reads left. The stall stopped the reads,
+       the staging drained at full rate, the words after the dense
+       stretch were admitted sooner, and the pair after the gap reached
+       the queue 22 cycles after the stretch's last one instead of 30.
+       No flush started, and 29 beats were up to 289 cycles later than
+       the stall rule allows.
+     - high
+     - Writes own every second slot of the macro while a count of the
+       staging's places says it holds a pair, and the ingest admits by
+       that count, so pairs reach the queue in the same cycles whatever
+       the reads do while the macro has room.
+     - point timing pattern ``dense_gap_stall`` and its sweep over the
+       stretch's end, the gap and the stall's start (stall rule); ``make
+       REVISION=rev2 rev2-point-timing-test`` shows it failing on release
+       2.2's sources
 
 Reset rules
 -----------

@@ -370,10 +370,16 @@ when a line frame's last entry has come in or when no pair has come into
 the peak queue for 29 cycles, 24 cycles after such a pair reaches the
 pipeline through an empty queue. A line frame whose peaks come every two
 or three cycles therefore gives points at that rate. The count runs from
-the queue's input, which a stall at the output does not move, so a stall
-never cancels a flush. Inside a frame, once the frame's next peak has been accepted, a
-point is on the port after at most 840 cycles of ``m_pt_tvalid`` low (31
-advances at most 24 cycles apart, then 96).
+the queue's input. The ingest admits line words by the free places that
+the queue's write turns leave, one pair every second cycle, whatever the
+reads do, so the cycle in which a pair reaches the queue depends on the
+input alone while the queue's macro has room. The count then reaches its
+limit in the same cycle in every run of the same input, and a stall only
+delays the flush's advances. A stall long enough to fill the macro, about
+4,096 cycles, holds the input back, and from then on the pairs' arrival
+follows ``m_pt_tready``. Inside a frame, once the frame's next peak has
+been accepted, a point is on the port after at most 840 cycles of
+``m_pt_tvalid`` low (31 advances at most 24 cycles apart, then 96).
 
 Registers
 ---------

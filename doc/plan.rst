@@ -143,12 +143,14 @@ Peak queue and flow control
 
 The nominal pattern has about 512 peaks per row in each line frame, or
 1,024 pairs a frame. The triangulation takes one pair every second cycle.
-The queue's single-port macro serves reads first: a read takes the slot
-whenever the four-word prefetch buffer has a free place, and writes take
-the slots left over. At one point per cycle the reads take every second
-slot, so the points keep their rate and writes get the other half. A line
-frame lasts 5,120 cycles, so the nominal pattern uses a fifth of the slots
-for writes, and a frame held at the output fills half the queue.
+The queue's single-port macro does one access a cycle. Writes own every
+second slot, a write turn, while the staging buffer is counted as holding
+a pair, and a read takes any other slot whenever the four-word prefetch
+buffer has a free place. A slot that no read wants goes to a waiting write
+as well. At one point per cycle the reads take every second slot, so the
+points keep their rate and writes get the other half. A line frame lasts
+5,120 cycles, so the nominal pattern uses a fifth of the slots for writes,
+and a frame held at the output fills half the queue.
 
 A peak is never dropped. A texture with a peak on every second pixel gives
 two peaks a beat, one pair a cycle, which is twice what writes can take
@@ -161,14 +163,28 @@ where the 1 is the pair that the packer may hold and a word in flight is
 one that is admitted but whose peaks have not reached the packer. Eight
 pixels hold at most four peaks, two pairs, and with the packer's odd peak
 and the frame-end flush a word can add at most one more entry. The staging
-alone must hold every such pair, since writes may wait behind reads. At
-full rate nine line words are in flight (the accumulate and ridge
-pipelines, one word every second cycle), so a word needs 21 free places,
-and the nominal pattern keeps at most one pair in the staging buffer. The
-32 places cost 2,496 flops. When the macro is full the staging can't drain
-and the same check stops the input. Dense textures therefore slow the
-input below four pixels per cycle while the points leave at one per
-cycle, and the specification says so.
+alone must hold every such pair. At full rate nine line words are in
+flight (the accumulate and ridge pipelines, one word every second cycle),
+so a word needs 21 free places, and the nominal pattern keeps at most one
+pair in the staging buffer. The 32 places cost 2,496 flops. When the macro
+is full the staging can't drain and the same check stops the input. Dense
+textures therefore slow the input below four pixels per cycle while the
+points leave at one per cycle, and the specification says so.
+
+The free places are not the staging's own count. They are counted as if
+the staging drained in the write turns alone, one pair every second cycle
+while the count says it holds one and the macro has room. The real
+staging never holds more than that, because a waiting pair takes every
+write turn (an assertion in ``tce_peak_queue`` checks it). What the ingest
+admits, and so the cycle in which each pair reaches the queue, then
+depends on the input alone for as long as the macro has room. Counted from
+the real staging, a stall would stop the reads, let the staging drain into
+every slot and admit the next words sooner, and the idle flush below
+would see the gaps of a stalled run shorter than those of the same input
+with ``m_pt_tready`` high. Only a stall long enough to fill the macro
+holds the input back and moves the pairs' arrival. Pairs come at most one
+every second cycle on average, and while the output moves the reads keep
+pace with them, so filling the macro takes about 4,096 cycles of stall.
 
 The first beat of stripe ``s`` waits until the triangulation has taken the
 last entry of stripe ``s - 2`` past its base-row stage, since both use one
@@ -200,7 +216,9 @@ after it comes in, so that is 24 cycles after the pipeline's last input.
 We count from the queue's input rather than from when the pipeline takes
 an entry, because a stall can hold an entry back in the entry stage, and
 the gap that followed would then look shorter than it was and cancel the
-flush. A flush owes the 31
+flush. The queue's input does not depend on ``m_pt_tready`` while the
+macro has room (see above), so whether and when a flush starts is set by
+the input, and a stall only delays the advances. A flush owes the 31
 advances that take out every entry inside when it starts, and only advances
 without a new entry pay that debt, so neither a stall nor new input cuts it
 short.
@@ -871,16 +889,17 @@ These are known and left as they are. Each names the case that shows it.
        a261259, and release 2.1 was built at commit 4ba7458. At the
        current commit only the netlists of releases 1.0 to 1.2 are
        checked.
-   * - The idle flush's count assumes that both runs take the input alike
-     - The count runs from each pair's arrival in the peak queue. The
-       stall rule compares two runs whose input is offered in the same
-       cycles. Where the staging buffer slows the input of the run with
-       ``m_pt_tready`` high but not that of the stalled run, pairs can
-       reach the queue of the stalled run sooner, and a gap there can be
-       shorter than the same gap with ``m_pt_tready`` high. No pattern
-       of the point timing check makes that case.
-     - A stall after a dense stretch might still cancel an idle flush.
-       This follows from reading the RTL and was not probed.
+   * - A stall that fills the peak queue's macro moves the queue's input
+     - Once the macro holds 2,048 pairs the ingest holds the input back
+       until reads free a place, so the pairs' arrival, and with it the
+       idle flush, then follow ``m_pt_tready``. That takes about 4,096
+       cycles of stall, and every later beat's ``s(k)`` counts them. A
+       probe that compared both engines' queue writes saw them differ
+       only from a macro count of 2,047 on (``dense_second`` and
+       ``dense_third`` with the random and waiting consumers, run
+       release-2.3).
+     - No run broke the stall rule after a full macro, but no bound on
+       what a cancelled flush costs there has been proved.
    * - The drain rule of the point timing bench fails with a consumer that
        is mostly stalled
      - ``m_pt_tready`` in random runs of 1 to 40 cycles, high 30% of the
@@ -888,8 +907,12 @@ These are known and left as they are. Each names the case that shows it.
        ``m_pt_tvalid`` is low in 5 of the 168 cycles with ``m_pt_tready``
        high in which the rule applies, with the oldest pair waiting 127
        cycles, and in 10 of 23 such cycles on the ``gap_stall`` scene with
-       seed 3. Both fail the same way on release 2.1's count. The runs
-       were made outside the committed patterns.
+       seed 3. The ``random`` pattern's own consumer, high 70% of the
+       time, fails it too with seeds 2 and 3 (1 of 286 and 4 of 15
+       cycles). Each of these fails the same way on release 2.1's count
+       or on release 2.2's sources and on the current ones (run
+       release-2.3). The runs were made outside the committed patterns,
+       which use seed 1.
      - No rule of the interface specification is broken in these runs.
        Whether the drain rule is too strict after long stalls or the
        engine leaves a hole was not found.

@@ -50,25 +50,44 @@ through clock buffers only, whose enable is the signal on that macro's
 The point stream mend
 ---------------------
 
-Release 2.1 adds a second patch, ``rev2/rtl-2-point-stream.patch``, which
-mends two faults of the point stream that every earlier layout has (PS-1
-and PS-2 in the review table). The peak queue's macro serves reads first,
-and a staging buffer of 32 pairs holds the pairs that wait for a write
-slot, against which the ingest admits line words. A dense texture now
-slows the input while the points leave at one per cycle. In the
-triangulation only the advances that no new entry makes pay a flush's
-debt, so a stall that pauses a flush no longer lets new input end it
-early. The plan describes both (Peak queue and flow control,
+Two patches mend the point stream faults that every earlier layout has
+(PS-1, PS-2, PS-5 and PS-6 in the review table).
+``rev2/rtl-2-point-stream.patch`` gives the peak queue a staging buffer
+of 32 pairs, against which the ingest admits line words, and lets reads
+take the macro ahead of waiting writes, so a dense texture slows the input
+while the points leave at one per cycle. In the triangulation only the
+advances that no new entry makes pay a flush's debt, so a stall that
+pauses a flush can't let new input end it early. The count of cycles
+without input that starts the idle flush runs from each pair's arrival in
+the peak queue, and the flush starts after 29 such cycles. A pair that
+finds the queue empty reaches the pipeline 5 cycles after it comes in, so
+on such input the flush comes 24 cycles after the pipeline's last input.
+
+``rev2/rtl-3-queue-write-turns.patch`` makes that arrival independent of
+``m_pt_tready``. Writes own every second slot of the macro while a count
+of the staging's places says it holds a pair, and the ingest admits by
+that count, so the input is taken in the same cycles whatever the reads
+do, for as long as the macro has room. A stall can still hold the last
+entry before a gap in the entry stage, but it moves neither the queue's
+input nor the cycle in which the count reaches its limit. The plan
+describes the queue and the flush (Peak queue and flow control,
 Triangulation).
 
-Release 2.2 adds a third mend to the same patch (PS-5). The count of
-cycles without input that starts the triangulation's idle flush runs from
-each pair's arrival in the peak queue, and the flush starts after 29 such
-cycles. A pair that finds the queue empty reaches the pipeline 5 cycles
-after it comes in, so on such input the flush comes in the same cycle as
-before. A stall at the output can hold the last entry before a gap in the
-entry stage, but it does not move the queue's input, so it no longer
-shortens the gap and cancels the flush.
+``rev2/rtl-4-read-order-comment.patch`` changes only the comment on the
+AXI4-Lite slave's read order.
+
+``rev2/check-4-dense-gap.patch`` adds the pattern ``dense_gap_stall``:
+row 0 of line frame 0 with a peak on every odd column to 1,599, then every
+48 pixels from 1,679, and ``m_pt_tready`` low in the 40 cycles from 10
+before the reference accepts the beat with column 1,599. The input runs at
+two pixels a cycle in the stretch, so the stall is placed by bench cycle,
+and the pattern fails unless the reference accepts that beat in the
+planned cycle. ``make REVISION=rev2 rev2-point-timing`` also sweeps the
+stretch's end, the gap and the stall's start (224 stalls), and ``make
+REVISION=rev2 rev2-point-timing-test`` shows the pattern and one case of
+the sweep failing the stall rule on a copy without
+``rev2/rtl-3-queue-write-turns.patch``, which is release 2.2's RTL
+(``runs/release-2.3.rst``).
 
 ``rev2/check-3-gap-stall.patch`` adds the patterns ``gap_stall``, a
 stall across a gap in the peaks, and ``sparse_random``. ``make
@@ -80,9 +99,9 @@ rule with the count cleared by the entry stage (``runs/release-2.2.rst``).
 ``rev2/check-2-point-stream.patch`` adds five patterns to the point
 timing check, with a rule for the queue's drain beside the stall and
 presentation rules. ``make REVISION=rev2 rev2-point-stream-unmended`` runs
-them on a copy without the mend, where the dense and stall patterns fail,
-and ``rev2-point-stream-released`` on the released RTL, where the flush
-patterns fail (``runs/release-2.1-rtl.rst``).
+them on a copy without the two mending RTL patches, where the dense and
+stall patterns fail, and ``rev2-point-stream-released`` on the released
+RTL, where the flush patterns fail (``runs/release-2.1-rtl.rst``).
 
 The gates in the clock tree
 ---------------------------
