@@ -385,3 +385,33 @@ rev2-point-stream-dense-gap-placement: $(REV2_SRC)/patched.txt
 	fi
 
 rev2-point-timing-test: rev2-point-stream-dense-gap-unmended rev2-point-stream-dense-gap-placement
+
+# Planted fault: the sign-off's surviving mutant of the peak queue's slot
+# choice, in which a pair waiting in the staging takes the store's slot
+# ahead of every read. dense_second must fail the drain rule on it. It
+# fails in one cycle only, when the oldest pair has waited 88 cycles, and
+# the other point stream patterns pass it.
+POINT_STREAM_SLOT_CHOICE := assign store_write = write_wanted && (write_turn || !read_wanted);
+POINT_STREAM_SLOT_MUTANT := assign store_write = write_wanted;
+.PHONY: rev2-point-stream-writes-first
+POINT_STREAM_WRITES_FIRST = $(BUILD)/point_timing/writes_first
+rev2-point-stream-writes-first: POINT_TIMING_DESIGN = $(DESIGN_FILE)
+rev2-point-stream-writes-first: POINT_TIMING_SRC = $(REV2_SRC)
+rev2-point-stream-writes-first: $(REV2_SRC)/patched.txt
+	rm -rf $(POINT_STREAM_WRITES_FIRST)
+	mkdir -p $(POINT_STREAM_WRITES_FIRST)/src
+	cp -r $(REV2_SRC)/rtl $(REV2_SRC)/tests $(POINT_STREAM_WRITES_FIRST)/src/
+	sed -i 's/$(POINT_STREAM_SLOT_CHOICE)/$(POINT_STREAM_SLOT_MUTANT)/' $(POINT_STREAM_WRITES_FIRST)/src/rtl/tce_peak_queue.sv
+	test "$$(diff $(REV2_SRC)/rtl/tce_peak_queue.sv $(POINT_STREAM_WRITES_FIRST)/src/rtl/tce_peak_queue.sv | grep '^[<>]')" \
+	  = "$$(printf '<   %s\n>   %s' '$(POINT_STREAM_SLOT_CHOICE)' '$(POINT_STREAM_SLOT_MUTANT)')" \
+	  || { echo "the slot choice in $(POINT_STREAM_WRITES_FIRST) was not planted"; exit 1; }
+	@$(call point_timing_patterns,$(POINT_STREAM_WRITES_FIRST)/src,$(POINT_STREAM_WRITES_FIRST),dense_second); \
+	status=0; \
+	$(call point_stream_expect,$(POINT_STREAM_WRITES_FIRST),dense_second,drain); \
+	if [ $$status = 0 ]; then \
+	  echo "rev2-point-stream-writes-first passed: dense_second fails the drain rule with writes ahead of reads in the peak queue"; \
+	else \
+	  echo "rev2-point-stream-writes-first failed in $(POINT_STREAM_WRITES_FIRST)"; exit 1; \
+	fi
+
+rev2-point-timing-test: rev2-point-stream-writes-first
