@@ -952,6 +952,14 @@ These are known and left as they are. Each names the case that shows it.
        only a request drop shorter than any reset can reach
      - Argued to be unobservable, not proved. The command's proofs time
        out, so they stay listed as survivors.
+   * - Mutant survivor 92 of release 2.3's draw
+     - ``runs/mutants.rst``: every waiting write ahead of reads in the
+       peak queue's store survives the locked bench. The point timing
+       check's ``dense_second`` catches it in a planted copy by one cycle
+       of the drain rule (``make REVISION=rev2
+       rev2-point-stream-writes-first``).
+     - A small change of timing elsewhere could hide the fault from that
+       pattern. No stronger input has been made.
    * - Figures that rest on the SRAMs' typical-only views
      - The kit gives the macros one Liberty view. Sign-off derates it by
        10% at SS and FF, and the IR run counts the specification's macro

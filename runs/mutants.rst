@@ -36,3 +36,35 @@ signs, zero, values below the clamp of 512, and both ends of every seed
 interval. With it the score rose to 28 of 30. Survivors 19, 27 and 91 are
 argued above, not proved: the command's own proofs of them did not finish
 in their time limit, so they stay listed as survivors in its reports.
+
+Release 2.3 (run release-2.3)
+-----------------------------
+
+On release 2.3's sources the sign-off command's mutation run, in the
+``--record`` runs of both grades, passed its bars with survivors 19, 28
+and 91, which are the survivors 19, 27 and 91 above under the numbers of
+the revision's draw, and a new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Outcome
+   * - 92
+     - ``tce_peak_queue.sv:69``, ``write_turn || !read_wanted`` stuck at
+       1, so every waiting write takes the store's slot ahead of reads
+     - survives the locked bench. ``make REVISION=rev2
+       rev2-point-stream-writes-first`` plants it in a copy of the sources,
+       where ``dense_second`` fails the drain rule: ``m_pt_tvalid`` is low
+       in cycle 133,933 while the oldest queued pair was written 88 cycles
+       before, against a limit of 78. The other seven point stream
+       patterns pass on the copy.
+
+The planted fault is caught in one cycle of 20,407, 10 cycles past the
+limit. The write turns come at most every second cycle, so a pair seldom
+waits in the staging while a read wants the slot, and the dense patterns
+barely reach the case. A stronger input, a dense burst right after a
+stall with pairs queued in the store, was not tried. Both engines of the
+point timing bench carry the planted fault, so the stall rule, which
+compares them, can't see it.
