@@ -46,19 +46,19 @@ tce_1200_eco1,timed_endpoints,64466
 tce_1200_eco1,wire_length_um,612826
 tce_1200_rev2,bench_pixels_per_cycle,4
 tce_1200_rev2,bench_points_per_cycle,1
-tce_1200_rev2,cell_area_um2,12283.2
+tce_1200_rev2,cell_area_um2,12189.6
 tce_1200_rev2,core_area_um2,73905.1
 tce_1200_rev2,die_area_um2,76296.9
-tce_1200_rev2,excepted_endpoints,1611
+tce_1200_rev2,excepted_endpoints,1615
 tce_1200_rev2,exceptions,10
-tce_1200_rev2,hold_slack_ns,0.007107
+tce_1200_rev2,hold_slack_ns,0.008141
 tce_1200_rev2,max_delays_ns,9.499
 tce_1200_rev2,period_ns,0.833
-tce_1200_rev2,power_mw,74.0681
-tce_1200_rev2,setup_slack_ns,0.029102
-tce_1200_rev2,synth_cells,60969
-tce_1200_rev2,timed_endpoints,73974
-tce_1200_rev2,wire_length_um,663790
+tce_1200_rev2,power_mw,73.8063
+tce_1200_rev2,setup_slack_ns,0.030675
+tce_1200_rev2,synth_cells,60266
+tce_1200_rev2,timed_endpoints,73978
+tce_1200_rev2,wire_length_um,638234
 tce_eco1,bench_pixels_per_cycle,4
 tce_eco1,bench_points_per_cycle,1
 tce_eco1,cell_area_um2,10825.2
