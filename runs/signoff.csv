@@ -76,16 +76,16 @@ tce_eco1,timed_endpoints,64466
 tce_eco1,wire_length_um,607949
 tce_rev2,bench_pixels_per_cycle,4
 tce_rev2,bench_points_per_cycle,1
-tce_rev2,cell_area_um2,12019.3
+tce_rev2,cell_area_um2,12072.5
 tce_rev2,core_area_um2,73905.1
 tce_rev2,die_area_um2,76296.9
-tce_rev2,excepted_endpoints,1611
+tce_rev2,excepted_endpoints,1615
 tce_rev2,exceptions,10
-tce_rev2,hold_slack_ns,0.008925
+tce_rev2,hold_slack_ns,0.008588
 tce_rev2,max_delays_ns,9.829
 tce_rev2,period_ns,0.943
-tce_rev2,power_mw,65.4163
-tce_rev2,setup_slack_ns,0.047716
-tce_rev2,synth_cells,59219
-tce_rev2,timed_endpoints,73974
-tce_rev2,wire_length_um,669759
+tce_rev2,power_mw,65.0165
+tce_rev2,setup_slack_ns,0.029972
+tce_rev2,synth_cells,59305
+tce_rev2,timed_endpoints,73978
+tce_rev2,wire_length_um,662944
