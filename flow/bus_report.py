@@ -102,14 +102,17 @@ def declared_buses():
     buses.append({"name": "Pair flags to grid enables", "long_only": True, "stations": [
         station(0, "u_tri.u_entry.first_slot[*]", "u_tri.u_entry.second_slot[*]"),
         station(1, "u_tri.u_fetch.grid_enable")]})
-    # The bank enables and the output buffer's count also tell the
-    # configuration unit that the engine is idle, and the contrast
+    # The bank enables, the write selects and the output buffer's count
+    # also tell the configuration unit that the engine is idle, and the contrast
     # threshold is written over AXI4-Lite between stripes and then holds.
     # Each is one decision or a constant for a stripe, so a layout lists
     # the hop only where it runs over 200 um.
     buses.append({"name": "Bank enables to idle status", "long_only": True, "stations": [
         station(2, "u_accum.bank_enable_q"),
         station(3, "u_cfg.idle_reg")]})
+    buses.append({"name": "Write selects to idle status", "long_only": True, "stations": [
+        station(1, "u_accum.write_select_q"),
+        station(2, "u_cfg.idle_reg")]})
     buses.append({"name": "Output count to idle status", "long_only": True, "stations": [
         station(0, "u_tri.u_output.count"),
         station(1, "u_cfg.idle_reg")]})
