@@ -260,3 +260,25 @@ still read the reset paths to the gated ports 271 to 283 ps short.
 REVISION=rev2 rev2-tables`` on the first's ``doc/rev2_integration.rst``
 wrote both parts, and ``make REVISION=rev2 doc/layout.png`` drew the
 picture, in the clones.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release -j 6`` ran on each layout at the
+commit that holds its record rows (32d1ff0 for ``tce_rev2``, 8b15b26 for
+the grade), in a fresh clone of that commit beside the locked limits and
+bench, on a copy of the ``--record`` clone's build folder (not a rebuild)::
+
+    SIGNOFF PASS tce_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_1200_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 17 of 17 items and ``goals`` 4 of 4 on both (6,452 and
+6,314 s).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit c390faa with an empty ``HOME``: 26
+passed, 0 failed, 2,757 s, with both release runs beside it. The later
+commits of the release change only documents, run records and
+``tb/pending``.

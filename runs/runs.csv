@@ -99,3 +99,5 @@ ci-release-2.2a,2026-12-28,f3f07c3,ci,,,,,,,,.ci/run on a fresh clone with an em
 release-2.3-rtl,2026-12-28,ef49277,simulation,,,,,,,,make REVISION=rev2 rev2-point-timing rev2-point-timing-test in a working build: 12 patterns with the gap sweep (66 cases) and the dense gap sweep (231 runs) pass; release 2.2's RTL fails dense_gap_stall by 29 beats (worst 289 cycles) and 184 of 224 sweep stalls; the planted writes-first mutant fails dense_second's drain rule
 release-2.3-tce_rev2,2026-12-28,42ad604,6_final,30.0,0.0,8.6,,0,73063,12072,fresh clone: SIGNOFF PASS with --record (28 passed); coupling bound +4.6 ps setup +1.1 ps hold; routed repair met everything in round 3; every project check passed, the bus report once the plan declared the write selects' hop into the idle status (c390faa)
 release-2.3-tce_1200_rev2,2026-12-28,42ad604,6_final,30.7,0.0,8.1,,0,74398,12190,fresh clone: SIGNOFF PASS with --record (28 passed); coupling bound +8.0 ps setup +2.0 ps hold; routed repair met everything in round 4; every project check passed
+release-2.3-release,2026-12-29,32d1ff0,signoff,,,,,,,,signoff run --release in fresh clones of 32d1ff0 (tce_rev2) and 8b15b26 (tce_1200_rev2) on the --record clones' builds: SIGNOFF PASS with 29 passed on each; record 17 of 17 and goals 4 of 4
+ci-release-2.3,2026-12-29,c390faa,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 26 passed, 0 failed, 2757 s with both release runs beside it
