@@ -875,12 +875,12 @@ These are known and left as they are. Each names the case that shows it.
        repair met every figure in round 2 on ``tce_rev2`` and in round 4
        on the grade.
    * - The hand-off Liberty views read the reset paths short
-     - ``make check-liberty`` on release 2.2 (run release-2.2): the
-       reset group's setup slack reads 397.1 ps through the 1.2 GHz
-       grade's SS view against 107.5 ps flat, and 462.6 against 157.1 ps
+     - ``make check-liberty`` on release 2.3 (run release-2.3): the
+       reset group's setup slack reads 404.6 ps through the 1.2 GHz
+       grade's SS view against 121.3 ps flat, and 426.8 against 156.0 ps
        on ``tce_rev2``.
      - A chip that times the reset pins through the Liberty views sees
-       the gated ports fall about 290 to 306 ps sooner than they do. The
+       the gated ports fall about 271 to 283 ps sooner than they do. The
        integration notes say so.
    * - Releases 1.0 to 2.1 are not offered for use
      - Release 2.1 keeps PS-5, releases 1.0 to 2.0 also PS-1, PS-2 and
